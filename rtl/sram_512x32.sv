@@ -21,8 +21,7 @@ module sram_512x32 #(
   logic [8:0]  p0_addr_q;
   logic [31:0] p0_wdata_q;
   logic [3:0]  p0_wmask_q;
-  logic        p0_read_q;     // read issued to the macro this cycle
-  logic        p0_capture_q;  // macro data valid at the next edge
+  logic        p0_read_q;     // macro reads this cycle, data valid at the next edge
   logic [31:0] p0_dout;
 
   always_ff @(posedge clk) begin
@@ -45,15 +44,13 @@ module sram_512x32 #(
   always_ff @(posedge clk) begin
     if (clear) begin
       p0_read_q <= 1'b0;
-      p0_capture_q <= 1'b0;
     end else begin
       p0_read_q <= ~p0_csb_q & p0_web_q;
-      p0_capture_q <= p0_read_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p0_capture_q) begin
+    if (p0_read_q) begin
       p0_rdata <= p0_dout;
     end
   end
@@ -68,17 +65,14 @@ module sram_512x32 #(
     logic       p1_csb_q;
     logic [8:0] p1_addr_q;
     logic       p1_read_q;
-    logic       p1_capture_q;
 
     always_ff @(posedge clk) begin
       if (clear) begin
         p1_csb_q <= 1'b1;
         p1_read_q <= 1'b0;
-        p1_capture_q <= 1'b0;
       end else begin
         p1_csb_q <= ~p1_en;
         p1_read_q <= ~p1_csb_q;
-        p1_capture_q <= p1_read_q;
       end
     end
 
@@ -87,7 +81,7 @@ module sram_512x32 #(
     end
 
     always_ff @(posedge clk) begin
-      if (p1_capture_q) begin
+      if (p1_read_q) begin
         p1_rdata <= p1_dout;
       end
     end
