@@ -141,9 +141,10 @@ module loop_sequencer
         tail_seen <= 1'b1;
       end
 
-      // Loop start or skip at a frame end
+      // A frame end in the cycle of the start pulse counts pairs from before
+      // START, so it is skipped.
       if (frame_end) begin
-        if (seq_idle && running && !abort_latched && !abort_pulse && !start_now) begin
+        if (seq_idle && running && !abort_latched && !abort_pulse && !start_now && !start_pulse) begin
           loop_start <= 1'b1;
           start_stage0 <= 1'b1;
           start_tail <= 1'b1;
