@@ -21,6 +21,7 @@ SLOT_CYCLES = 96
 GAIN = 12000
 ALPHA = 16384                   # 0.25
 DRIVE_SCALE = 0x1400            # 20.0
+CLIPPING_SCALE = 0x8000         # 128.0, from the last slot on
 NOISE_RMS = 3500
 TONE_AMPLITUDE = 4096
 TONE_BIN = 20
@@ -167,9 +168,11 @@ def workload_case(trace=None):
     engine.feed_all(setup)
 
     pairs = input_pairs(PAIR_COUNT)
+    slots = [m.sample_words([pair]) for pair in pairs]
+    slots[-1] = m.set_scale(CLIPPING_SCALE) + slots[-1]
     drive = []
-    for slot, pair in enumerate(pairs, start=1):
-        engine.feed_all(m.sample_words([pair]))
+    for slot, words in enumerate(slots, start=1):
+        engine.feed_all(words)
         value = engine.request()
         if slot < m.FRAME:
             assert value == 0, "drive before the first frame end must be zero"
@@ -179,9 +182,11 @@ def workload_case(trace=None):
         drive.append(engine.request())
 
     assert engine.loop_count == LOOPS and not engine.overrun and not engine.aborted
+    played = [word for _, half in engine.halves for word in half]
+    change = PAIR_COUNT - m.FRAME + 1
     expected = [0] * m.HOP
-    for _, half in engine.halves:
-        expected += [m.scale_pair(word, DRIVE_SCALE) for word in half]
+    expected += [m.scale_pair(word, DRIVE_SCALE) for word in played[:change - m.HOP]]
+    expected += [m.scale_pair(word, CLIPPING_SCALE) for word in played[change - m.HOP:]]
     expected += [0] * m.HOP
     assert drive == expected, "played drive differs from the committed halves"
 
@@ -190,7 +195,7 @@ def workload_case(trace=None):
     engine.feed_all(end)
 
     halves = [word for _, half in engine.halves for word in half]
-    return {"in": setup, "pairs": m.sample_words(pairs), "end": end, "responses": engine.responses,
+    return {"in": setup, "pairs": sum(slots, []), "end": end, "responses": engine.responses,
             "drive": drive, "halves": halves, "loops": LOOPS, "slot_cycles": SLOT_CYCLES}
 
 

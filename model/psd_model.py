@@ -160,6 +160,7 @@ def window_values(shape="hann"):
     for n in range(256):
         angle = math.pi * (n + 0.5) / FRAME
         w = math.sin(angle) ** 2 if shape == "hann" else math.sin(angle)
+        # Values next to n = 255 round to 65536, which the 16-bit field cannot hold.
         values.append(min(65535, round(65536 * w)))
     return values
 
@@ -220,8 +221,7 @@ class Coef:
         return unpack_unsigned(self.words[128 + (n >> 1)])[n & 1]
 
     def twiddle(self, k):
-        c, s = unpack_signed(self.words[256 + k])
-        return c, s
+        return unpack_signed(self.words[256 + k])
 
     def phase(self, p):
         if p < 256:
