@@ -49,7 +49,9 @@ class SplitMix64:
         return sum((z >> (16 * i)) & 0xFFFF for i in range(4)) - 2 * 65536
 
     def word(self):
-        return self.next() & m.MASK32
+        # Payload words never take the escape value, whose meaning inside a packet is not specified.
+        value = self.next() & m.MASK32
+        return value if value != m.ESCAPE else 0
 
 
 # INPUT PROCESS
@@ -163,6 +165,7 @@ def workload_case(trace=None):
     engine.trace = trace
     setup = []
     for table, words in workload_tables().items():
+        assert m.ESCAPE not in words, "payload equal to the escape word"
         setup += m.load(table, 0, words)
     setup += m.set_gain(GAIN, ALPHA) + m.set_scale(DRIVE_SCALE) + m.start()
     engine.feed_all(setup)
@@ -208,14 +211,14 @@ def tables_case():
         words += m.load(table, address, [source.word() for _ in range(6)])
     words += m.load(m.TABLE_REFERENCE, 510, [source.word() for _ in range(4)])   # wraps to 0 and 1
     words += m.load(m.TABLE_FACTOR, 130, [])
-    words += m.load(m.TABLE_COEF, 42, [source.word() for _ in range(2)])         # overwrites two words
+    words += m.load(m.TABLE_TRANSFORM, 42, [source.word() for _ in range(2)])    # overwrites two words
 
     for table, address in enumerate(starts):
         words += m.readback(table, address, 6)
     words += m.readback(m.TABLE_REFERENCE, 510, 4)
-    words += m.readback(m.TABLE_COEF, 40, 6)
     words += m.readback(m.TABLE_OUTPUT, 0, 0)
     engine.feed_all(words)
+    assert all(mask == m.MASK32 for _, mask in engine.responses), "readback of an unloaded word"
     return {"in": words, "responses": engine.responses}
 
 
