@@ -4,7 +4,6 @@ package psd_pkg;
   // LINK FORMAT
   localparam logic [31:0] ESCAPE_WORD = 32'h8000_8000;
   localparam logic [5:0]  HEADER_PATTERN = 6'b101101;
-  localparam int unsigned MAX_COUNT = 512;
 
   // OPCODES
   localparam logic [2:0] OP_LITERAL = 3'd0;
@@ -27,10 +26,6 @@ package psd_pkg;
   localparam logic [3:0] TABLE_INVERSE0 = 4'd7;
   localparam logic [3:0] TABLE_INVERSE1 = 4'd8;
   localparam logic [3:0] TABLE_OUTPUT = 4'd9;
-  localparam int unsigned TABLE_COUNT = 10;
-
-  // MEMORY TIMING
-  localparam int unsigned RAM_LATENCY = 3;
 
   // LOOP PHASES
   typedef enum logic [2:0] {
