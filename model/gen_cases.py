@@ -185,19 +185,18 @@ def workload_case(trace=None):
         drive.append(engine.request())
 
     assert engine.loop_count == LOOPS and not engine.overrun and not engine.aborted
-    played = [word for _, half in engine.halves for word in half]
-    change = PAIR_COUNT - m.FRAME + 1
+    # The pair played right after the last slot was fetched before the scale changed.
+    halves = [word for _, half in engine.halves for word in half]
+    changed = PAIR_COUNT - m.FRAME + 1 - m.HOP
     expected = [0] * m.HOP
-    expected += [m.scale_pair(word, DRIVE_SCALE) for word in played[:change - m.HOP]]
-    expected += [m.scale_pair(word, CLIPPING_SCALE) for word in played[change - m.HOP:]]
+    expected += [m.scale_pair(word, DRIVE_SCALE) for word in halves[:changed]]
+    expected += [m.scale_pair(word, CLIPPING_SCALE) for word in halves[changed:]]
     expected += [0] * m.HOP
     assert drive == expected, "played drive differs from the committed halves"
 
     end = (m.readback(m.TABLE_SPECTRUM0, 0, 512) + m.readback(m.TABLE_SPECTRUM1, 0, 512)
            + m.readback(m.TABLE_FACTOR, 0, 512) + m.readback(m.TABLE_OUTPUT, 0, 512) + m.status())
     engine.feed_all(end)
-
-    halves = [word for _, half in engine.halves for word in half]
     return {"in": setup, "pairs": sum(slots, []), "end": end, "responses": engine.responses,
             "drive": drive, "halves": halves, "loops": LOOPS, "slot_cycles": SLOT_CYCLES}
 
