@@ -8,6 +8,7 @@ gds = "build/psd_engine/final/psd_engine.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/psd_engine/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # run-time copy with antenna gate areas
 
 [[mode]]
 name = "func"
@@ -16,3 +17,25 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr*", "*u_macro/wmask*"]
+reason = "The SRAM view limits these pins to 0.04 ns, which no kit cell meets at the slow corner. The constraints hold every net to 0.5 ns, the limit that the view gives its other inputs."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops after the floorplan, and the chains are stitched after the first global placement. The RTL leaves scan_in unread and ties scan_out low."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The reset pin is asynchronous and passes the two flops of u_reset_sync in functional mode."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test mode the synchronizer is bypassed, and the tester drives rst_n on scan_clk within its port budget."
