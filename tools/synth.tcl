@@ -55,19 +55,30 @@ set cells 0
 set logic_cells 0
 set flops 0
 set area 0.0
+set scan_area 0.0
 foreach cell [get_cells *] {
   set name [get_property $cell ref_name]
   incr cells
   if {[get_property $cell is_macro]} continue
-  set area [expr {$area + [get_property $cell area]}]
-  if {![regexp {__(buf|clkbuf|conb)_} $name]} { incr logic_cells }
-  if {[regexp {__df[a-z]*_} $name]} { incr flops }
+  set cell_area [get_property $cell area]
+  set area [expr {$area + $cell_area}]
+  if {![regexp {__(buf|clkbuf|conb)_} $name]} {
+    incr logic_cells
+  }
+  if {[regexp {__df[a-z]*_} $name]} {
+    incr flops
+    set cell_area [get_property [get_lib_cells */[regsub {__df} $name {__sdf}]] area]
+  }
+  set scan_area [expr {$scan_area + $cell_area}]
 }
+
+# The floorplan is sized from the area after the scan swap, which this estimates.
 set summary [open $out_dir/area.txt w]
 puts $summary "cells $cells"
 puts $summary "logic_cells $logic_cells"
 puts $summary "flops $flops"
 puts $summary [format "stdcell_area_um2 %.1f" $area]
+puts $summary [format "scan_stdcell_area_um2 %.1f" $scan_area]
 close $summary
 
 write_netlist $out_dir/psd_engine.v
