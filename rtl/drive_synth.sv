@@ -153,7 +153,7 @@ module drive_synth (
   logic        tail_write;
 
   logic [6:0]  read_shift;            // bit i: a read step was issued i + 1 cycles ago
-  logic [10:0] synth_shift;           // bit i: a bin was issued i + 1 cycles ago
+  logic [9:0]  synth_shift;           // bit i: a bin was issued i + 1 cycles ago
   logic [2:0]  negate_first_shift;
   logic [2:0]  negate_second_shift;
 
@@ -211,7 +211,7 @@ module drive_synth (
 
   // SYNTHESIS ISSUE
   assign synth_issue = (mode == MODE_SYNTH) & ~issue_phase & (issue_count != 9'd256);
-  assign synth_write = (mode == MODE_SYNTH) & synth_shift[9];
+  assign synth_write = (mode == MODE_SYNTH) & synth_shift[8];
 
   // TRANSFORM, COEF AND FACTOR REQUESTS
   logic [15:0] synthesis_word_real_a;
@@ -252,7 +252,7 @@ module drive_synth (
           tr0_we    = 1'b1;
           tr0_addr  = bit_reverse(write_count);
           tr0_wdata = {synthesis_word_imag_a, synthesis_word_real_a};
-        end else if (synth_shift[10]) begin
+        end else if (synth_shift[9]) begin
           tr0_en    = 1'b1;
           tr0_we    = 1'b1;
           tr0_addr  = bit_reverse(9'd0 - write_count);
@@ -294,7 +294,7 @@ module drive_synth (
 
   // FINISH CONDITIONS
   assign finish_tail    = (mode == MODE_TAIL) & out_write & (write_count == 9'd255);
-  assign finish_synth   = (mode == MODE_SYNTH) & synth_shift[10] & (write_count == 9'd255);
+  assign finish_synth   = (mode == MODE_SYNTH) & synth_shift[9] & (write_count == 9'd255);
   assign finish_overlap = (mode == MODE_OVERLAP) & out_write & (write_count == 9'd255);
 
   // SEQUENCING
@@ -310,11 +310,11 @@ module drive_synth (
       issue_phase <= 1'b0;
       outstanding <= 3'd0;
       read_shift  <= 7'd0;
-      synth_shift <= 11'd0;
+      synth_shift <= 10'd0;
       xorshift    <= psd_pkg::XORSHIFT_SEED;
     end else begin
       read_shift  <= {read_shift[5:0], tail_read | overlap_read};
-      synth_shift <= {synth_shift[9:0], synth_issue};
+      synth_shift <= {synth_shift[8:0], synth_issue};
 
       if (start) begin
         xorshift <= psd_pkg::XORSHIFT_SEED;
@@ -336,7 +336,7 @@ module drive_synth (
         issue_count <= 9'd1;
         write_count <= 9'd1;
         issue_phase <= 1'b0;
-        synth_shift <= 11'd0;
+        synth_shift <= 10'd0;
       end else if (start_overlap) begin
         mode        <= MODE_OVERLAP;
         target_half <= overlap_half;
@@ -369,7 +369,7 @@ module drive_synth (
           write_count <= write_count + 9'd1;
         end
 
-        if (mode == MODE_SYNTH && synth_shift[10]) begin
+        if (mode == MODE_SYNTH && synth_shift[9]) begin
           write_count <= write_count + 9'd1;
         end
 
@@ -533,10 +533,7 @@ module drive_synth (
   end
 
   // SYNTHESIS SUMS
-  logic signed [35:0] y0_real_sum;
-  logic signed [35:0] y0_imag_sum;
-  logic signed [35:0] y1_real_sum;
-  logic signed [35:0] y1_imag_sum;
+  logic signed [35:0] y1_real_part;
   logic [15:0]        y0_real;
   logic [15:0]        y0_imag;
   logic [15:0]        y1_real;
@@ -544,24 +541,17 @@ module drive_synth (
 
   always_ff @(posedge gated_clk) begin
     if (synth_shift[5]) begin
-      y0_real_sum <= 36'(product[0]);
-      y0_imag_sum <= 36'(product[1]);
-      y1_real_sum <= 36'(product[2]) - 36'(product[3]);
+      y0_real      <= saturate16(round15(36'(product[0])));
+      y0_imag      <= saturate16(round15(36'(product[1])));
+      y1_real_part <= 36'(product[2]) - 36'(product[3]);
     end
 
     if (synth_shift[6]) begin
-      y1_real_sum <= y1_real_sum + 36'(product[2]);
-      y1_imag_sum <= 36'(product[0]) + 36'(product[1]) + 36'(product[3]);
+      y1_real <= saturate16(round15(y1_real_part + 36'(product[2])));
+      y1_imag <= saturate16(round15(36'(product[0]) + 36'(product[1]) + 36'(product[3])));
     end
 
     if (synth_shift[7]) begin
-      y0_real <= saturate16(round15(y0_real_sum));
-      y0_imag <= saturate16(round15(y0_imag_sum));
-      y1_real <= saturate16(round15(y1_real_sum));
-      y1_imag <= saturate16(round15(y1_imag_sum));
-    end
-
-    if (synth_shift[8]) begin
       synthesis_word_real_a <= saturate16(36'($signed(y0_real)) - 36'($signed(y1_imag)));
       synthesis_word_imag_a <= saturate16(36'($signed(y0_imag)) + 36'($signed(y1_real)));
       synthesis_word_real_b <= saturate16(36'($signed(y0_real)) + 36'($signed(y1_imag)));
