@@ -1,10 +1,8 @@
 #!/bin/bash
-# Builds and runs the spectral phase testbench for one and two MAC lanes.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/unit_spectral"
-sram_wrapper="${SRAM_WRAPPER:-$root/rtl/sram_512x32.sv}"
 seed="${SEED:-1}"
 mkdir -p "$build"
 
@@ -13,7 +11,7 @@ sources=(
   "$root/rtl/rsqrt_unit.sv"
   "$root/rtl/bin_sequencer.sv"
   "$root/rtl/clock_gate.sv"
-  "$sram_wrapper"
+  "$root/rtl/sram_512x32.sv"
   "$root/tb/unit/cell_models.sv"
   "$root/tb/unit/spectral_tb.sv"
 )
@@ -27,7 +25,7 @@ for lanes in 2 1; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-DECLFILENAME \
     --top-module spectral_tb -GMAC_LANES="$lanes" -Mdir "$work" -o spectral_tb "${sources[@]}" \
     > "$work.build.log" 2>&1 || { echo "build failed for MAC_LANES=$lanes, see $work.build.log"; exit 1; }
-  "$work/spectral_tb" +seed="$seed" | tee "$log"
+  "$work/spectral_tb" +seed="$seed" | tee "$log" || true
   if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
   else

@@ -556,7 +556,7 @@ module spectral_tb;
     end
 
     for (int corner = 0; corner < CORNERS; corner++) begin
-      $display("corner %-14s reached in %0d bins or terms", corner_name[corner], corner_count[corner]);
+      $display("corner %s reached in %0d bins or terms", corner_name[corner], corner_count[corner]);
       if (corner_count[corner] == 0) begin
         errors++;
         $display("MISSING corner %s", corner_name[corner]);
