@@ -37,6 +37,7 @@ EQUIV_DIR ?= build/psd_engine/equiv
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST) $(SRAM_LIB)
 	test -f $(PLACED_ODB)
+	test $(PLACED_ODB) -nt $(SYNTH_NETLIST) || (echo "equiv: $(PLACED_ODB) is older than $(SYNTH_NETLIST)"; exit 1)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top psd_engine -G MAC_LANES=$(MAC_LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
