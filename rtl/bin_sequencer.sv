@@ -1,4 +1,4 @@
-// Spectral phase: averaging, error, correction and new drive factor for every bin, over the MAC lanes.
+// Spectral phase sequencer that averages, corrects and refactors every bin over the MAC lanes.
 module bin_sequencer #(
   parameter int MAC_LANES = 2
 ) (
@@ -63,10 +63,10 @@ module bin_sequencer #(
   input  logic [31:0] inverse1_rdata
 );
 
-  // Every lane starts a bin each PERIOD cycles, and with two lanes they are half a period apart. The
-  // schedule below gives each step of a bin a fixed cycle after the bin's start. A bin is in flight for
-  // AGES periods, so one lane holds up to five bins at different steps. Each value register is written
-  // once per period and read within the following 24 cycles, so no register needs a copy per bin.
+  // Each lane starts a bin every PERIOD cycles and keeps up to AGES bins in flight, each step at a fixed
+  // cycle after its bin's start. A value register is written once per period, so a step must read it
+  // within PERIOD cycles of that write. Lane operations must fall on distinct cycles modulo PERIOD, and
+  // the requests of one bin to one RAM on distinct cycles modulo PERIOD / 2, or the lanes collide.
   localparam int PERIOD = 24;
   localparam int AGES = 5;
   localparam int LANE_OFFSET = PERIOD / MAC_LANES;
@@ -295,6 +295,8 @@ module bin_sequencer #(
         live <= '0;
       end else if (start && !busy) begin
         phase <= 5'((PERIOD - 1 + lane * LANE_OFFSET) % PERIOD);
+        live <= '0;
+      end else if (finishing) begin
         live <= '0;
       end else if (busy) begin
         if (phase == 5'(PERIOD - 1)) begin

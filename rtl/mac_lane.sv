@@ -1,4 +1,4 @@
-// Complex multiply-add lane: four 17x17 products summed in pairs or all together.
+// Complex multiply-add lane that sums four 17x17 products in pairs or all together.
 module mac_lane (
   input  logic               clk,
   input  logic signed [16:0] multiplicand [4],
