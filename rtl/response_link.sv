@@ -81,7 +81,9 @@ module response_link
       rsp_data <= 32'd0;
     end else if (~rsp_valid | rsp_ready) begin
       rsp_valid <= fifo_count != 4'd0;
-      rsp_data <= fifo_word[read_pointer];
+      if (fifo_count != 4'd0) begin
+        rsp_data <= fifo_word[read_pointer];
+      end
     end
   end
 
