@@ -33,9 +33,3 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "The reset pin is asynchronous and passes the two flops of u_reset_sync in functional mode."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "In test mode the synchronizer is bypassed, and the tester drives rst_n on scan_clk within its port budget."
