@@ -119,7 +119,10 @@ Input link
 ----------
 
 A word transfers at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both 1. The
-sender may hold ``in_valid`` high with new data in every cycle.
+sender may hold ``in_valid`` high with new data in every cycle. Because ``in_ready`` comes from a
+flip-flop, the link keeps an input buffer of 4 words. A stall (a LOAD waiting for the idle sequencer, the
+ring guard, a full request register) stops the buffer first, and up to 3 more words can transfer before
+``in_ready`` falls. They are held in the buffer and acted on in order.
 
 * A word other than 0x8000_8000 is a sample pair. It is written to the input ring.
 * The word 0x8000_8000 is always an escape. The next word is a header, and a configuration packet
@@ -201,7 +204,10 @@ Opcodes:
      - header and 2 words
      - at once, or after a held READBACK
 
-* LOAD writes payload word i to word (start + i) mod 512 of the named table. A LOAD that arrives while a
+* LOAD writes payload word i to word (start + i) mod 512 of the named table. Payload words are data, so
+  a payload word of 0x8000_8000 is not an escape. A LOAD waits until the sequencer is idle and no earlier
+  READBACK or STATUS is still held or replying, so a READBACK that precedes a LOAD in the stream returns
+  the old contents. Loads and readbacks move one word every two cycles. A LOAD that arrives while a
   loop runs holds ``in_ready`` low until the sequencer is idle. This is at most one loop, about 14,000
   cycles, which is about 180 sample pairs at the fastest frame rate of one frame in 20,000 cycles.
 * READBACK and STATUS are accepted at once into one request register, so samples keep flowing while a
@@ -303,7 +309,7 @@ STATUS reply words:
      - output half being played
    * - 1
      - 31:16
-     - committed loops since reset, wrapping
+     - committed loops since reset, wrapping (START does not clear it)
    * - 2
      - 15:0
      - cycles of the last loop, saturating at 65535
@@ -346,8 +352,9 @@ boundary:
    * - overlap
      - synthesis taper, overlap-add into the target half, tail taper, commit
 
-The loop time is counted from the cycle after the edge that writes the frame's last pair to the cycle in
-which the target half is committed. It is at most 20,000 cycles with two MAC lanes.
+The loop time is counted from the cycle in which the frame end is signalled (the cycle after the edge
+that writes the frame's last pair into the ring) to the cycle after the commit, in which the drive port
+sees the half committed. STATUS word 2 reports it. It is at most 20,000 cycles with two MAC lanes.
 
 After a frame end that starts a loop, a new pair with frame index j (the j-th pair after the frame end,
 j from 0 to 255) is accepted only once stage 1 has read frame indices j and j + 256. A burst of pairs at
