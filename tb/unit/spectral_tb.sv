@@ -277,7 +277,7 @@ module spectral_tb;
     return clamp(old + (((power - old) * weight) >>> 16), 32);
   endfunction
 
-  // Contract arithmetic for one bin, from the table images to the expected words.
+  // Expected words of one bin, by the Interface specification, section Arithmetic.
   function automatic void model_bin(input int k, input longint g, input longint a);
     longint ar, ai, br, bi, x0r, x0i, x1r, x1i;
     longint p11, p22, p21r, p21i, s11, s22, s21r, s21i;
