@@ -1,0 +1,24 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+proc draw_picture { } {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+
+  set block [ord::get_db_block]
+  set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+  save_image -resolution [expr {$width / 1200.0}] $::env(PICTURE_PNG)
+}
+
+gui::show draw_picture false
