@@ -48,13 +48,9 @@ module drive_port (
 
   // PREFETCH PIPELINE
   logic [2:0]         read_shift;
-  logic [2:0]         read_half_shift;
   logic               scale_stage;
   logic               second_stage;
   logic               pack_stage;
-  logic               scale_half;
-  logic               second_half;
-  logic               pack_half;
   logic signed [15:0] sample;
   logic        [15:0] upper_sample;
   logic        [15:0] scale_q;
@@ -62,7 +58,6 @@ module drive_port (
   logic        [15:0] lower_result;
   logic        [15:0] product_saturated;
   logic        [31:0] pair_data;
-  logic               pair_half;
 
   assign request = strobe_q & ~strobe_qq;
 
@@ -95,7 +90,7 @@ module drive_port (
         drv_data <= 32'h0;
       end else begin
         drv_data  <= pair_data;
-        play_half <= pair_half;
+        play_half <= next_half;
       end
     end
   end
@@ -201,13 +196,6 @@ module drive_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_half_shift <= {read_half_shift[1:0], next_half};
-    scale_half      <= read_half_shift[2];
-    second_half     <= scale_half;
-    pack_half       <= second_half;
-  end
-
   // SCALE AND SATURATE
   // One multiplier serves both channels, channel 0 first.
   always_ff @(posedge clk) begin
@@ -245,16 +233,10 @@ module drive_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_data <= 32'h0;
-      pair_half <= 1'b0;
-    end else if (flush || arm) begin
+    end else if (flush || arm || (fetch_step && fetch_zero)) begin
       pair_data <= 32'h0;
-      pair_half <= 1'b0;
-    end else if (fetch_step && fetch_zero) begin
-      pair_data <= 32'h0;
-      pair_half <= next_half;
     end else if (pack_stage) begin
       pair_data <= {product_saturated, lower_result};
-      pair_half <= pack_half;
     end
   end
 

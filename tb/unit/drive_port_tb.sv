@@ -116,6 +116,7 @@ module drive_port_tb;
   logic [31:0] m_pair;
   logic [7:0]  m_pair_index;
   logic [31:0] m_drv;
+  logic        m_play_half;
   logic        m_previous_strobe;
   longint      edge_count;
   longint      data_edges[$];
@@ -153,6 +154,7 @@ module drive_port_tb;
       m_pair            = 32'h0;
       m_pair_index      = 8'd0;
       m_drv             = 32'h0;
+      m_play_half       = 1'b0;
       m_previous_strobe = 1'b0;
       data_edges.delete();
     end else begin
@@ -180,6 +182,9 @@ module drive_port_tb;
       end
       if (port_waiting !== m_waiting) begin
         fail("port_waiting differs");
+      end
+      if (play_half !== m_play_half) begin
+        fail("play_half differs");
       end
 
       flush = start | abort_active;
@@ -233,6 +238,7 @@ module drive_port_tb;
             zero_half_requests++;
           end
           m_drv = m_pair;
+          m_play_half = m_next_half;
           m_fetch_pending = 1'b1;
         end
         requests++;
@@ -253,6 +259,7 @@ module drive_port_tb;
 
       // waiting and arming
       if (flush) begin
+        m_play_half     = 1'b0;
         m_waiting       = 1'b1;
         m_next_half     = 1'b0;
         m_next_index    = 8'd0;
