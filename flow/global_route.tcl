@@ -1,9 +1,10 @@
 # ROUTING LAYERS
 # The placer reads these adjustments too, and then over-inflates cells, so
-# they are set here and not in the floorplan.
+# they are set here and not in the floorplan. Met1 keeps the most back,
+# because the cell pins take much of it in the central channel.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
