@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Setup slack is at the slow corner (ss_100C_1v60, 0.4 ns
+uncertainty, 5% derates) and hold slack at the fast corner, both with ideal clocks until the tree is
+built. Overflow is that of a global route of the placed design, in tracks. Area is the standard-cell
+area without taps, with its utilization of the rows that may hold cells. Each run has a record of its
+own beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place_01
+     - detailed placement
+     - 0.664
+     - 0
+     - 0.112
+     - 3,581 :sup:`a`
+     - not run
+     - not kept
+   * - place_02
+     - detailed placement
+     - 0.571
+     - 0
+     - 0.043
+     - not run
+     - not run
+     - not kept
+   * - place_03
+     - detailed placement
+     - 0.691
+     - 0
+     - 0.043
+     - 264
+     - not run
+     - 588,353 (57.6%)
+
+:sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
