@@ -1,6 +1,6 @@
 // Spectral phase sequencer that averages, corrects and refactors every bin over the MAC lanes.
 module bin_sequencer #(
-  parameter int MAC_LANES = 2
+  parameter int MAC_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

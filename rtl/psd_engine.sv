@@ -2,7 +2,7 @@
 module psd_engine
   import psd_pkg::*;
 #(
-  parameter int MAC_LANES = 2
+  parameter int MAC_LANES = 1
 ) (
   input  logic        clk,
   input  logic        scan_clk,
