@@ -33,7 +33,11 @@ set_keep_registers
 
 # DESIGN
 set_thread_count 8
-read_rtl -top psd_engine -parameter MAC_LANES=$mac_lanes {*}$rtl_files
+set parameters {}
+if {$mac_lanes ne "-"} {
+  lappend parameters -parameter MAC_LANES=$mac_lanes
+}
+read_rtl -top psd_engine {*}$parameters {*}$rtl_files
 link_design
 read_sdc -read_dir /opt/signoff $sdc_file
 

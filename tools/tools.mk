@@ -9,7 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME PDK_ROOT
 
 # SYNTHESIS
-MAC_LANES ?= 2
+# MAC_LANES is left to the RTL's default unless given, as in `make synth MAC_LANES=2 SYNTH_DIR=...`.
+MAC_LANES ?=
 SYNTH_DIR ?= build/psd_engine/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/psd_engine.v
 SYNTH_SDC ?= constraints/flow.sdc
@@ -18,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json $(SRAM_LIB) $(SRAM_LEF)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(MAC_LANES) $(SYNTH_SDC) $(SRAM_LIB) $(SRAM_LEF) $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(or $(MAC_LANES),-) $(SYNTH_SDC) $(SRAM_LIB) $(SRAM_LEF) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/area.txt
@@ -40,7 +41,7 @@ equiv: $(SYNTH_NETLIST) $(SRAM_LIB)
 	test $(PLACED_ODB) -nt $(SYNTH_NETLIST) || (echo "equiv: $(PLACED_ODB) is older than $(SYNTH_NETLIST)"; exit 1)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top psd_engine -G MAC_LANES=$(MAC_LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	$(GATESYN) ref --top psd_engine $(if $(MAC_LANES),-G MAC_LANES=$(MAC_LANES)) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	PLACED_ODB=$(PLACED_ODB) EQUIV_NETLIST=$(EQUIV_DIR)/in/placed.v $(LAYPNR) -exit tools/equiv_netlist.tcl \
