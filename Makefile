@@ -11,7 +11,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 FLOW_CONFIG := flow/config.mk flow/macros.mk
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
   flow/scan_replace.tcl
-PLACE_SCRIPTS := flow/place_first.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+PLACE_SCRIPTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
   flow/place_report.tcl
 
 # FLOW
@@ -43,6 +43,13 @@ $(BUILD)/place/psd_engine.def: $(BUILD)/floorplan/psd_engine.def $(PLACE_SCRIPTS
 	cp $(ORFS_REPORTS)/place_*.rpt $(@D)/
 	$(call WRITE_DEF,$(PLACED_ODB),$@)
 
+$(BUILD)/cts/psd_engine.def: $(BUILD)/place/psd_engine.def flow/tie_padding.tcl flow/cts_repair.tcl
+	mkdir -p $(@D)
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/psd_engine.odb
+	cp $(ORFS_REPORTS)/cts_*.rpt $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
 $(BUILD)/place/congestion.rpt: $(BUILD)/place/psd_engine.def flow/congestion.tcl flow/global_route.tcl
 	PLACED_ODB=$(PLACED_ODB) CONGESTION_REPORT=$@ $(OPENROAD_EXE) -threads 8 -exit flow/congestion.tcl \
 	  > $(@D)/congestion.log 2>&1 || (tail -20 $(@D)/congestion.log; exit 1)
@@ -52,11 +59,14 @@ $(BUILD)/place/psd_engine.png: $(BUILD)/place/psd_engine.def flow/picture.tcl
 	  PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $@.log 2>&1
 	test -s $@
 
-.PHONY: floorplan place check-floorplan early-place
+.PHONY: floorplan place cts check-floorplan early-place
 floorplan: $(BUILD)/floorplan/psd_engine.def
 
 place: $(BUILD)/place/psd_engine.def $(BUILD)/place/congestion.rpt $(BUILD)/place/psd_engine.png
 	cat $(BUILD)/place/place_summary.rpt
+
+cts: $(BUILD)/cts/psd_engine.def
+	cat $(BUILD)/cts/cts_summary.rpt
 
 check-floorplan: $(BUILD)/place/psd_engine.def
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/psd_engine.def \

@@ -47,5 +47,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_first.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists and timing is repaired after that, in the hook.
+export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.15

@@ -8,5 +8,4 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2 in the kit's rules.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] tie_padding.tcl]
