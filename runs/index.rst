@@ -42,5 +42,21 @@ own beside this table.
      - 264
      - not run
      - 588,353 (57.6%)
+   * - place_04
+     - detailed placement
+     - 0.644
+     - 0
+     - 0.062
+     - 1,404
+     - not run
+     - 595,157 (58.2%)
+   * - cts_01
+     - clock tree, repaired
+     - 0.678
+     - 0
+     - 0.150
+     - not run
+     - not run
+     - not measured
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
