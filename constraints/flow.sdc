@@ -47,7 +47,9 @@ set_output_delay {*}$tester -min 0.0 [get_ports scan_out[*]]
 
 # RESET AND TEST MODE
 # rst_n and test_mode are asynchronous to both clocks. test_mode also reaches every clear through the reset
-# bypass. Each wire is bounded to 6 ns and keeps no hold check, because no clock launches it.
+# bypass. Each path is bounded to 6 ns. The zero input delays only give the timer start points, without
+# which it counts the synchronizer's first flop as unconstrained.
+set_input_delay {*}$outside 0.0 [get_ports {rst_n test_mode}]
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n test_mode}]
 # rst_n and test_mode have no launching clock, so a hold check would be fictitious.
 set_false_path -hold -from [get_ports {rst_n test_mode}]
