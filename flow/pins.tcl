@@ -33,7 +33,17 @@ set north_box [macro_box $block {u_coef_ram[./]*}]
 set frontage_y0 [expr {[$south_box yMax] / double($dbu)}]
 set frontage_y1 [expr {[$north_box yMin] / double($dbu)}]
 set middle_y [expr {($frontage_y0 + $frontage_y1) / 2}]
-set pitch 2.72
+
+# The north half of the east frontage holds the response link, the rev B
+# drive slots and a gap of one slot. Pins are four met3 tracks apart, or
+# three where that does not fit.
+set met3_pitch [expr {[[[ord::get_db_tech] findLayer met3] getPitch] / double($dbu)}]
+set north_slots 70
+set tracks [expr {min(4, int(($frontage_y1 - $middle_y) / ($north_slots * $met3_pitch)))}]
+if { $tracks < 3 } {
+  utl::error FLW 815 "The east frontage is too short for the response link and the rev B slots."
+}
+set pitch [expr {$tracks * $met3_pitch}]
 
 # INPUT LINK, WEST EDGE
 set input_link [concat in_valid in_ready [bus_bits in_data 32]]
