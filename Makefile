@@ -5,14 +5,36 @@ PLACED_ODB := $(BUILD)/place/psd_engine.odb
 
 include flow/macros.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-FLOW_CONFIG := flow/config.mk flow/macros.mk
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds the checksums of one stage's inputs and is rewritten only
+# when they differ.
+STAMPS := $(BUILD)/stamps
+FLOORPLAN_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(SRAM_LIB) $(SRAM_LEF) \
+  flow/config.mk flow/macros.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
   flow/scan_replace.tcl
-PLACE_SCRIPTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
-  flow/place_report.tcl
+PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl
+CTS_INPUTS := flow/tie_padding.tcl flow/cts_repair.tcl
+CONGESTION_INPUTS := flow/congestion.tcl flow/global_route.tcl flow/tie_padding.tcl
+PICTURE_INPUTS := flow/picture.tcl
+
+$(STAMPS)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+$(STAMPS)/place.sha256: $(PLACE_INPUTS) FORCE
+$(STAMPS)/cts.sha256: $(CTS_INPUTS) FORCE
+$(STAMPS)/congestion.sha256: $(CONGESTION_INPUTS) FORCE
+$(STAMPS)/picture.sha256: $(PICTURE_INPUTS) FORCE
+$(STAMPS)/%.sha256:
+	mkdir -p $(@D)
+	sha256sum $(filter-out FORCE,$^) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 # FLOW
 # The flow starts from the synthesized netlist and the flow SDC, copied in as
@@ -29,32 +51,31 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/floorplan/psd_engine.def: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc \
-    $(SRAM_LIB) $(SRAM_LEF) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS)
+$(BUILD)/floorplan/psd_engine.def: $(STAMPS)/floorplan.sha256
 	mkdir -p $(@D)
 	$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_RESULTS)/1_synth.odb)
 	$(ORFS) do-floorplan
 	$(call WRITE_DEF,$(ORFS_RESULTS)/2_floorplan.odb,$@)
 
-$(BUILD)/place/psd_engine.def: $(BUILD)/floorplan/psd_engine.def $(PLACE_SCRIPTS)
+$(BUILD)/place/psd_engine.def: $(BUILD)/floorplan/psd_engine.def $(STAMPS)/place.sha256
 	mkdir -p $(@D)
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $(PLACED_ODB)
 	cp $(ORFS_REPORTS)/place_*.rpt $(@D)/
 	$(call WRITE_DEF,$(PLACED_ODB),$@)
 
-$(BUILD)/cts/psd_engine.def: $(BUILD)/place/psd_engine.def flow/tie_padding.tcl flow/cts_repair.tcl
+$(BUILD)/cts/psd_engine.def: $(BUILD)/place/psd_engine.def $(STAMPS)/cts.sha256
 	mkdir -p $(@D)
 	$(ORFS) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/psd_engine.odb
 	cp $(ORFS_REPORTS)/cts_*.rpt $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
-$(BUILD)/place/congestion.rpt: $(BUILD)/place/psd_engine.def flow/congestion.tcl flow/global_route.tcl
+$(BUILD)/place/congestion.rpt: $(BUILD)/place/psd_engine.def $(STAMPS)/congestion.sha256
 	PLACED_ODB=$(PLACED_ODB) CONGESTION_REPORT=$@ $(OPENROAD_EXE) -threads 8 -exit flow/congestion.tcl \
 	  > $(@D)/congestion.log 2>&1 || (tail -20 $(@D)/congestion.log; exit 1)
 
-$(BUILD)/place/psd_engine.png: $(BUILD)/place/psd_engine.def flow/picture.tcl
+$(BUILD)/place/psd_engine.png: $(BUILD)/place/psd_engine.def $(STAMPS)/picture.sha256
 	TECH_LEF=$(word 1,$(PLATFORM_LEFS)) SC_LEF=$(word 2,$(PLATFORM_LEFS)) ADDITIONAL_LEFS=$(SRAM_LEF) \
 	  PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $@.log 2>&1
 	test -s $@
