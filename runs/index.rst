@@ -58,5 +58,21 @@ own beside this table.
      - not run
      - not run
      - not measured
+   * - place_05
+     - detailed placement
+     - 0.575
+     - 0
+     - 0.133
+     - 64
+     - not run
+     - 451,616 (57.4%)
+   * - cts_02
+     - clock tree, repaired
+     - 0.416
+     - 0
+     - 0.152
+     - not run
+     - not run
+     - not measured
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
