@@ -20,12 +20,14 @@ FLOORPLAN_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(
   flow/scan_replace.tcl
 PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl
 CTS_INPUTS := flow/tie_padding.tcl flow/cts_repair.tcl
+GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl
 CONGESTION_INPUTS := flow/congestion.tcl flow/global_route.tcl flow/tie_padding.tcl
 PICTURE_INPUTS := flow/picture.tcl
 
 $(STAMPS)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 $(STAMPS)/place.sha256: $(PLACE_INPUTS) FORCE
 $(STAMPS)/cts.sha256: $(CTS_INPUTS) FORCE
+$(STAMPS)/grt.sha256: $(GRT_INPUTS) FORCE
 $(STAMPS)/congestion.sha256: $(CONGESTION_INPUTS) FORCE
 $(STAMPS)/picture.sha256: $(PICTURE_INPUTS) FORCE
 $(STAMPS)/%.sha256:
@@ -71,6 +73,13 @@ $(BUILD)/cts/psd_engine.def: $(BUILD)/place/psd_engine.def $(STAMPS)/cts.sha256
 	cp $(ORFS_REPORTS)/cts_*.rpt $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
+$(BUILD)/grt/psd_engine.def: $(BUILD)/cts/psd_engine.def $(STAMPS)/grt.sha256
+	mkdir -p $(@D)
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/psd_engine.odb
+	cp $(ORFS_REPORTS)/grt_antennas.rpt $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
 $(BUILD)/place/congestion.rpt: $(BUILD)/place/psd_engine.def $(STAMPS)/congestion.sha256
 	PLACED_ODB=$(PLACED_ODB) CONGESTION_REPORT=$@ $(OPENROAD_EXE) -threads 8 -exit flow/congestion.tcl \
 	  > $(@D)/congestion.log 2>&1 || (tail -20 $(@D)/congestion.log; exit 1)
@@ -80,7 +89,7 @@ $(BUILD)/place/psd_engine.png: $(BUILD)/place/psd_engine.def $(STAMPS)/picture.s
 	  PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $@.log 2>&1
 	test -s $@
 
-.PHONY: floorplan place cts check-floorplan early-place
+.PHONY: floorplan place cts global-route check-floorplan early-place
 floorplan: $(BUILD)/floorplan/psd_engine.def
 
 place: $(BUILD)/place/psd_engine.def $(BUILD)/place/congestion.rpt $(BUILD)/place/psd_engine.png
@@ -88,6 +97,8 @@ place: $(BUILD)/place/psd_engine.def $(BUILD)/place/congestion.rpt $(BUILD)/plac
 
 cts: $(BUILD)/cts/psd_engine.def
 	cat $(BUILD)/cts/cts_summary.rpt
+
+global-route: $(BUILD)/grt/psd_engine.def
 
 check-floorplan: $(BUILD)/place/psd_engine.def
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/psd_engine.def \
