@@ -74,5 +74,15 @@ own beside this table.
      - not run
      - not run
      - not measured
+   * - grt_01
+     - global route, repaired
+     - -0.164
+     - -10.11
+     - 0.151
+     - 206
+     - not run
+     - 474,769 :sup:`b`
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
+
+:sup:`b` With taps, as the flow reports it.
