@@ -18,7 +18,11 @@ proc draw_picture { } {
 
   set block [ord::get_db_block]
   set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-  save_image -resolution [expr {$width / 1200.0}] $::env(PICTURE_PNG)
+  set pixels 1200
+  if {[info exists ::env(PICTURE_PIXELS)]} {
+    set pixels $::env(PICTURE_PIXELS)
+  }
+  save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
 }
 
 gui::show draw_picture false
