@@ -26,9 +26,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # SLEW
-# The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner, and its
-# other inputs to 0.5 ns. The run-time view drops the first figure, and every net is held to 0.5 ns instead.
-set_max_transition 0.5 [current_design]
+# Cells keep the kit's own 1.5 ns. The SRAM view limits its address and mask pins to 0.04 ns, which no
+# cell meets at the slow corner, so sign-off holds those pins to this figure instead. The flow's run-time
+# SRAM view holds them to 0.5 ns, the limit that the view gives its other inputs.
+set_max_transition 1.5 [current_design]
 
 # INPUT LINK, DRIVE STROBE AND RESPONSE READY
 set outside [at_mean_arrival clk]

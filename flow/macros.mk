@@ -1,8 +1,8 @@
 # SRAM VIEWS
-# The router and the timer read run-time copies of the kit's SRAM views. The Liberty copy drops the 0.04 ns
-# slew limit on the address and mask pins, which no cell meets at the slow corner and which stops repair.
-# The constraints set a real limit there instead. The LEF copy gives every input pin a gate area, so that
-# antenna repair sees the nets that end on the macro.
+# The flow reads run-time copies of the kit's SRAM views. The Liberty copy raises the 0.04 ns slew limit on
+# the address and mask pins, which no cell meets at the slow corner and which stops repair, to 0.5 ns, the
+# view's own limit on its other inputs. The LEF copy gives every input pin a gate area, so that antenna
+# repair sees the nets that end on the macro.
 PDK_ROOT ?= /opt/pdk
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -12,8 +12,9 @@ SRAM_LEF := $(SRAM_VIEWS)/$(SRAM_NAME).lef
 
 $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib flow/macros.mk
 	mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@.tmp
 	test $$(grep -c 'max_transition *: *0\.04' $<) -eq 3
+	test $$(grep -c 'max_transition : 0\.5 ;' $@.tmp) -eq 3
 	! grep -q 'max_transition *: *0\.04' $@.tmp
 	mv $@.tmp $@
 

@@ -20,7 +20,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr*", "*u_macro/wmask*"]
-reason = "The SRAM view limits these pins to 0.04 ns, which no kit cell meets at the slow corner. The constraints hold every net to 0.5 ns, the limit that the view gives its other inputs."
+reason = "The SRAM view limits these pins to 0.04 ns, which no kit cell meets at the slow corner. The constraints hold them to the 1.5 ns of the kit cells, and the flow repairs them to 0.5 ns through its run-time SRAM view, the limit that the view gives its other inputs."
 
 [[inserted]]
 hold = { scan_en = 0 }
