@@ -16,7 +16,17 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/psd_engine.v
 SYNTH_SDC ?= constraints/flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json $(SRAM_LIB) $(SRAM_LEF)
+# Synthesis runs again only when the content of its inputs or the lane count changes.
+$(SYNTH_DIR)/inputs.sha256: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json $(SRAM_LIB) $(SRAM_LEF) FORCE
+	mkdir -p $(@D)
+	sha256sum $(filter-out FORCE,$^) > $@.new
+	echo "MAC_LANES $(MAC_LANES)" >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(or $(MAC_LANES),-) $(SYNTH_SDC) $(SRAM_LIB) $(SRAM_LEF) $(RTL_FILES) \
