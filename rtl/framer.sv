@@ -40,6 +40,10 @@ module framer (
   logic       last_pair;
   logic [8:0] pair_count;             // pairs since START, 0..511
   logic [8:0] frame_index;            // pairs since the last frame end
+  logic [8:0] frame_index_next;
+  logic       answer_pending_next;
+  logic       guard_active_next;
+  logic       progress_stale_next;
 
   // CLOCK GATE
   assign clock_enable = (sample_valid & permit) | start | loop_start | frame_skip | frame_end | progress_stale;
@@ -54,9 +58,19 @@ module framer (
   // RING GUARD
   // Progress from the previous loop may still read 256 for a few cycles after loop_start, so the guard
   // blocks until the transform engine has visibly restarted stage 1.
+  // The permit is registered from the next state of the guard, so the ring request starts at a flop.
+  // It sees progress one cycle late, which can only hold a pair back, because progress falls only
+  // while a pending answer or progress_stale already blocks the ring.
   assign stage1_reset_seen = ~stage1_done & ~stage1_progress[8];
-  assign stage1_clear      = stage1_done | stage1_progress[8] | (stage1_progress > frame_index);
-  assign permit            = ~answer_pending & (~guard_active | (~progress_stale & stage1_clear));
+  assign stage1_clear      = stage1_done | stage1_progress[8] | (stage1_progress > frame_index_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      permit <= 1'b1;
+    end else begin
+      permit <= ~answer_pending_next & (~guard_active_next | (~progress_stale_next & stage1_clear));
+    end
+  end
 
   // RING WRITE
   assign ring_req     = sample_valid & permit;
@@ -96,15 +110,20 @@ module framer (
         end
       end
 
-      if (start || (accept && last_pair)) begin
-        frame_index <= 9'd0;
-      end else if (accept && frame_index != 9'd256) begin
-        frame_index <= frame_index + 9'd1;
-      end
+      frame_index <= frame_index_next;
 
       if (accept && last_pair) begin
         frame_base <= write_pointer + 9'd1;
       end
+    end
+  end
+
+  always_comb begin
+    frame_index_next = frame_index;
+    if (start || (accept && last_pair)) begin
+      frame_index_next = 9'd0;
+    end else if (accept && frame_index != 9'd256) begin
+      frame_index_next = frame_index + 9'd1;
     end
   end
 
@@ -116,23 +135,32 @@ module framer (
       guard_active   <= 1'b0;
       progress_stale <= 1'b0;
     end else begin
-      if (accept && last_pair) begin
-        answer_pending <= 1'b1;
-      end else if (start || loop_start || frame_skip) begin
-        answer_pending <= 1'b0;
-      end
+      answer_pending <= answer_pending_next;
+      guard_active   <= guard_active_next;
+      progress_stale <= progress_stale_next;
+    end
+  end
 
-      if (loop_start) begin
-        guard_active <= 1'b1;
-      end else if (start || frame_skip) begin
-        guard_active <= 1'b0;
-      end
+  always_comb begin
+    answer_pending_next = answer_pending;
+    if (accept && last_pair) begin
+      answer_pending_next = 1'b1;
+    end else if (start || loop_start || frame_skip) begin
+      answer_pending_next = 1'b0;
+    end
 
-      if (loop_start) begin
-        progress_stale <= 1'b1;
-      end else if (start || frame_skip || stage1_reset_seen) begin
-        progress_stale <= 1'b0;
-      end
+    guard_active_next = guard_active;
+    if (loop_start) begin
+      guard_active_next = 1'b1;
+    end else if (start || frame_skip) begin
+      guard_active_next = 1'b0;
+    end
+
+    progress_stale_next = progress_stale;
+    if (loop_start) begin
+      progress_stale_next = 1'b1;
+    end else if (start || frame_skip || stage1_reset_seen) begin
+      progress_stale_next = 1'b0;
     end
   end
 
