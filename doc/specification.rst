@@ -92,6 +92,14 @@ Wrappers keep the kit cells and macros apart from the logic: ``sram_512x32`` for
 ``clock_gate`` for each unit clock gate, ``clock_mux`` for the scan clock selection and ``reset_sync``
 for the reset synchronizer.
 
+MAC lanes
+---------
+
+The first synthesis of the full design gave 43,039 cells with two MAC lanes and 32,682 with one (before
+scan). One lane is nearest the planned 36,000 cells, so ``MAC_LANES`` is 1. The spectral phase then takes
+about 6,200 cycles and the loop 16,679 cycles in the workload run, inside the 23,000 cycles allowed for
+one lane.
+
 Loop budget
 -----------
 
@@ -180,9 +188,56 @@ pins then face the central east-west channel, which holds most of the logic.
 * Utilization is the standard-cell area of the scan-inserted netlist over the core area that may hold
   standard cells: the core less the macros with their halos and the data channels, which carry soft
   blockages. It is 46% at the floorplan.
-* With about 0.50 mm2 of cells the central channel is about 460 um tall and the core about 2,330 um by
-  1,825 um, of which the macros take 2.85 mm2. The outline is fixed from the first synthesis's area and
-  is recorded here at RTL freeze.
+* The plan estimated 0.50 mm2 of cells, a central channel of about 460 um and a core of about 2,330 um by
+  1,825 um. With one MAC lane the scan-inserted netlist is 0.36 mm2 at the floorplan, so the central
+  channel shrinks to 366.4 um. The width is set by the macro rows and their channels, and the height by
+  the 46% rule.
+
+Outline and channels as built (run record place_05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Built
+     - Reason for the difference
+   * - die
+     - about 2,330 x 1,825 um
+     - 2,295.40 x 1,759.84 um (ratio 1.30)
+     - one MAC lane, 0.36 mm2 of cells
+   * - core
+     - 
+     - (11.04, 13.60) to (2,284.36, 1,746.24)
+     - 
+   * - central channel
+     - about 460 um
+     - 366.4 um
+     - from 46% over the rows that may hold cells
+   * - utilization at the floorplan
+     - 46%
+     - 46.1% (362,740 um2 over 786,981 um2)
+     - 
+   * - pair data channels
+     - 56 um
+     - 56 um
+     - 
+   * - clock and test channel
+     - 66 um
+     - 69.80 um
+     - 66 um puts one macro edge 3.9 um into a 6.9 um global-route tile, where SRAM edges have overflowed;
+       69.80 um is ten tiles plus 0.8 um
+   * - gap behind the transform RAM
+     - 30 um
+     - 35.52 um
+     - one tapped row strip of 14 um between the 10 um halos, because the 32 port-1 read pins broke
+       their 28 fF limit with no rows beside them
+   * - other back gaps
+     - closed to the halo
+     - 14.82 and 21.72 um
+     - 10 um halos, rounded so that every data edge sits on a global-route tile
+
+The outline is recorded at RTL freeze, which has not been declared.
 
 Pins:
 
