@@ -17,6 +17,7 @@ module drive_port (
   output logic        out_req,
   output logic [8:0]  out_addr,
   input  logic        out_gnt,
+  output logic        out_claim,          // the port may read the output RAM in the next cycle
   input  logic [31:0] out_rdata,
 
   output logic [1:0]  half_free,
@@ -43,8 +44,14 @@ module drive_port (
   logic       first_pair;
   logic       fetch_zero;
   logic       fetch_step;
-  logic       fetch_read;
   logic [1:0] clear_committed;
+  logic       waiting_new;
+  logic       next_half_new;
+  logic [7:0] next_index_new;
+  logic       zero_half_new;
+  logic       fetch_pending_new;
+  logic       fetch_zero_new;
+  logic [1:0] committed_new;
 
   // PREFETCH PIPELINE
   logic [2:0]         read_shift;
@@ -101,10 +108,12 @@ module drive_port (
   assign first_pair = (next_index == 8'd0);
   assign fetch_zero = first_pair ? ~committed[next_half] : zero_half;
   assign fetch_step = fetch_pending & ~waiting & ~flush & (fetch_zero | out_gnt);
-  assign fetch_read = fetch_pending & ~waiting & ~fetch_zero;
 
-  assign out_req  = fetch_read;
-  assign out_addr = {next_half, next_index};
+  assign out_addr   = {next_half, next_index};
+
+  // The port reads only in the cycle after request_d2 and is never refused, so another requester
+  // can keep clear of that cycle one cycle ahead.
+  assign out_claim = request_d2;
 
   always_comb begin
     clear_committed = 2'b00;
@@ -113,58 +122,86 @@ module drive_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting       <= 1'b1;
-      next_half     <= 1'b0;
-      next_index    <= 8'd0;
-      zero_half     <= 1'b1;
-      fetch_pending <= 1'b0;
-    end else if (flush) begin
-      waiting       <= 1'b1;
-      next_half     <= 1'b0;
-      next_index    <= 8'd0;
-      zero_half     <= 1'b1;
-      fetch_pending <= 1'b0;
+  always_comb begin
+    waiting_new       = waiting;
+    next_half_new     = next_half;
+    next_index_new    = next_index;
+    zero_half_new     = zero_half;
+    fetch_pending_new = fetch_pending;
+
+    if (flush) begin
+      waiting_new       = 1'b1;
+      next_half_new     = 1'b0;
+      next_index_new    = 8'd0;
+      zero_half_new     = 1'b1;
+      fetch_pending_new = 1'b0;
     end else if (arm) begin
       // The pair register already holds zero, which stands for pair 0 of the unwritten half 0.
-      waiting    <= 1'b0;
-      next_half  <= 1'b0;
-      next_index <= 8'd1;
-      zero_half  <= 1'b1;
+      waiting_new    = 1'b0;
+      next_half_new  = 1'b0;
+      next_index_new = 8'd1;
+      zero_half_new  = 1'b1;
     end else begin
       if (request_d2 && !waiting) begin
-        fetch_pending <= 1'b1;
+        fetch_pending_new = 1'b1;
       end else if (fetch_step) begin
-        fetch_pending <= 1'b0;
+        fetch_pending_new = 1'b0;
       end
 
       if (fetch_step) begin
-        next_index <= next_index + 8'd1;
+        next_index_new = next_index + 8'd1;
         if (next_index == 8'd255) begin
-          next_half <= ~next_half;
+          next_half_new = ~next_half;
         end
         if (first_pair) begin
-          zero_half <= ~committed[next_half];
+          zero_half_new = ~committed[next_half];
         end
       end
     end
   end
 
-  // COMMITTED FLAGS
+  // The read request is decoded from the next state, so the output RAM select starts at a flop.
+  assign fetch_zero_new = (next_index_new == 8'd0) ? ~committed_new[next_half_new] : zero_half_new;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      committed <= 2'b00;
-    end else if (flush) begin
-      committed <= 2'b00;
+      waiting       <= 1'b1;
+      next_half     <= 1'b0;
+      next_index    <= 8'd0;
+      zero_half     <= 1'b1;
+      fetch_pending <= 1'b0;
+      out_req       <= 1'b0;
+    end else begin
+      waiting       <= waiting_new;
+      next_half     <= next_half_new;
+      next_index    <= next_index_new;
+      zero_half     <= zero_half_new;
+      fetch_pending <= fetch_pending_new;
+      out_req       <= fetch_pending_new & ~waiting_new & ~fetch_zero_new;
+    end
+  end
+
+  // COMMITTED FLAGS
+  always_comb begin
+    committed_new = committed;
+    if (flush) begin
+      committed_new = 2'b00;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (clear_committed[h]) begin
-          committed[h] <= 1'b0;
+          committed_new[h] = 1'b0;
         end else if (commit && commit_half == h[0]) begin
-          committed[h] <= 1'b1;
+          committed_new[h] = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed <= 2'b00;
+    end else begin
+      committed <= committed_new;
     end
   end
 
@@ -189,7 +226,7 @@ module drive_port (
       second_stage <= 1'b0;
       pack_stage   <= 1'b0;
     end else begin
-      read_shift   <= {read_shift[1:0], fetch_read & out_gnt};
+      read_shift   <= {read_shift[1:0], out_req & out_gnt};
       scale_stage  <= read_shift[2];
       second_stage <= scale_stage;
       pack_stage   <= second_stage;

@@ -342,6 +342,7 @@ module psd_engine
   logic [31:0] synth_out_wdata;
   logic [3:0]  synth_out_wmask;
   logic        synth_out_gnt;
+  logic        port_out_claim;
 
   drive_synth u_drive_synth (
     .clk          (core_clk),
@@ -405,6 +406,7 @@ module psd_engine
     .out_req     (port_out_req),
     .out_addr    (port_out_addr),
     .out_gnt     (port_out_req),
+    .out_claim   (port_out_claim),
     .out_rdata   (ram_rdata[TABLE_OUTPUT]),
     .half_free   (half_free),
     .committed   (committed),
