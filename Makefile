@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(
   flow/config.mk flow/macros.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl \
   flow/scan_replace.tcl
 PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl
-CTS_INPUTS := flow/tie_padding.tcl flow/cts_repair.tcl
+CTS_INPUTS := flow/tie_padding.tcl flow/cts.tcl
 GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl
 CONGESTION_INPUTS := flow/congestion.tcl flow/global_route.tcl flow/tie_padding.tcl
 PICTURE_INPUTS := flow/picture.tcl
@@ -68,7 +68,8 @@ $(BUILD)/place/psd_engine.def: $(BUILD)/floorplan/psd_engine.def $(STAMPS)/place
 
 $(BUILD)/cts/psd_engine.def: $(BUILD)/place/psd_engine.def $(STAMPS)/cts.sha256
 	mkdir -p $(@D)
-	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/psd_engine.odb
 	cp $(ORFS_REPORTS)/cts_*.rpt $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)

@@ -7,7 +7,7 @@ export DESIGN_NAME = psd_engine
 export DESIGN_NICKNAME = psd_engine
 export PLATFORM = sky130hd
 export WORK_HOME = $(BUILD_DIR)/orfs
-export NUM_CORES ?= 8
+export NUM_CORES = 8
 
 # SYNTHESIS HAND-OFF
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/psd_engine.v
@@ -51,11 +51,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # CLOCK TREE
-# Port budgets count from the mean clock arrival, so the SDC is read again
-# once the tree exists and timing is repaired after that, in the hook.
-export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
+# The tree, the second reading of the SDC and the repair after it are one
+# script of our own (flow/cts.tcl), which the Makefile runs in place of the
+# stock step. Port budgets count from the mean clock arrival, so the SDC is
+# read again under a name of its own once the tree exists.
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 
