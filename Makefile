@@ -90,6 +90,33 @@ $(BUILD)/place/psd_engine.png: $(BUILD)/place/psd_engine.def $(STAMPS)/picture.s
 	  PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $@.log 2>&1
 	test -s $@
 
+# CLOCK REPORT
+# Insertion and skew over every register and SRAM clock pin, one timer session
+# for each corner. A stage's DEF is read with placement estimates unless
+# CLOCK_SPEF_DIR holds an extracted SPEF for each corner, named as the corner's
+# Liberty file ends.
+CLOCK_STAGE ?= cts
+CLOCK_DIR = $(BUILD)/clock/$(CLOCK_STAGE)
+CLOCK_SPEF_DIR ?=
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CORNER_slow := ss_100C_1v60
+CORNER_typical := tt_025C_1v80
+CORNER_fast := ff_n40C_1v95
+
+$(CLOCK_DIR)/%.txt: $(BUILD)/$(CLOCK_STAGE)/psd_engine.def scripts/clock_report.tcl constraints/func.sdc FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	CLOCK_CORNER=$* CLOCK_DEF=$< CLOCK_SDC=constraints/func.sdc CLOCK_OUT=$@.new \
+	  CLOCK_LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_$*).lib $(SRAM_LIB)" \
+	  CLOCK_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" CLOCK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(CORNER_$*).spef) \
+	  openroad -threads 4 -exit scripts/clock_report.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.new $@
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DIR)/slow.txt $(CLOCK_DIR)/typical.txt $(CLOCK_DIR)/fast.txt
+	python3 scripts/clock_report.py $^
+
 .PHONY: floorplan place cts global-route check-floorplan early-place
 floorplan: $(BUILD)/floorplan/psd_engine.def
 
