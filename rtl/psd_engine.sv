@@ -341,7 +341,6 @@ module psd_engine
   logic [8:0]  synth_out_addr;
   logic [31:0] synth_out_wdata;
   logic [3:0]  synth_out_wmask;
-  logic        synth_out_gnt;
   logic        port_out_claim;
 
   drive_synth u_drive_synth (
@@ -383,7 +382,7 @@ module psd_engine
     .out_addr     (synth_out_addr),
     .out_wdata    (synth_out_wdata),
     .out_wmask    (synth_out_wmask),
-    .out_gnt      (synth_out_gnt),
+    .out_claim    (port_out_claim),
     .out_rdata    (ram_rdata[TABLE_OUTPUT])
   );
 
@@ -413,8 +412,6 @@ module psd_engine
     .play_half   (play_half),
     .port_waiting()
   );
-
-  assign synth_out_gnt = synth_out_req & ~port_out_req;
 
   // LOOP SEQUENCER
   loop_sequencer u_loop_sequencer (

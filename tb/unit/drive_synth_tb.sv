@@ -47,7 +47,7 @@ module drive_synth_tb;
   logic [8:0]  out_addr;
   logic [31:0] out_wdata;
   logic [3:0]  out_wmask;
-  logic        out_gnt;
+  logic        out_claim;
 
   logic [31:0] rdata [4];             // port 0 read data: transform, coef, factor, output
   logic [31:0] tr1_rdata;
@@ -91,7 +91,7 @@ module drive_synth_tb;
     .out_addr      (out_addr),
     .out_wdata     (out_wdata),
     .out_wmask     (out_wmask),
-    .out_gnt       (out_gnt),
+    .out_claim     (out_claim),
     .out_rdata     (rdata[3])
   );
 
@@ -108,6 +108,7 @@ module drive_synth_tb;
   logic        bench_we [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic [8:0]  bench_addr [4];
   logic [31:0] bench_wdata [4];
+  logic        port_claim = 1'b0;
   logic        port_req = 1'b0;
   logic [8:0]  port_addr = 9'd0;
 
@@ -131,7 +132,7 @@ module drive_synth_tb;
     ram_addr[FACTOR]     = bench_own[FACTOR] ? bench_addr[FACTOR] : factor_addr;
     ram_wdata[FACTOR]    = bench_wdata[FACTOR];
 
-    out_gnt = out_req & ~port_req & ~bench_own[OUTPUT];
+    out_claim = port_claim & ~bench_own[OUTPUT];
     if (port_req && !bench_own[OUTPUT]) begin
       ram_en[OUTPUT]    = 1'b1;
       ram_we[OUTPUT]    = 1'b0;
@@ -351,7 +352,7 @@ module drive_synth_tb;
   // MONITORS
   // Same-address read on port 1 and write on port 0 in one cycle is undefined in the macro.
   int   tail_reads;
-  int   refused;
+  int   port_reads;
   logic tail_copy_active = 1'b0;
 
   always @(posedge clk) begin
@@ -362,8 +363,11 @@ module drive_synth_tb;
       if (tr1_en && tr1_addr[8]) begin
         tail_reads++;
       end
-      if (out_req && !out_gnt) begin
-        refused++;
+      if (port_req && !bench_own[OUTPUT]) begin
+        port_reads++;
+        if (out_req) begin
+          fail("output request in a cycle that the drive port reads");
+        end
       end
       if (tail_progress > 9'(tail_reads) && tail_copy_active) begin
         fail("tail progress ahead of the reads");
@@ -371,18 +375,21 @@ module drive_synth_tb;
     end
   end
 
-  // Drive port stand-in: one read every 16 to 30 cycles while enabled.
+  // Drive port stand-in: one read every 16 to 30 cycles while enabled, announced one cycle ahead.
   logic port_on = 1'b0;
 
   initial begin
     forever begin
       cycle();
       if (port_on) begin
-        port_req  = 1'b1;
-        port_addr = 9'($urandom);
+        port_claim = 1'b1;
+        cycle();
+        port_claim = 1'b0;
+        port_req   = 1'b1;
+        port_addr  = 9'($urandom);
         cycle();
         port_req = 1'b0;
-        repeat ($urandom_range(15, 29)) cycle();
+        repeat ($urandom_range(14, 28)) cycle();
       end
     end
   end
@@ -459,7 +466,9 @@ module drive_synth_tb;
     bench_own[OUTPUT]    = 1'b0;
   endtask
 
+  // The unit's last request leaves its registers in the cycle of the done pulse.
   task automatic claim_rams();
+    cycle();
     bench_own[TRANSFORM] = 1'b1;
     bench_own[COEF]      = 1'b1;
     bench_own[FACTOR]    = 1'b1;
@@ -596,7 +605,7 @@ module drive_synth_tb;
     void'($urandom(seed));
     #1 rst_n = 1'b0;
     errors = 0;
-    refused = 0;
+    port_reads = 0;
     for (int i = 0; i < 4; i++) begin
       bench_addr[i]  = 9'd0;
       bench_wdata[i] = 32'h0;
@@ -641,7 +650,7 @@ module drive_synth_tb;
     xorshift_state = 32'h2545_f491;
     synthesis("synthesis 3 (after START)");
 
-    $display("output requests refused %0d", refused);
+    $display("drive port reads %0d", port_reads);
     $display("FIGURE tail_cycles %0d", cycles_tail);
     $display("FIGURE synth_cycles %0d", cycles_synth);
     $display("FIGURE overlap_cycles %0d", cycles_overlap);
