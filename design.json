@@ -32,8 +32,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=tables", "+test=overrun", "+test=backpressure",
-                 "+test=strobe", "+test=reset_mid", "+test=reset_min"]
+    "plusargs": ["+test=workload", "+test=tables", "+test=abort_phases", "+test=overrun",
+                 "+test=backpressure", "+test=strobe", "+test=burst", "+test=reset_mid", "+test=reset_min"]
   },
   "spec": "doc/specification.rst",
   "model": "model/psd_model.py",
