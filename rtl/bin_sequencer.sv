@@ -76,24 +76,24 @@ module bin_sequencer #(
   // data at T+4. Lower is word k, upper is word 256+k.
   localparam int DATA_DELAY = 4;
   localparam int TIME_TRANSFORM_READ = 0;
+  localparam int TIME_UNPACK = TIME_TRANSFORM_READ + DATA_DELAY + 1;
   localparam int TIME_SPECTRUM_LOWER_READ = 5;
   localparam int TIME_SPECTRUM_UPPER_READ = 6;
   localparam int TIME_SPECTRUM_LOWER_REREAD = 10;
   localparam int TIME_SPECTRUM_UPPER_REREAD = 11;
-  localparam int TIME_SPECTRUM_LOWER_WRITE = 14;
-  localparam int TIME_SPECTRUM_UPPER_WRITE = 15;
+  localparam int TIME_SPECTRUM_LOWER_WRITE = 15;
+  localparam int TIME_SPECTRUM_UPPER_WRITE = 16;
   localparam int TIME_REFERENCE_LOWER_READ = 10;
   localparam int TIME_REFERENCE_UPPER_READ = 11;
-  localparam int TIME_REFERENCE_UPPER_REREAD = 12;
-  localparam int TIME_INVERSE_LOWER_READ = 11;
-  localparam int TIME_INVERSE_UPPER_READ = 12;
-  localparam int TIME_FACTOR_LOWER_READ = 31;
-  localparam int TIME_FACTOR_UPPER_READ = 32;
-  localparam int TIME_FACTOR_DIAG11_WRITE = 66;
-  localparam int TIME_FACTOR_UPPER_WRITE = 69;
-  localparam int TIME_FACTOR_DIAG22_WRITE = 106;
-  localparam int TIME_ROOT_DIAG11 = 42;
-  localparam int TIME_ROOT_REMAINDER = 79;
+  localparam int TIME_INVERSE_LOWER_READ = 12;
+  localparam int TIME_INVERSE_UPPER_READ = 13;
+  localparam int TIME_FACTOR_LOWER_READ = 32;
+  localparam int TIME_FACTOR_UPPER_READ = 33;
+  localparam int TIME_FACTOR_DIAG11_WRITE = 67;
+  localparam int TIME_FACTOR_UPPER_WRITE = 70;
+  localparam int TIME_FACTOR_DIAG22_WRITE = 107;
+  localparam int TIME_ROOT_DIAG11 = 43;
+  localparam int TIME_ROOT_REMAINDER = 80;
   localparam int ROOT_LATENCY = 15;
 
   // LANE OPERATIONS
@@ -126,29 +126,29 @@ module bin_sequencer #(
 
   function automatic operation_t operation_at(input logic [4:0] phase);
     case (phase)
-      5'd5: operation_at = OP_POWER_A;
-      5'd6: operation_at = OP_POWER_B;
-      5'd10: operation_at = OP_AVERAGE_A;
-      5'd11: operation_at = OP_AVERAGE_B;
-      5'd17: operation_at = OP_T11_RE;
-      5'd18: operation_at = OP_T11_IM;
-      5'd19: operation_at = OP_T12_RE;
-      5'd20: operation_at = OP_T12_IM;
-      5'd21: operation_at = OP_T21_RE;
-      5'd22: operation_at = OP_T21_IM;
-      5'd23: operation_at = OP_T22_RE;
-      5'd0: operation_at = OP_T22_IM;
-      5'd1: operation_at = OP_C11;
-      5'd7: operation_at = OP_C22;
-      5'd8: operation_at = OP_C21_RE;
-      5'd9: operation_at = OP_C21_IM;
-      5'd13: operation_at = OP_DRIVE_A;
-      5'd14: operation_at = OP_DRIVE_B;
-      5'd4: operation_at = OP_DRIVE_C;
-      5'd12: operation_at = OP_ROOT_A;
-      5'd15: operation_at = OP_ROOT_B;
-      5'd2: operation_at = OP_REMAINDER;
-      5'd3: operation_at = OP_ROOT_C;
+      5'd6: operation_at = OP_POWER_A;
+      5'd7: operation_at = OP_POWER_B;
+      5'd11: operation_at = OP_AVERAGE_A;
+      5'd12: operation_at = OP_AVERAGE_B;
+      5'd18: operation_at = OP_T11_RE;
+      5'd19: operation_at = OP_T11_IM;
+      5'd20: operation_at = OP_T12_RE;
+      5'd21: operation_at = OP_T12_IM;
+      5'd22: operation_at = OP_T21_RE;
+      5'd23: operation_at = OP_T21_IM;
+      5'd0: operation_at = OP_T22_RE;
+      5'd1: operation_at = OP_T22_IM;
+      5'd2: operation_at = OP_C11;
+      5'd8: operation_at = OP_C22;
+      5'd9: operation_at = OP_C21_RE;
+      5'd10: operation_at = OP_C21_IM;
+      5'd14: operation_at = OP_DRIVE_A;
+      5'd15: operation_at = OP_DRIVE_B;
+      5'd5: operation_at = OP_DRIVE_C;
+      5'd13: operation_at = OP_ROOT_A;
+      5'd16: operation_at = OP_ROOT_B;
+      5'd3: operation_at = OP_REMAINDER;
+      5'd4: operation_at = OP_ROOT_C;
       default: operation_at = OP_IDLE;
     endcase
   endfunction
@@ -252,6 +252,17 @@ module bin_sequencer #(
   logic        root_request [MAC_LANES];
   logic [31:0] root_operand [MAC_LANES];
 
+  // SPECTRUM WORDS
+  // Spectrum data are registered as they arrive and meet the lane result one cycle later, so the
+  // wires from the spectrum RAMs end at flops. Their reads are scheduled one cycle early for this.
+  logic [31:0] spectrum0_word;
+  logic [31:0] spectrum1_word;
+
+  always_ff @(posedge clk) begin
+    spectrum0_word <= spectrum0_rdata;
+    spectrum1_word <= spectrum1_rdata;
+  end
+
   // RECIPROCAL SQUARE ROOT
   logic        root_start;
   logic [31:0] root_input;
@@ -349,6 +360,7 @@ module bin_sequencer #(
     logic signed [31:0] average_a;     // S'11, then S'22
     logic signed [31:0] average_b;     // Re S'21, then Im S'21
     logic [31:0]        reference_diag;
+    logic [31:0]        reference_cross;
     logic signed [15:0] e11;
     logic signed [15:0] e22;
     logic signed [15:0] e21_re;
@@ -543,18 +555,26 @@ module bin_sequencer #(
     );
 
     // UNPACK
+    // The two transform words are registered as they arrive and unpacked in the next cycle, so the
+    // wire from the transform RAM ends at a flop.
+    logic [31:0]        word_a;
+    logic [31:0]        word_b;
     logic signed [15:0] a_re;
     logic signed [15:0] a_im;
     logic signed [15:0] b_re;
     logic signed [15:0] b_im;
 
-    assign a_re = transform_rdata[15:0];
-    assign a_im = transform_rdata[31:16];
-    assign b_re = transform_p1_rdata[15:0];
-    assign b_im = transform_p1_rdata[31:16];
+    assign a_re = word_a[15:0];
+    assign a_im = word_a[31:16];
+    assign b_re = word_b[15:0];
+    assign b_im = word_b[31:16];
 
     always_ff @(posedge clk) begin
       if (phase == phase_of(TIME_TRANSFORM_READ + DATA_DELAY)) begin
+        word_a <= transform_rdata;
+        word_b <= transform_p1_rdata;
+      end
+      if (phase == phase_of(TIME_UNPACK)) begin
         x0_re <= 16'((17'(a_re) + 17'(b_re)) >>> 1);
         x0_im <= 16'((17'(a_im) - 17'(b_im)) >>> 1);
         x1_re <= 16'((17'(a_im) + 17'(b_im)) >>> 1);
@@ -566,6 +586,9 @@ module bin_sequencer #(
     always_ff @(posedge clk) begin
       if (phase == phase_of(TIME_REFERENCE_LOWER_READ + DATA_DELAY)) begin
         reference_diag <= reference_rdata;
+      end
+      if (phase == phase_of(TIME_REFERENCE_UPPER_READ + DATA_DELAY)) begin
+        reference_cross <= reference_rdata;
       end
       if (phase == phase_of(TIME_INVERSE_LOWER_READ + DATA_DELAY)) begin
         z11_re <= inverse0_rdata[15:0];
@@ -594,13 +617,13 @@ module bin_sequencer #(
     logic signed [31:0] average_b_next;
 
     // S' always lies between S and P because alpha is below 1, so the sum is taken without saturation.
-    assign average_a_next = $signed(spectrum0_rdata) + 32'(sum_first >>> 16);
-    assign average_b_next = $signed(spectrum1_rdata) + 32'(sum_second >>> 16);
+    assign average_a_next = $signed(spectrum0_word) + 32'(sum_first >>> 16);
+    assign average_b_next = $signed(spectrum1_word) + 32'(sum_second >>> 16);
 
     always_ff @(posedge clk) begin
       if (stage[4] == OP_POWER_A || stage[4] == OP_POWER_B) begin
-        difference_a <= 33'(sat32(sum_first)) - 33'($signed(spectrum0_rdata));
-        difference_b <= 33'(sat32(sum_second)) - 33'($signed(spectrum1_rdata));
+        difference_a <= 33'(sat32(sum_first)) - 33'($signed(spectrum0_word));
+        difference_b <= 33'(sat32(sum_second)) - 33'($signed(spectrum1_word));
       end
       if (stage[4] == OP_AVERAGE_A || stage[4] == OP_AVERAGE_B) begin
         average_a <= average_a_next;
@@ -619,8 +642,8 @@ module bin_sequencer #(
       end else begin
         error_diag = sat16(50'(reference_diag[31:16]) - 50'(average_a >>> 15));
       end
-      error_cross_re = sat16(50'($signed(reference_rdata[15:0])) - 50'(average_b >>> 15));
-      error_cross_im = sat16(50'($signed(reference_rdata[31:16])) - 50'(average_b >>> 15));
+      error_cross_re = sat16(50'($signed(reference_cross[15:0])) - 50'(average_b >>> 15));
+      error_cross_im = sat16(50'($signed(reference_cross[31:16])) - 50'(average_b >>> 15));
     end
 
     always_ff @(posedge clk) begin
@@ -770,7 +793,7 @@ module bin_sequencer #(
       if (due(TIME_REFERENCE_LOWER_READ, phase, live)) begin
         reference_request[lane] = '{1'b1, {1'b0, k}};
       end
-      if (due(TIME_REFERENCE_UPPER_READ, phase, live) || due(TIME_REFERENCE_UPPER_REREAD, phase, live)) begin
+      if (due(TIME_REFERENCE_UPPER_READ, phase, live)) begin
         reference_request[lane] = '{1'b1, {1'b1, k}};
       end
       if (due(TIME_INVERSE_LOWER_READ, phase, live)) begin
