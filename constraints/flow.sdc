@@ -49,8 +49,9 @@ set_output_delay {*}$tester -min 0.0 [get_ports scan_out[*]]
 # RESET AND TEST MODE
 # rst_n and test_mode are asynchronous to both clocks. test_mode also reaches every clear through the reset
 # bypass. Each path is bounded to 6 ns. The zero input delays only give the timer start points, without
-# which it counts the synchronizer's first flop as unconstrained.
-set_input_delay {*}$outside 0.0 [get_ports {rst_n test_mode}]
+# which it counts the synchronizer's first flop as unconstrained. They have no reference pin, so each
+# bound counts from the pin and not from the mean clock arrival.
+set_input_delay -clock clk 0.0 [get_ports {rst_n test_mode}]
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n test_mode}]
 # rst_n and test_mode have no launching clock, so a hold check would be fictitious.
 set_false_path -hold -from [get_ports {rst_n test_mode}]

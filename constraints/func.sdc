@@ -52,8 +52,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 # RESET
 # rst_n is asynchronous and reaches only the first synchronizer flop in this mode. The path is bounded
 # to 6 ns, under half a period, so that the flop is placed near the pin. The zero input delay only gives
-# the timer a start point, which it otherwise lacks for an input under set_max_delay alone.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# the timer a start point, which it otherwise lacks for an input under set_max_delay alone. It has no
+# reference pin, so the bound counts from the pin and not from the mean clock arrival.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports rst_n]
 # rst_n has no launching clock, so a hold check against clk would be fictitious.
 set_false_path -hold -from [get_ports rst_n]
