@@ -98,8 +98,9 @@ Reset
 -----
 
 ``rst_n`` is sampled by a two-stage synchronizer whose output is asserted and released at clock edges.
-The reset therefore takes effect at the second rising edge of ``clk`` after ``rst_n`` is sampled low, and
-a transfer that completes before that edge completes normally. The clock must run during reset.
+The reset therefore takes effect at the second rising edge of ``clk`` after ``rst_n`` is sampled low. A
+transfer on a port before that edge is a normal transfer, but what it carried is dropped by the reset if
+it has not been acted on yet (see below). The clock must run during reset.
 
 * The minimum reset length is 4 cycles of ``clk``. Two cycles pass through the synchronizer, and two
   more clear the enables of the SRAM input registers, which are cleared synchronously.
@@ -113,6 +114,9 @@ a transfer that completes before that edge completes normally. The clock must ru
   and data, or does not take place.
 * ``in_ready`` rises within 4 cycles after the internal reset is released. The first word may be
   offered in any cycle, including the first cycle after the reset ends.
+* A reset empties the input buffer and the request register. Words that had transferred on the link but
+  had not been acted on are lost, so a LOAD cut by a reset leaves a prefix of its payload written and the
+  rest of the table unchanged.
 * In test mode the synchronizer is bypassed and ``rst_n`` acts directly.
 
 Input link
