@@ -39,7 +39,7 @@
   "model": "model/psd_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_loop_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
