@@ -24,7 +24,7 @@ First review
        and only a reset recovers. Overrun and the rev B clamp abort do the same.
      - high
      - Loads and readbacks wait for the loop sequencer to be idle, whatever ended the loop.
-     - ``test=abort_phases``
+     - ``test=abort_phases``, ``test=overrun``
    * - DR-2
      - Inverse blocks overlap-added without a taper join independent random blocks with a step as large as
        the drive.
@@ -75,12 +75,12 @@ First review
      - high
      - Pair channels of 56 um, clock and test channel of 66 um, 28 um for the fifth macro, back gaps
        closed except 30 um behind the transform RAM.
-     - floorplan script, global route overflow in the channels
+     - ``make check-floorplan`` (channel widths), global route overflow in the channels
    * - DR-11
      - Cells crowd into the central channel, which starts at 58% and ends near 68%.
      - high
      - 46% utilization over the area that may hold cells.
-     - floorplan check script in CI, global route overflow
+     - ``make check-floorplan`` in CI (utilization), global route overflow
    * - DR-12
      - The half switch is decided at a strobe whose holding register was filled from the old half.
      - high
@@ -91,7 +91,7 @@ First review
      - medium
      - Root at the channel centre, trunk up the 66 um channel, tree planned for 3.0 ns with the SRAM clock
        pins as sinks.
-     - insertion and skew script after clock tree synthesis (not run yet)
+     - ``scripts/clock_report.tcl`` after clock tree synthesis, at every corner
 
 Second review
 -------------
@@ -131,7 +131,7 @@ Second review
      - medium
      - The clamped flag travels with the prefetched pair, and the run is counted at the request that
        plays it.
-     - rev B bench runs (rev B not built yet)
+     - rev B test plan in the verification plan (rev B not built yet)
    * - R2-5
      - A START soon after an ABORT clears the abort before the loop reaches its phase boundary, and the old
        loop commits stale drive.

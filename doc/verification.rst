@@ -1,0 +1,103 @@
+Verification plan
+=================
+
+The engine is verified at the top level by one self-checking testbench, ``tb/psd_engine_tb.sv``, written
+from the interface note (Interface specification) and checked against the bit-exact reference model in
+``model/``. The sign-off command runs the testbench on the RTL, on the synthesized netlist and on the
+final netlist, and measures its coverage and the share of mutants that it catches. Expected data comes
+from ``model/gen_cases.py``, which writes ``tests/cases/``.
+
+Reference model
+---------------
+
+``model/psd_model.py`` follows the arithmetic of the interface note bit for bit, from the packet decode
+to the played drive pairs. ``model/test_model.py`` checks the model itself against floating point: the
+transforms against a library FFT, the unpack against separate real transforms, the reciprocal square
+root, the factor, the correction, the drive spectrum shape, the taper and the step at half boundaries.
+Each of its checks is run on a deliberately broken input as well and must fail there.
+
+Testbench runs
+--------------
+
+Runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - Random contents in the transform and output RAMs, tables, gain, scale and START, then six loops at
+       a steady sample rate. Every drive request is compared with the model, and the spectra, factor and
+       output are read back and compared after the last loop. Prints ``FIGURE loop_cycles``, and its
+       activity gives the power figure.
+   * - ``test=tables``
+     - LOAD and READBACK of every table, wrap at word 511, empty loads, SET_GAIN, SET_SCALE, LITERAL,
+       payload words equal to the escape, malformed headers and ``bad_packet``, STATUS.
+   * - ``test=abort_phases``
+     - ABORT inside each of the six phases, followed at once by a LOAD or a START. The stopped state must be
+       a phase boundary, nothing is committed, and the first loop after START plays exactly the model's
+       first half.
+   * - ``test=overrun``
+     - A frame period shorter than the loop. Overrun and abort are raised, a LOAD after it completes, and
+       START recovers.
+   * - ``test=backpressure``
+     - Random and long stalls of ``rsp_ready``, a READBACK held mid-loop while samples keep flowing, and
+       replies in order.
+   * - ``test=strobe``
+     - Request jitter of 8 cycles either way and a table load just before a frame end, with every played
+       pair compared, then an ABORT in the middle of a half.
+   * - ``test=burst``
+     - 200 pairs straight across a frame end, held off by the ring guard. The loop must equal the same
+       loop without the burst.
+   * - ``test=reset_mid``
+     - Resets of 8 cycles during samples, a table load (three phases of ``rst_n`` against the clock), a
+       reply and a loop, each followed by an access in the first cycle that the port allows.
+   * - ``test=reset_min``
+     - Resets of exactly 4 cycles from a random start state and at random moments of the same traffic.
+
+Assertions, active in every run once the first reset has acted:
+
+* ``drv_data`` changes only at the third edge after a request, or when a reset clears it.
+* While the internal reset is asserted, ``in_ready``, ``rsp_valid`` and ``drv_data`` are 0.
+* ``rsp_valid`` and ``rsp_data`` hold while a word is offered and not taken.
+* Every reply starts with the echo of the oldest open request and has its exact word count.
+* ``in_ready`` rises within 4 cycles after the internal reset ends.
+
+Other checks of the project
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it shows
+   * - reset from an unknown state
+     - ``make reset-x``
+     - after a 4-cycle reset no output of the engine is unknown, in four-state simulation and from 16
+       random start states
+   * - scan shift
+     - ``make scan-shift``
+     - a pattern shifted through each of the 8 chains of the placed netlist at 25 MHz arrives at its
+       ``scan_out`` after the chain's traced length
+   * - floorplan and scan targets
+     - ``make check-floorplan``
+     - utilization, macro order, orientation and channels, pin sides, routing layers, chain count and
+       lengths in the placed design
+   * - equivalence
+     - ``make equiv``
+     - the placed netlist equals the RTL with ``scan_en`` held at 0
+
+Rev B test plan
+---------------
+
+The drive-limit clamp is not built in rev A. Its bench runs will cover:
+
+* a pair beyond seven eighths of full scale on either channel is played clamped to that level;
+* four clamped pairs in a row raise the abort, three do not;
+* a run of four that spans a commit, and one that spans a half switch, raises the abort, because the
+  count follows the played pairs and not the fetch order;
+* clamped pairs 254 and 255 of one half, an unclamped pair 0 of the next and clamped pairs 1 and 2 raise
+  no abort;
+* the strobe-to-word count stays 3 at every request with the clamp in.
