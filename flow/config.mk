@@ -30,8 +30,8 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* \
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx*
 
 # FLOORPLAN
-export DIE_AREA = 0 0 2295.40 1759.84
-export CORE_AREA = 11.04 13.60 2284.36 1746.24
+export DIE_AREA = 0 0 2309.20 1759.84
+export CORE_AREA = 11.04 13.60 2298.16 1746.24
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

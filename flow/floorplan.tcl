@@ -24,16 +24,21 @@ set channel_min 28.0
 # because 66 um leaves one of its edges 3.9 um into a tile.
 # The gap behind transform_ram keeps one strip of rows between the halos, wide
 # enough for taps, because its port-1 read data needs buffers near the pins.
+# The pair channels are one tile wider than 56 um, except the clock and test
+# channel. At 56 um the north mouths overflowed the global route by about 40
+# tracks each, with 140 wires and a grid strap pair, which takes 12 to 16
+# vertical tracks, and the ring and spectrum mouth needed 114% of what
+# detailed routing can fill.
 set north_row {
   u_coef_ram      east flush   0
-  u_transform_ram west channel 56.0
+  u_transform_ram west channel [expr {56.0 + $tile}]
   u_inverse_ram0  east back    [expr {2 * $halo + 14.0}]
-  u_inverse_ram1  west channel 56.0
+  u_inverse_ram1  west channel [expr {56.0 + $tile}]
   u_factor_ram    east back    $halo
 }
 set south_row {
   u_ring_ram      east flush   0
-  u_spectrum_ram0 west channel 56.0
+  u_spectrum_ram0 west channel [expr {56.0 + $tile}]
   u_spectrum_ram1 east back    $halo
   u_reference_ram west channel 69.8
   u_output_ram    east back    [expr {2 * $halo}]

@@ -58,10 +58,11 @@ dict for {row_y boxes} $rows {
   }
 }
 
-# MET4 OFFSET
+# MET4 PITCH AND OFFSET
 # Row strips between the macros are fed only by straps that cross them, so
 # the offset is chosen to put a whole strap pair into every strip, with the
-# largest margin to the strip ends.
+# largest margin to the strip ends. Where no offset serves the nominal pitch,
+# the nearest pitch in steps of 0.23 um that leaves 1 um of margin is taken.
 set strips {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -71,25 +72,39 @@ foreach row [$block getRows] {
 }
 set strips [lsort -unique $strips]
 set pair_width [expr {2 * $met4_width + $met4_spacing}]
-set best_margin -1
-for {set start 0.0} {$start < $met4_pitch} {set start [expr {$start + 0.23}]} {
-  set worst_margin $met4_pitch
+
+proc strap_margin { strips core_x0 pitch start pair_width } {
+  set worst_margin $pitch
   foreach strip $strips {
     lassign $strip x0 x1
-    set first [expr {$core_x0 + $start + ceil(($x0 - $core_x0 - $start) / $met4_pitch) * $met4_pitch}]
+    set first [expr {$core_x0 + $start + ceil(($x0 - $core_x0 - $start) / $pitch) * $pitch}]
     set margin [expr {min($first - $x0, $x1 - $first - $pair_width)}]
     set worst_margin [expr {min($worst_margin, $margin)}]
   }
-  if { $worst_margin > $best_margin } {
-    set best_margin $worst_margin
-    set met4_offset [expr {round(100 * fmod($start + $met4_width / 2, $met4_pitch)) / 100.0}]
+  return $worst_margin
+}
+
+set nominal_pitch $met4_pitch
+set best_margin -1
+foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+  set pitch [expr {$nominal_pitch + 0.23 * $step}]
+  for {set start 0.0} {$start < $pitch} {set start [expr {$start + 0.23}]} {
+    set margin [strap_margin $strips $core_x0 $pitch $start $pair_width]
+    if { $margin > $best_margin } {
+      set best_margin $margin
+      set met4_pitch $pitch
+      set met4_offset [expr {round(100 * fmod($start + $met4_width / 2, $pitch)) / 100.0}]
+    }
+  }
+  if { $best_margin >= 1.0 } {
+    break
   }
 }
-if { $best_margin < 0.5 } {
-  utl::error FLW 841 "No met4 offset puts a strap pair into every row strip between the macros."
+if { $best_margin < 1.0 } {
+  utl::error FLW 841 "No met4 pitch near $nominal_pitch um puts a strap pair into every row strip between the macros."
 }
-utl::info FLW 842 [format "Met4 strap offset %.2f um, %d row strips, least margin %.2f um." \
-  $met4_offset [llength $strips] $best_margin]
+utl::info FLW 842 [format "Met4 strap pitch %.2f um, offset %.2f um, %d row strips, least margin %.2f um." \
+  $met4_pitch $met4_offset [llength $strips] $best_margin]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE

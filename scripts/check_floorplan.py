@@ -22,8 +22,8 @@ SOUTH_ROW = [("u_ring_ram", "east"), ("u_spectrum_ram0", "west"), ("u_spectrum_r
              ("u_reference_ram", "west"), ("u_output_ram", "east")]
 ORIENTATION = {("north", "east"): "W", ("north", "west"): "FW",
                ("south", "east"): "FE", ("south", "west"): "E"}
-CHANNELS = {("north", 0): (56.0, 56.8), ("north", 2): (56.0, 56.8),
-            ("south", 0): (56.0, 56.8), ("south", 2): (66.0, 70.0)}
+CHANNELS = {("north", 0): (62.9, 63.7), ("north", 2): (62.9, 63.7),
+            ("south", 0): (62.9, 63.7), ("south", 2): (66.0, 70.0)}
 TRANSFORM_GAP = (28.0, 36.0)
 BACK_GAP_MAX = 2 * HALO + TILE
 EAST_CHANNEL_MIN = 28.0
