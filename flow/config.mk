@@ -44,7 +44,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_first.tcl
-export PLACE_DENSITY = 0.55
+# At 0.55 the strap columns of the central channel overflowed the global
+# route, and 0.48 is barely over what the cells need (0.477).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
@@ -59,5 +61,7 @@ export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE
+# Overflow was still falling after the stock 30 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

@@ -38,7 +38,7 @@ foreach pin_name {A0 A1} {
     set inst [$driver getInst]
     set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
     if { $x < [$west xMax] || $x > [$east xMin] } {
-      utl::error FLW 841 "Trunk cell [$inst getName] at x = [expr {$x / double($dbu)}] um lies outside the clock and test channel."
+      utl::error FLW 851 "Trunk cell [$inst getName] at x = [expr {$x / double($dbu)}] um lies outside the clock and test channel."
     }
     lappend trunk [$inst getName]
     foreach iterm [$inst getITerms] {
@@ -47,7 +47,7 @@ foreach pin_name {A0 A1} {
       }
     }
   }
-  utl::info FLW 842 "Trunk from [$net getName] to [$root getName]/$pin_name: [join $trunk {, }]."
+  utl::info FLW 852 "Trunk from [$net getName] to [$root getName]/$pin_name: [join $trunk {, }]."
 }
 
 # TIMING AFTER THE TREE
