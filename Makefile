@@ -21,6 +21,8 @@ FLOORPLAN_INPUTS := $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(
 PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl
 CTS_INPUTS := flow/tie_padding.tcl flow/cts.tcl
 GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl
+ROUTE_INPUTS := flow/config.mk
+FINAL_INPUTS := flow/config.mk flow/gds_pins.py
 CONGESTION_INPUTS := flow/congestion.tcl flow/global_route.tcl flow/tie_padding.tcl
 PICTURE_INPUTS := flow/picture.tcl
 
@@ -28,6 +30,8 @@ $(STAMPS)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 $(STAMPS)/place.sha256: $(PLACE_INPUTS) FORCE
 $(STAMPS)/cts.sha256: $(CTS_INPUTS) FORCE
 $(STAMPS)/grt.sha256: $(GRT_INPUTS) FORCE
+$(STAMPS)/route.sha256: $(ROUTE_INPUTS) FORCE
+$(STAMPS)/final.sha256: $(FINAL_INPUTS) FORCE
 $(STAMPS)/congestion.sha256: $(CONGESTION_INPUTS) FORCE
 $(STAMPS)/picture.sha256: $(PICTURE_INPUTS) FORCE
 $(STAMPS)/%.sha256:
@@ -57,6 +61,7 @@ $(BUILD)/floorplan/psd_engine.def: $(STAMPS)/floorplan.sha256
 	mkdir -p $(@D)
 	$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_RESULTS)/1_synth.odb)
 	$(ORFS) do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/psd_engine.odb
 	$(call WRITE_DEF,$(ORFS_RESULTS)/2_floorplan.odb,$@)
 
 $(BUILD)/place/psd_engine.def: $(BUILD)/floorplan/psd_engine.def $(STAMPS)/place.sha256
@@ -80,6 +85,27 @@ $(BUILD)/grt/psd_engine.def: $(BUILD)/cts/psd_engine.def $(STAMPS)/grt.sha256
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(@D)/psd_engine.odb
 	cp $(ORFS_REPORTS)/grt_antennas.rpt $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+$(BUILD)/route/psd_engine.def: $(BUILD)/grt/psd_engine.def $(STAMPS)/route.sha256
+	mkdir -p $(@D)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(@D)/psd_engine.odb
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/drt_antennas.log $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+# The GDS is the flow's merge of the routed DEF with the cell and SRAM layouts.
+# Its pin shapes are then copied from the pin to the drawing datatype, so
+# that the top level's wires meet metal at the block's edge.
+$(BUILD)/final/psd_engine.def: $(BUILD)/route/psd_engine.def $(STAMPS)/final.sha256
+	mkdir -p $(@D)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_gds=$(ORFS_RESULTS)/6_final.gds \
+	  -rd out_gds=$(@D)/psd_engine.gds -r flow/gds_pins.py > $(@D)/gds_pins.log 2>&1 \
+	  || (cat $(@D)/gds_pins.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.odb $(@D)/psd_engine.odb
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/psd_engine.v
+	cp $(ORFS_RESULTS)/6_final.def $@
 
 $(BUILD)/place/congestion.rpt: $(BUILD)/place/psd_engine.def $(STAMPS)/congestion.sha256
 	PLACED_ODB=$(PLACED_ODB) CONGESTION_REPORT=$@ $(OPENROAD_EXE) -threads 8 -exit flow/congestion.tcl \
@@ -117,7 +143,7 @@ $(CLOCK_DIR)/%.txt: $(BUILD)/$(CLOCK_STAGE)/psd_engine.def scripts/clock_report.
 clock-report: $(CLOCK_DIR)/slow.txt $(CLOCK_DIR)/typical.txt $(CLOCK_DIR)/fast.txt
 	python3 scripts/clock_report.py $^
 
-.PHONY: floorplan place cts global-route check-floorplan early-place
+.PHONY: floorplan place cts global-route route final check-floorplan early-place
 floorplan: $(BUILD)/floorplan/psd_engine.def
 
 place: $(BUILD)/place/psd_engine.def $(BUILD)/place/congestion.rpt $(BUILD)/place/psd_engine.png
@@ -127,6 +153,10 @@ cts: $(BUILD)/cts/psd_engine.def
 	cat $(BUILD)/cts/cts_summary.rpt
 
 global-route: $(BUILD)/grt/psd_engine.def
+
+route: $(BUILD)/route/psd_engine.def
+
+final: $(BUILD)/final/psd_engine.def
 
 check-floorplan: $(BUILD)/place/psd_engine.def
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BUILD)/floorplan/psd_engine.def \
