@@ -13,11 +13,11 @@ export FLOW_HOME PDK_ROOT
 MAC_LANES ?=
 SYNTH_DIR ?= build/psd_engine/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/psd_engine.v
-SYNTH_SDC ?= constraints/flow.sdc
+SYNTH_SDC ?= constraints/synth.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Synthesis runs again only when the content of its inputs or the lane count changes.
-$(SYNTH_DIR)/inputs.sha256: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(SYNTH_DIR)/inputs.sha256: tools/synth.tcl $(SYNTH_SDC) constraints/flow.sdc $(RTL_FILES) design.json $(SRAM_LIB) $(SRAM_LEF) FORCE
 	mkdir -p $(@D)
 	sha256sum $(filter-out FORCE,$^) > $@.new
 	echo "MAC_LANES $(MAC_LANES)" >> $@.new
