@@ -46,7 +46,6 @@ FORCE:
 # The flow starts from the synthesized netlist and the flow SDC, copied in as
 # its own synthesis results, so that it never synthesizes again.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
-ORFS_KEEP := -o $(abspath $(ORFS_RESULTS)/1_2_yosys.v) -o $(abspath $(ORFS_RESULTS)/1_2_yosys.sdc)
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -59,7 +58,7 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/flow.sdc
 
 $(BUILD)/floorplan/psd_engine.def: $(STAMPS)/floorplan.sha256
 	mkdir -p $(@D)
-	$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_RESULTS)/1_synth.odb)
+	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/psd_engine.odb
 	$(call WRITE_DEF,$(ORFS_RESULTS)/2_floorplan.odb,$@)
