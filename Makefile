@@ -175,6 +175,23 @@ picture: $(LAYOUT_DEF) flow/picture.tcl
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s doc/layout.png
 
+# SIGN-OFF
+# From a clean checkout: synthesis and the flow to GDS, then the whole sign-off
+# run in both modes and the project's own checks, which run even where an
+# earlier one failed. The clock report reads the sign-off run's extracted
+# SPEF, and the scan chains are traced in the routed database.
+SIGNOFF_DIR ?= build/signoff_full
+
+.PHONY: signoff
+signoff: $(BUILD)/final/psd_engine.def
+	status=0; \
+	signoff run signoff/psd_engine.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory scan-shift PLACED_ODB=$(BUILD)/final/psd_engine.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The checks that run at every landing. The sign-off command's function groups need only the sources;
 # the flow runs through global placement, and that placement's netlist is proved against the RTL.
