@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow on the full design. Setup slack is at the slow corner (ss_100C_1v60, 0.4 ns
 uncertainty, 5% derates) and hold slack at the fast corner, both with ideal clocks until the tree is
-built. Overflow is that of a global route of the placed design, in tracks. Area is the standard-cell
-area without taps, with its utilization of the rows that may hold cells. Each run has a record of its
-own beside this table.
+built. Overflow is that of a global route of the placed design, in tracks, and from cts_03 on that of the
+stage's own global route after repair. DRC is the router's count after detailed routing, or sign-off's
+DRC where it ran. Area is the standard-cell area without taps, with its utilization of the rows that may
+hold cells. Each run has a record of its own beside this table, and runs up to route_01 placed the
+netlist of 23:10.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,59 @@ own beside this table.
      - 206
      - not run
      - 474,769 :sup:`b`
+   * - cts_03
+     - clock tree from flow/cts.tcl, repaired
+     - 0.335
+     - 0
+     - 0.150
+     - not run
+     - not run
+     - not measured
+   * - grt_02
+     - global route, repaired
+     - -0.32
+     - -34.02
+     - 0.151
+     - 95
+     - not run
+     - not kept
+   * - grt_03
+     - global route, repaired :sup:`c`
+     - 0.723
+     - 0
+     - 0.150
+     - 0
+     - not run
+     - not kept
+   * - route_01
+     - detailed route and GDS
+     - 0.828 :sup:`d`
+     - 0
+     - 0.142 :sup:`d`
+     - 0
+     - 0
+     - not measured
+   * - signoff_01
+     - sign-off, 23:58 netlist
+     - 1.415
+     - 0
+     - 0.144
+     - 1
+     - 0
+     - 386,343 (48.8%)
+   * - signoff_02
+     - sign-off PASS, figures recorded
+     - 1.415
+     - 0
+     - 0.144
+     - 1
+     - 0
+     - 386,343 (48.8%)
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
 :sup:`b` With taps, as the flow reports it.
+
+:sup:`c` The last of the central-channel runs (grt_13 in its record), with the settings that were kept.
+
+:sup:`d` From a sign-off run of slack, limits and clocks alone.
