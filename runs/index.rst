@@ -132,6 +132,14 @@ netlist of 23:10.
      - 1
      - 0
      - 386,343 (48.8%)
+   * - signoff_03
+     - make signoff from a clean checkout, PASS
+     - 1.415
+     - 0
+     - 0.144
+     - 1
+     - 0
+     - 386,343 (48.8%)
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

@@ -1,5 +1,5 @@
-signoff_01 and signoff_02: whole sign-off of the first GDS
-==========================================================
+signoff_01 to signoff_03: whole sign-off of the first GDS
+=========================================================
 
 Both runs read the final layout of the 23:58 netlist (``final_03``): ``build/psd_engine/final/psd_engine.def``
 and ``.gds``, with the synthesized netlist, in the functional and shift modes. Each took about 11 minutes
@@ -72,6 +72,20 @@ The project's own checks on the same layout:
      - PASS, four-state run and 16 random starts give one trace
    * - floorplan and scan targets on the placed design
      - PASS, utilization 45.2% at the floorplan
+
+signoff_03 was ``make signoff`` in a fresh clone of commit cb3d8db, beside the same shared files. It
+synthesized, took the netlist to GDS and ran the whole sign-off and the project's checks in 12.5 minutes,
+with the same figures as signoff_02 to the last digit:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS psd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   slow     spef            6242     11    3.179    3.484  0.305
+   clock report: PASS
+   reset_x: PASS
+   SCAN SHIFT PASS: 8 chains, longest 781 flops, 845 cycles at 40.0 ns
+   PASS floorplan: 0 checks failed
 
 Not checked here: the density rules after metal fill (no fill was added), timing with the SRAM's own slow
 and fast views (the kit ships a typical one only, so SRAM paths are estimates), and the shift mode's
