@@ -6,7 +6,7 @@ module clock_mux (
   output logic core_clk
 );
 
-  sky130_fd_sc_hd__mux2_1 u_mux (
+  sky130_fd_sc_hd__mux2_4 u_mux (
     .A0(clk),
     .A1(scan_clk),
     .S (test_mode),
