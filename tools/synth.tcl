@@ -43,7 +43,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates and the clock mux stay as instantiated, also a gate whose enable synthesis finds constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_1"]
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_4"]
 
 synthesize -stages $out_dir/stages
 
