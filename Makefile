@@ -92,13 +92,23 @@ $(BUILD)/route/psd_engine.def: $(BUILD)/grt/psd_engine.def $(STAMPS)/route.sha25
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/drt_antennas.log $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
+# The platform's KLayout technology streams metal fill to layers of its own
+# name, which no deck reads, so a copy maps each metal's fill to the kit's fill
+# layer (met1 to cmm1.fill, 36/28, and so on to met5).
+FILL_MAP := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+$(BUILD)/platform/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed "s|'met5.psa6 : 72/93';|&$(FILL_MAP)|" $< > $@.new
+	test $$(grep -c "met5.FILL : 59/28" $@.new) -eq 1
+	mv $@.new $@
+
 # The GDS is the flow's merge of the routed DEF with the cell and SRAM layouts.
 # Its pin shapes are then copied from the pin to the drawing datatype, so
 # that the top level's wires meet metal at the block's edge.
-$(BUILD)/final/psd_engine.def: $(BUILD)/route/psd_engine.def $(STAMPS)/final.sha256
+$(BUILD)/final/psd_engine.def: $(BUILD)/route/psd_engine.def $(STAMPS)/final.sha256 $(BUILD)/platform/sky130hd.lyt
 	mkdir -p $(@D)
 	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(abspath $(BUILD)/platform/sky130hd.lyt)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_gds=$(ORFS_RESULTS)/6_final.gds \
 	  -rd out_gds=$(@D)/psd_engine.gds -r flow/gds_pins.py > $(@D)/gds_pins.log 2>&1 \
 	  || (cat $(@D)/gds_pins.log; exit 1)
@@ -179,13 +189,15 @@ picture: $(LAYOUT_DEF) flow/picture.tcl
 # From a clean checkout: synthesis and the flow to GDS, then the whole sign-off
 # run in both modes and the project's own checks, which run even where an
 # earlier one failed. The clock report reads the sign-off run's extracted
-# SPEF, and the scan chains are traced in the routed database.
+# SPEF, and the scan chains are traced in the routed database. After a change
+# that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: $(BUILD)/final/psd_engine.def
 	status=0; \
-	signoff run signoff/psd_engine.toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/psd_engine.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory scan-shift PLACED_ODB=$(BUILD)/final/psd_engine.odb || status=1; \

@@ -65,3 +65,9 @@ export HOLD_SLACK_MARGIN = 0.15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# FINISH
+# Metal fill by the platform's fill rules. The GDS merge streams it with a
+# technology copy that the Makefile passes on the command line, because the
+# platform sets its own after this file.
+export USE_FILL = 1
