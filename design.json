@@ -33,7 +33,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=tables", "+test=abort_phases", "+test=overrun",
-                 "+test=backpressure", "+test=strobe", "+test=burst", "+test=reset_mid", "+test=reset_min"]
+                 "+test=backpressure", "+test=strobe", "+test=burst", "+test=reset_mid", "+test=reset_min",
+                 "+test=limits"]
   },
   "spec": "doc/specification.rst",
   "model": "model/psd_model.py",
