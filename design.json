@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=tables", "+test=abort_phases", "+test=overrun",
                  "+test=backpressure", "+test=strobe", "+test=burst", "+test=reset_mid", "+test=reset_min",
-                 "+test=limits"]
+                 "+test=limits", "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/psd_model.py",
