@@ -5,7 +5,8 @@ The engine is verified at the top level by one self-checking testbench, ``tb/psd
 from the interface note (Interface specification) and checked against the bit-exact reference model in
 ``model/``. The sign-off command runs the testbench on the RTL, on the synthesized netlist and on the
 final netlist, and measures its coverage and the share of mutants that it catches. Expected data comes
-from ``model/gen_cases.py``, which writes ``tests/cases/``.
+from ``model/gen_cases.py``, which writes ``tests/cases/``, and from ``model/gen_extra_cases.py``, which
+writes the limits case into ``tests/cases/extra/``.
 
 Reference model
 ---------------
@@ -33,30 +34,42 @@ Runs are named by their plusargs.
        activity gives the power figure.
    * - ``test=tables``
      - LOAD and READBACK of every table, wrap at word 511, empty loads, SET_GAIN, SET_SCALE, LITERAL,
-       payload words equal to the escape, malformed headers and ``bad_packet``, STATUS.
+       payload words equal to the escape, malformed headers and ``bad_packet``, STATUS. SET_GAIN and SET_SCALE
+       payload words lag their headers by 8 cycles, and a sample overwrites a ring word loaded just before.
    * - ``test=abort_phases``
      - ABORT inside each of the six phases, followed at once by a LOAD or a START. The stopped state must be
        a phase boundary, nothing is committed, and the first loop after START plays exactly the model's
-       first half.
+       first half. The end of the first phase is found to the cycle, and a loop started right after an
+       ABORT in that cycle must equal the same loop undisturbed.
    * - ``test=overrun``
      - A frame period shorter than the loop. Overrun and abort are raised, a LOAD after it completes, and
-       START recovers.
+       START recovers. Pairs sent every 24 cycles from the first frame end on must never be held.
    * - ``test=backpressure``
      - Random and long stalls of ``rsp_ready``, a READBACK held mid-loop while samples keep flowing, and
-       replies in order.
+       replies in order. Pairs back-to-back after stage 1 are taken in every cycle, and a STATUS waits
+       at each of its words while the reply buffer is full.
    * - ``test=strobe``
      - Request jitter of 8 cycles either way and a table load just before a frame end, with every played
        pair compared, then an ABORT in the middle of a half.
    * - ``test=burst``
-     - 200 pairs straight across a frame end, held off by the ring guard. The loop must equal the same
-       loop without the burst.
+     - 200 pairs straight across a frame end, held off by the ring guard, with a LITERAL among them. The
+       loop must equal the same loop without the burst. This is repeated with a flat window, under which
+       the oldest pairs of the frame count as much as any other.
    * - ``test=reset_mid``
      - Resets of 8 cycles during samples, a table load (three phases of ``rst_n`` against the clock), a
        reply and a loop, each followed by an access in the first cycle that the port allows.
    * - ``test=reset_min``
      - Resets of exactly 4 cycles from a random start state and at random moments of the same traffic.
+   * - ``test=limits``
+     - One loop of the limits case, whose flat window, full-scale pairs, full-scale factor and spectra
+       saturate both transforms on both sides and pull the drive matrix diagonal below zero. The spectra,
+       factor, transform and output half are compared with the model. A second loop is then held by a
+       half that the port does not leave, until STATUS word 2 saturates at 65535 in both fields.
+   * - ``test=test_mode``
+     - ``test_mode`` at 1 with ``scan_en`` at 0, so the engine runs on ``scan_clk``. STATUS, a LOAD,
+       samples and READBACKs, and a reset that must act at the next edge without the synchronizer.
 
-Assertions, active in every run once the first reset has acted:
+Assertions, active in every functional run once the first reset has acted:
 
 * ``drv_data`` changes only at the third edge after a request, or when a reset clears it.
 * While the internal reset is asserted, ``in_ready``, ``rsp_valid`` and ``drv_data`` are 0.
