@@ -140,6 +140,30 @@ netlist of 23:10.
      - 1
      - 0
      - 386,343 (48.8%)
+   * - signoff_04
+     - sign-off with metal fill, FAIL (fill on wrong GDS layers)
+     - 1.415
+     - 0
+     - 0.144
+     - 1
+     - 2 checks
+     - 386,343 (48.8%)
+   * - signoff_05
+     - sign-off with fill on the kit's layers, PASS
+     - 1.415
+     - 0
+     - 0.144
+     - 1
+     - 0
+     - 386,343 (48.8%)
+   * - signoff_06
+     - make signoff from a clean checkout at 6b5f401 (mux2_4 clock root, fill), PASS, figures recorded
+     - 2.148
+     - 0
+     - 0.070
+     - 1
+     - 0
+     - 388,788
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
