@@ -41,34 +41,32 @@ Insertion and skew
 ------------------
 
 ``make clock-report`` measures every register and SRAM clock pin at each corner, with the late rising
-arrival and the mode's derates. At the tree stage it uses placement estimates. The figures below are from
-the final layout of the 23:58 netlist with sign-off's extracted SPEF (``signoff_02``).
+arrival and the mode's derates. At the tree stage it uses placement estimates, on a routed layout
+sign-off's extracted SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Earliest (ns)
-     - Latest (ns)
-     - Skew (ns)
+     - signoff_02, clock mux ``mux2_1``
+     - signoff_06, clock mux ``mux2_4``
    * - slow
-     - 3.179
-     - 3.484
-     - 0.305
+     - 3.179 to 3.484 ns, skew 0.305 ns
+     - 3.114 to 3.344 ns, skew 0.230 ns
    * - typical
-     - 1.760
-     - 1.923
-     - 0.164
+     - 1.760 to 1.923 ns, skew 0.164 ns
+     - 1.694 to 1.840 ns, skew 0.146 ns
    * - fast
-     - 1.161
-     - 1.262
-     - 0.101
+     - 1.161 to 1.262 ns, skew 0.101 ns
+     - 1.121 to 1.220 ns, skew 0.099 ns
 
-The earliest sinks are SRAM clock pins and the latest are registers. Insertion is under the 3.5 ns limit by
-16 ps, and over the planned 3.0 ns at the slow corner, by the 5% late derate (about 0.17 ns) and about
-0.3 ns of tree. Sign-off, which counts registers only, gave 3.218 ns of latency and 0.238 ns of skew.
-On the latest path the clock mux (``mux2_1``, fixed in the RTL) takes 0.44 ns and the pin buffer 0.33 ns,
-and ten tree stages the rest. Seven other settings tried on the 23:58 placement gave 0.1 to 0.4 ns more.
+The earliest sinks are SRAM clock pins and the latest are registers. With the ``mux2_1`` that the RTL
+first instantiated, insertion was under the 3.5 ns limit by only 16 ps. On the latest path the mux took
+0.44 ns with the trunk's 0.25 ns slew and the pin buffer 0.33 ns, and ten tree stages the rest, and seven
+other tree settings tried on that placement gave 0.1 to 0.4 ns more. The RTL now instantiates a
+``mux2_4``, which leaves 156 ps. Insertion is still over the planned 3.0 ns at the slow corner, by the 5%
+late derate (about 0.16 ns) and about 0.2 ns of tree. Sign-off, which counts registers only, gave
+3.136 ns of latency, 0.160 ns of skew and 113 ps of clock-pin slew at the typical corner.
 
 The report's own check was seen to fail on bad input. With the fast corner left out it printed ``FAIL
 corner fast: no report``, with a number replaced by a word ``unparsed line``, and with the file cut short

@@ -161,9 +161,9 @@ netlist of 23:10.
      - 2.148
      - 0
      - 0.070
-     - 1
+     - 2
      - 0
-     - 388,788
+     - 388,788 (49.1%)
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

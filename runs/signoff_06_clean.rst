@@ -1,5 +1,5 @@
 signoff_06: make signoff from a clean checkout with the stronger clock root
-==========================================================================
+===========================================================================
 
 The clock mux drove the root of the tree with a ``mux2_1``, which took 0.40 to 0.44 ns at the slow
 corner, and our clock report measured 3.48 ns of insertion over registers and SRAM clock pins, 16 ps under
@@ -46,6 +46,13 @@ The project's own checks on the same layout passed: the clock report at the slow
 (typical 1.694 to 1.840 ns, fast 1.121 to 1.220 ns), the reset check from an unknown state, the scan shift
 through 8 chains of 780 or 781 flops, and the floorplan check.
 
-Hold slack fell from 0.144 to 0.070 ns at the fast corner. It is still positive, and the flow repairs hold
-with a 0.15 ns margin, so the drop comes from the tree's new balance rather than from missed repair. It was
-not investigated further.
+Hold slack fell from 0.144 to 0.070 ns. The worst hold path runs from ``rst_n`` to ``u_reset_sync.sync1``
+in the shift mode at the fast corner, where the tester drives ``rst_n`` on ``scan_clk`` with no minimum
+delay. The flow SDC takes hold off every path from ``rst_n``, so the flow's repair with its 0.15 ns margin
+never sees this path, and its slack follows the clock tree's early arrival at the synchronizer. It passes,
+but the flow keeps no margin on it.
+
+The global route of this netlist left 2 tracks over the adjusted capacity on two edges after repair, both
+beside met4 strap columns at the mouth of the clock and test channel, and 3 nets over their antenna ratio,
+which detailed routing cured. Detailed routing closed with no violations. Building the same commit in the
+working repository gave a byte-identical DEF.
