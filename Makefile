@@ -175,13 +175,14 @@ early-place: $(BUILD)/place/psd_engine.def
 	signoff run signoff/psd_engine.toml --early $< --out build/signoff_early_place
 
 # README PICTURE
-# A small picture of the latest layout stage that has been built, committed as doc/layout.png.
+# A picture of the placed layout, committed as doc/layout.png. Below about 1,000 pixels across the
+# viewer leaves out the standard cells.
 LAYOUT_DEF ?= $(BUILD)/place/psd_engine.def
 
 .PHONY: picture
 picture: $(LAYOUT_DEF) flow/picture.tcl
 	TECH_LEF=$(word 1,$(PLATFORM_LEFS)) SC_LEF=$(word 2,$(PLATFORM_LEFS)) ADDITIONAL_LEFS=$(SRAM_LEF) \
-	  PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=doc/layout.png PICTURE_PIXELS=640 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=doc/layout.png PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s doc/layout.png
 
@@ -205,8 +206,9 @@ signoff: $(BUILD)/final/psd_engine.def
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The checks that run at every landing. The sign-off command's function groups need only the sources;
-# the flow runs through global placement, and that placement's netlist is proved against the RTL.
+# The checks that run at every landing. The sign-off command's function groups, coverage included since
+# RTL freeze, need only the sources. The flow runs through placement, and that placement's netlist is
+# proved against the RTL.
 CI_DIR := build/ci
 
 .PHONY: model-check function ci
@@ -215,6 +217,6 @@ model-check:
 	python3 model/gen_cases.py --check
 
 function:
-	signoff run signoff/psd_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/psd_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci: model-check function reset-x place check-floorplan early-place equiv scan-shift

@@ -193,7 +193,7 @@ pins then face the central east-west channel, which holds most of the logic.
   channel shrinks to 366.4 um. The width is set by the macro rows and their channels, and the height by
   the 46% rule.
 
-Outline and channels as built (run record place_05):
+Outline and channels as built and signed off (run records grt_02 and signoff_06):
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +204,11 @@ Outline and channels as built (run record place_05):
      - Reason for the difference
    * - die
      - about 2,330 x 1,825 um
-     - 2,295.40 x 1,759.84 um (ratio 1.30)
+     - 2,309.20 x 1,759.84 um (ratio 1.31), 4,063,823 um2
      - one MAC lane, 0.36 mm2 of cells
    * - core
      - 
-     - (11.04, 13.60) to (2,284.36, 1,746.24)
+     - (11.04, 13.60) to (2,298.16, 1,746.24)
      - 
    * - central channel
      - about 460 um
@@ -216,12 +216,13 @@ Outline and channels as built (run record place_05):
      - from 46% over the rows that may hold cells
    * - utilization at the floorplan
      - 46%
-     - 46.1% (362,740 um2 over 786,981 um2)
+     - 45.2% (358,137 um2 over 791,973 um2)
      - 
    * - pair data channels
      - 56 um
-     - 56 um
-     - 
+     - 62.9 um
+     - the mouths of the 56 um channels overflowed global routing (95 tracks for 140 to 144 wires and a
+       met4 strap pair), so each was widened by one 6.9 um tile
    * - clock and test channel
      - 66 um
      - 69.80 um
@@ -236,8 +237,17 @@ Outline and channels as built (run record place_05):
      - closed to the halo
      - 14.82 and 21.72 um
      - 10 um halos, rounded so that every data edge sits on a global-route tile
+   * - channels of the fifth macros
+     - 28 um
+     - 28.28 um north, 35.18 um south
+     - the south row is shifted by the wider clock channel
 
-The outline is recorded at RTL freeze, which has not been declared.
+RTL freeze
+----------
+
+The RTL is frozen at the commit that carries this section. The outline that the 46% utilization gave is
+2,309.20 um wide and 1,759.84 um tall (4,063,823 um2), with the core from (11.04, 13.60) to
+(2,298.16, 1,746.24), and it can join the limits. Later RTL changes need the same review as the plan.
 
 Pins:
 
@@ -262,7 +272,28 @@ The longest clock path is about 2.7 mm from the south pins to the far macros. Th
 most 3.0 ns of insertion against the 3.5 ns limit, with the root at the centre of the central channel, the
 trunk up the 66 um channel, and the SRAM clock pins as sinks of the same balanced tree. A script of the
 project measures insertion and skew over every register and macro clock pin at every corner, because the
-sign-off figures count registers only.
+sign-off figures count registers only. The root is driven by the clock mux, a ``mux2_4``, because a
+``mux2_1`` there took 0.44 ns at the slow corner.
+
+.. list-table:: Clock tree as signed off (run record signoff_06)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest arrival
+     - Latest arrival
+     - Skew
+   * - slow
+     - 3.114 ns
+     - 3.344 ns
+     - 0.230 ns
+   * - typical
+     - 1.694 ns
+     - 1.840 ns
+     - 0.146 ns
+   * - fast
+     - 1.121 ns
+     - 1.220 ns
+     - 0.099 ns
 
 Power grid
 ----------
@@ -272,6 +303,8 @@ die. The rotated SRAMs have their met4 supply rings along their short edges, so 
 strap pair along those segments. Met5 carries nothing but our straps, spaced to leave the top level
 tracks to cross. The top joins the straps at their west and east ends, and those ends are the IR-drop
 feed points. The budget is 3% of each rail (54 mV at the typical corner) with 2.5 mW for each SRAM.
+The sign-off run measured 8.0 mV (0.44%) at 71.8 mW of workload power, so the block uses a small part of
+its share and leaves the rest to the top level's drop to the feed points.
 
 Rev B
 -----

@@ -4,7 +4,7 @@
 processor. It takes two accelerometer channels on a valid/ready link, averages their 2x2 cross-spectral
 matrix per frequency bin, corrects the drive spectral matrix from the error against the reference through
 the stored inverse frequency response, and synthesizes the random drive that its drive port plays one
-sample pair per strobe. It is one flat block in sky130hd at 75 MHz, with about 33,000 cells before scan,
+sample pair per strobe. It is one flat block in sky130hd at 75 MHz, with about 32,000 cells before scan,
 ten 512x32 SRAMs and one complex MAC lane.
 
 ![Placed layout](doc/layout.png)
@@ -14,30 +14,43 @@ and south edges, and the logic fills the central channel between them.
 
 ## Status
 
-Rev A is placed on its designed floorplan and is not signed off. Clock tree, routing, GDS and the whole
-sign-off run are in progress. Rev B (the ECO) is not started. The figures below come from commit
-`HEAD` of this README's last update and the runs named in each row.
+Rev A passes the whole sign-off (`SIGNOFF PASS`, 30 checks, both modes, slow, typical and fast corners),
+and the project's own checks pass on the same layout. The RTL is frozen, with the outline recorded in the
+specification. The figures below come from `make signoff` in a clean clone of commit `6b5f401` (run
+record `runs/signoff_06_clean.rst`); later commits changed only the testbench and documents.
 
-| Target | Limit | Measured | Run |
+Still open:
+
+- Rev B, the ECO with the drive-limit clamp and the moved drive pins, is not started. Its test plan is in
+  `doc/verification.rst`.
+- The hand-off views (LEF, Liberty per corner, extracted netlist, SPEF) have no make target yet. The GDS
+  is built by `make final`.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 after placement | 13.333 ns, slack >= -0.67 ns at this stage | +0.575 ns | `runs/place_05.rst` |
-| hold at ff_n40C_1v95 after placement | >= 0 | +0.133 ns (ideal clocks) | `runs/place_05.rst` |
-| utilization at the floorplan | 46% of the rows that may hold cells | 46.1% | `runs/place_05.rst` |
-| loop time, frame end to committed drive | 23,000 cycles with one lane (20,000 locked) | 16,679 cycles | bench `test=workload`, sign-off function run |
-| drive strobe to drive word | 3 cycles, fixed | 3 at every request | bench assertion, `test=strobe` |
-| bench runs | all pass | 11 of 11 | sign-off function run |
-| mutants | 85% of 30, 70% of 20 in control | passed, 5 survivors | sign-off function run |
-| coverage | 90% lines and branches | passed | sign-off function run |
-| insertion delay, skew | <= 3.5 ns, <= 0.6 ns | not measured on a final tree | |
-| static IR drop | 3% per rail | not run at sign-off | |
-| port budgets rev A | 5.3 ns in, 6.0 ns out | constrained, not yet timed after routing | |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +2.148 ns | sign-off `slack` |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.070 ns | sign-off `slack` |
+| port budgets rev A | 5.3 ns in, 6.0 ns out, from the mean clock arrival | met | sign-off `sdc`, `slack`, `clocks` |
+| insertion delay, registers and SRAM clock pins | <= 3.5 ns | 3.344 ns (slow corner) | `make clock-report` |
+| clock skew, registers and SRAM clock pins | <= 0.6 ns | 0.230 ns (slow corner) | `make clock-report` |
+| static IR drop | 3% per rail | 0.44% (8.0 mV) | sign-off `ir` |
+| DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | `make check-floorplan` |
+| outline | about 1.3 : 1 | 2,309.20 x 1,759.84 um | sign-off `placement` |
+| loop time, frame end to committed drive | 23,000 cycles with one lane (20,000 locked) | 16,742 cycles | bench `test=workload` |
+| drive strobe to drive word | 3 cycles, fixed | 3 at every request | bench assertion |
+| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,704 placed | sign-off `size`, `placement` |
+| power, workload | none | 71.8 mW | sign-off `power` |
+| coverage | 90% of lines and branches | 99.9% and 99.6% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | sign-off `mutants` |
+| scan | 8 chains within 5% | 780 or 781 flops each, shift passes | `make scan-shift` |
 
-Open items are listed in `signoff/pending`.
+No item is pending, so there is no `signoff/pending` file.
 
 ## Using the repository
 
 The test command is `make ci`. It runs the model's self-checks, the sign-off command's function groups
-(bench and mutants), the reset check from an unknown state, the flow through placement with the
+(bench, coverage and mutants), the reset check from an unknown state, the flow through placement with the
 floorplan check and the early sign-off run, the equivalence proof of the placed netlist against the RTL,
 and the scan shift simulation.
 
@@ -48,6 +61,9 @@ and the scan shift simulation.
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make reset-x`, `make scan-shift` | the project's own simulation checks |
+| `make route`, `make final` | routed database, and the GDS merged with the SRAM and cell layouts |
+| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
+| `make picture` | `doc/layout.png` from the placed design |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and a stage is
 redone when the content of its inputs changes.
@@ -62,4 +78,5 @@ equivalence checker are the team's own tools, described in `tools/README.rst`.
 - `doc/interface.rst`: ports, packets, memories, drive timing and arithmetic
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for the chip team
+- `doc/verification.rst`: the testbench runs, the project's own checks and the rev B test plan
 - `runs/index.rst`: the table of flow runs and their records
