@@ -6,6 +6,7 @@ PLACED_ODB := $(BUILD)/place/psd_engine.odb
 include flow/macros.mk
 include tools/tools.mk
 include scripts/checks.mk
+include flow/views.mk
 
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
