@@ -8,10 +8,70 @@ ECO of the rev A database with the clamp and the moved drive pins.
 Views
 -----
 
-Each revision is handed over as GDS, LEF, Liberty for the slow, typical and fast corners (each written
-in a session with that corner alone loaded), the extracted netlist, SPEF for each corner, and the SDC of
-each mode from ``constraints/``. The Makefile builds them from the routed database. The view targets
-are not written yet, and no view has been delivered.
+``make views`` writes the hand-off views of the final layout into ``build/psd_engine/views/``, and
+writes them again whenever that layout or a view script changes. A revision is handed over as the views
+of its own signed-off layout. The views of rev A below were written from the layout with the ``mux2_4``
+clock root, which passed the whole sign-off (setup slack 2.148 ns, hold slack 0.070 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``psd_engine.gds``
+     - The final GDS with metal fill, pin shapes on the pin and drawing datatypes
+   * - Abstract
+     - ``psd_engine.lef``
+     - 2309.20 x 1759.84 um, 122 signal pins (101 on met3, 21 on met4), ``VDD`` and ``VSS`` with their
+       8 met5 straps each, obstruction on met1 to met5 over the whole die
+   * - Timing
+     - ``lib/psd_engine_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - Functional mode. Setup arcs on 44 inputs, hold arcs on 43 (not ``rst_n``), clock-to-output arcs
+       on 74 outputs, and the clock insertion of ``clk`` (3.12, 1.71 and 1.14 ns at a sharp edge)
+   * - Netlists
+     - ``psd_engine.v``, ``psd_engine.pg.v``
+     - Without power pins and without tap and fill cells, and with power pins and every cell
+   * - Parasitics
+     - ``spef/psd_engine_ss_100C_1v60.spef``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - 38,820 nets, 465.8, 428.5 and 379.6 pF of wire capacitance
+   * - Constraints
+     - ``sdc/psd_engine_func.sdc``, ``sdc/psd_engine_shift.sdc``
+     - The SDC of each mode from ``constraints/``, as the timer resolves it on the routed layout
+
+The supply pins are named ``VDD`` and ``VSS`` in the layout and in every view, and the SRAMs' ``vccd1``
+and ``vssd1`` are joined to them. The abstract obstructs met5 over the whole die because the finish stage
+fills met5 between the straps. A top-level met5 wire can therefore not cross the block while that fill
+stays.
+
+Each timing model was written in a session with its corner alone loaded, so that the fast model keeps the
+fast clock-to-output. The session reads that corner's SPEF and a copy of ``constraints/func.sdc`` without
+``set_driving_cell``, because the model would otherwise count the driver of ``clk`` into every arc. The
+arcs therefore start at a sharp edge on the pin, and the top's own drivers must be timed with them. The
+SDC's derates (5% on cells and nets, and 10% on the SRAM, which has a typical view only) are part of the
+arcs, but the clock insertion is given without them. ``scan_clk``, ``test_mode`` and ``scan_en`` carry
+capacitance but no arcs, since the models time the functional mode alone.
+
+The SPEF is extracted as sign-off extracts it, with the kit's max, nom and min calibre rules for the
+slow, typical and fast corners. Its wire capacitance equals sign-off's at every corner. The
+mode SDCs are written with all three corners loaded, so each names one reference register for the port
+budgets (``u_drive_synth.second_cos[12]``) and needs no helper script.
+
+``make views`` ends with ``scripts/check_views.py``, which checks:
+
+* that every port of the RTL top is in the LEF, in each Liberty file, in each SPEF and in the netlist,
+  with the direction of the RTL,
+* that the LEF is the size of the die, has its signal pins on met1 to met4 inside the die, carries the
+  met5 straps in ``VDD`` and ``VSS``, and obstructs met1 to met4 over the whole die,
+* that each Liberty file has ``clk`` as a clock pin with its insertion, setup and hold arcs on every
+  timed input and a clock-to-output arc on every output, and that the insertion falls from the slow to
+  the fast corner,
+* that the wire capacitance falls from the max to the min rules, and that each mode SDC names only RTL
+  ports and netlist instances.
+
+Not checked: flat timing of the netlist and SPEF against the timing models at a top, the abstract against
+the GDS, and hold at the top with a real driver. A shift-mode timing model is not written.
 
 Supplies
 --------
