@@ -164,6 +164,14 @@ netlist of 23:10.
      - 2
      - 0
      - 388,788 (49.1%)
+   * - views_01
+     - hand-off views of the signoff_06 layout, view check PASS
+     - 2.148 :sup:`e`
+     - 0
+     - 0.155 :sup:`e`
+     - not run
+     - not run
+     - not measured
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
@@ -172,3 +180,5 @@ netlist of 23:10.
 :sup:`c` The last of the central-channel runs (grt_13 in its record), with the settings that were kept.
 
 :sup:`d` From a sign-off run of slack, limits and clocks alone.
+
+:sup:`e` Functional mode, from the session that writes the mode SDCs on the views' own SPEF.
