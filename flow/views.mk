@@ -2,6 +2,7 @@
 VIEWS := $(BUILD)/views
 VIEWS_RUN := $(BUILD)/views_run
 VIEWS_FINAL := $(BUILD)/final
+VIEWS_ODB := $(VIEWS_FINAL)/psd_engine.odb
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEWS_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
@@ -13,15 +14,17 @@ VIEWS_FILES := $(VIEWS)/psd_engine.lef $(VIEWS)/psd_engine.v $(VIEWS)/psd_engine
   $(VIEWS)/sdc/psd_engine_func.sdc $(VIEWS)/sdc/psd_engine_shift.sdc
 
 # LAYOUT
-$(VIEWS)/psd_engine.lef: $(VIEWS_FINAL)/psd_engine.odb flow/views_abstract.tcl
+# The final rule writes its DEF after the database and the GDS, so the views
+# depend on the DEF and read the others beside it.
+$(VIEWS)/psd_engine.lef: $(VIEWS_FINAL)/psd_engine.def flow/views_abstract.tcl
 	mkdir -p $(@D) $(VIEWS_RUN)
-	VIEWS_ODB=$< VIEWS_LEF=$@.new $(OPENROAD_EXE) -threads 4 -exit flow/views_abstract.tcl \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@.new $(OPENROAD_EXE) -threads 4 -exit flow/views_abstract.tcl \
 	  > $(VIEWS_RUN)/lef.log 2>&1 || (tail -20 $(VIEWS_RUN)/lef.log; exit 1)
 	mv $@.new $@
 
-$(VIEWS)/psd_engine.v: $(VIEWS_FINAL)/psd_engine.odb flow/views_netlist.tcl
+$(VIEWS)/psd_engine.v: $(VIEWS_FINAL)/psd_engine.def flow/views_netlist.tcl
 	mkdir -p $(@D) $(VIEWS_RUN)
-	VIEWS_ODB=$< VIEWS_NETLIST=$@.new VIEWS_PG_NETLIST=$(VIEWS)/psd_engine.pg.v.new \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$@.new VIEWS_PG_NETLIST=$(VIEWS)/psd_engine.pg.v.new \
 	  $(OPENROAD_EXE) -threads 4 -exit flow/views_netlist.tcl > $(VIEWS_RUN)/netlist.log 2>&1 \
 	  || (tail -20 $(VIEWS_RUN)/netlist.log; exit 1)
 	mv $(VIEWS)/psd_engine.pg.v.new $(VIEWS)/psd_engine.pg.v
@@ -29,9 +32,9 @@ $(VIEWS)/psd_engine.v: $(VIEWS_FINAL)/psd_engine.odb flow/views_netlist.tcl
 
 $(VIEWS)/psd_engine.pg.v: $(VIEWS)/psd_engine.v
 
-$(VIEWS)/psd_engine.gds: $(VIEWS_FINAL)/psd_engine.gds
+$(VIEWS)/psd_engine.gds: $(VIEWS_FINAL)/psd_engine.def
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_FINAL)/psd_engine.gds $@
 
 # PARASITICS
 # The slow corner takes the kit's max rules, typical nom and fast min, from
@@ -64,10 +67,10 @@ $(VIEWS_RUN)/func_model.sdc: constraints/func.sdc flow/views.mk
 	! grep -q 'set_driving_cell' $@.new
 	mv $@.new $@
 
-$(VIEWS)/lib/psd_engine_%.lib: $(VIEWS_FINAL)/psd_engine.odb $(VIEWS)/spef/psd_engine_%.spef \
+$(VIEWS)/lib/psd_engine_%.lib: $(VIEWS_FINAL)/psd_engine.def $(VIEWS)/spef/psd_engine_%.spef \
   $(VIEWS_RUN)/func_model.sdc flow/views_timing.tcl
 	mkdir -p $(@D)
-	VIEWS_LIBS="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__$*.lib $(VIEWS_SRAM_LIB)" VIEWS_ODB=$< \
+	VIEWS_LIBS="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__$*.lib $(VIEWS_SRAM_LIB)" VIEWS_ODB=$(VIEWS_ODB) \
 	  VIEWS_SPEF=$(word 2,$^) VIEWS_SDC=$(word 3,$^) VIEWS_LIBRARY=psd_engine_$* VIEWS_LIB=$@.new \
 	  $(OPENROAD_EXE) -threads 4 -exit flow/views_timing.tcl > $(VIEWS_RUN)/lib_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_RUN)/lib_$*.log; exit 1)
@@ -78,14 +81,14 @@ $(VIEWS)/lib/psd_engine_%.lib: $(VIEWS_FINAL)/psd_engine.odb $(VIEWS)/spef/psd_e
 # the port budgets written out, so that it needs no helper script.
 VIEWS_SPEF = $(VIEWS)/spef/psd_engine_$(1).spef
 
-$(VIEWS)/sdc/psd_engine_%.sdc: constraints/%.sdc $(VIEWS_FINAL)/psd_engine.odb flow/views_sdc.tcl \
+$(VIEWS)/sdc/psd_engine_%.sdc: constraints/%.sdc $(VIEWS_FINAL)/psd_engine.def flow/views_sdc.tcl \
   $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(corner)))
 	mkdir -p $(@D) $(VIEWS_RUN)
 	VIEWS_LIBS_SLOW="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM_LIB)" \
 	  VIEWS_LIBS_TYPICAL="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS_SRAM_LIB)" \
 	  VIEWS_LIBS_FAST="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_SRAM_LIB)" \
 	  VIEWS_SPEF_SLOW=$(call VIEWS_SPEF,ss_100C_1v60) VIEWS_SPEF_TYPICAL=$(call VIEWS_SPEF,tt_025C_1v80) \
-	  VIEWS_SPEF_FAST=$(call VIEWS_SPEF,ff_n40C_1v95) VIEWS_ODB=$(word 2,$^) VIEWS_SDC=$< VIEWS_SDC_OUT=$@.new \
+	  VIEWS_SPEF_FAST=$(call VIEWS_SPEF,ff_n40C_1v95) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$< VIEWS_SDC_OUT=$@.new \
 	  $(OPENROAD_EXE) -threads 4 -exit flow/views_sdc.tcl > $(VIEWS_RUN)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_RUN)/sdc_$*.log; exit 1)
 	mv $@.new $@
