@@ -103,12 +103,20 @@ $(BUILD)/platform/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	test $$(grep -c "met5.FILL : 59/28" $@.new) -eq 1
 	mv $@.new $@
 
+# Met5 belongs to the supply straps and to the top level, whose wires cross the block there, so the
+# platform's fill rules are copied without their met5 layer.
+$(BUILD)/platform/fill.json: $(FLOW_HOME)/platforms/sky130hd/fill.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@.new
+	mv $@.new $@
+
 # The GDS is the flow's merge of the routed DEF with the cell and SRAM layouts.
 # Its pin shapes are then copied from the pin to the drawing datatype, so
 # that the top level's wires meet metal at the block's edge.
-$(BUILD)/final/psd_engine.def: $(BUILD)/route/psd_engine.def $(STAMPS)/final.sha256 $(BUILD)/platform/sky130hd.lyt
+$(BUILD)/final/psd_engine.def: $(BUILD)/route/psd_engine.def $(STAMPS)/final.sha256 $(BUILD)/platform/sky130hd.lyt \
+    $(BUILD)/platform/fill.json
 	mkdir -p $(@D)
-	$(ORFS) do-finish
+	$(ORFS) do-finish FILL_CONFIG=$(abspath $(BUILD)/platform/fill.json)
 	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(abspath $(BUILD)/platform/sky130hd.lyt)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_gds=$(ORFS_RESULTS)/6_final.gds \
 	  -rd out_gds=$(@D)/psd_engine.gds -r flow/gds_pins.py > $(@D)/gds_pins.log 2>&1 \
@@ -216,6 +224,7 @@ CI_DIR := build/ci
 model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	python3 model/gen_extra_cases.py --check
 
 function:
 	signoff run signoff/psd_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function

@@ -21,11 +21,11 @@ clock root, which passed the whole sign-off (setup slack 2.148 ns, hold slack 0.
      - Contents
    * - Layout
      - ``psd_engine.gds``
-     - The final GDS with metal fill, pin shapes on the pin and drawing datatypes
+     - The final GDS with metal fill on met1 to met4, pin shapes on the pin and drawing datatypes
    * - Abstract
      - ``psd_engine.lef``
      - 2309.20 x 1759.84 um, 122 signal pins (101 on met3, 21 on met4), ``VDD`` and ``VSS`` with their
-       8 met5 straps each, obstruction on met1 to met5 over the whole die
+       8 met5 straps each, obstruction on met1 to met4 over the whole die and none on met5
    * - Timing
      - ``lib/psd_engine_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
      - Functional mode. Setup arcs on 44 inputs, hold arcs on 43 (not ``rst_n``), clock-to-output arcs
@@ -41,9 +41,8 @@ clock root, which passed the whole sign-off (setup slack 2.148 ns, hold slack 0.
      - The SDC of each mode from ``constraints/``, as the timer resolves it on the routed layout
 
 The supply pins are named ``VDD`` and ``VSS`` in the layout and in every view, and the SRAMs' ``vccd1``
-and ``vssd1`` are joined to them. The abstract obstructs met5 over the whole die because the finish stage
-fills met5 between the straps. A top-level met5 wire can therefore not cross the block while that fill
-stays.
+and ``vssd1`` are joined to them. Met5 holds the straps alone, with no fill, and the abstract carries
+them as pin shapes with no met5 obstruction, so top-level met5 wires can cross the block between them.
 
 Each timing model was written in a session with its corner alone loaded, so that the fast model keeps the
 fast clock-to-output. The session reads that corner's SPEF and a copy of ``constraints/func.sdc`` without
@@ -63,7 +62,7 @@ budgets (``u_drive_synth.second_cos[12]``) and needs no helper script.
 * that every port of the RTL top is in the LEF, in each Liberty file, in each SPEF and in the netlist,
   with the direction of the RTL,
 * that the LEF is the size of the die, has its signal pins on met1 to met4 inside the die, carries the
-  met5 straps in ``VDD`` and ``VSS``, and obstructs met1 to met4 over the whole die,
+  met5 straps in ``VDD`` and ``VSS``, obstructs met1 to met4 over the whole die and leaves met5 open,
 * that each Liberty file has ``clk`` as a clock pin with its insertion, setup and hold arcs on every
   timed input and a clock-to-output arc on every output, and that the insertion falls from the slow to
   the fast corner,
@@ -76,13 +75,15 @@ the GDS, and hold at the top with a real driver. A shift-mode timing model is no
 Supplies
 --------
 
-* The block has one supply pair, ``vccd1`` and ``vssd1``, shared by the cells and the SRAMs.
+* The block has one supply pair, ``VDD`` and ``VSS``, shared by the cells and the SRAMs (whose own pins
+  are ``vccd1`` and ``vssd1``).
 * The grid ends on met5 horizontal straps that run the whole width of the die. The top must join each
   strap at its west and east ends. The block's IR-drop analysis assumes exactly those feed points.
 * The block's own static drop is held to 3% of each rail with 2.5 mW for each SRAM. The top's drop to the
   feed points adds to it, so the chip's budget must leave the block those 3%.
 * Met5 inside the block carries only the block's straps, spaced so that top-level met5 wires can cross
-  between them. Nothing of the block's signals is on met5.
+  between them. Nothing of the block's signals is on met5, metal fill stops at met4, and the LEF has no
+  met5 obstruction (the straps are pin shapes).
 
 Clock and reset
 ---------------

@@ -67,7 +67,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # FINISH
-# Metal fill by the platform's fill rules. The GDS merge streams it with a
-# technology copy that the Makefile passes on the command line, because the
-# platform sets its own after this file.
+# Metal fill on met1 to met4 by the platform's fill rules. The Makefile passes
+# a copy of the rules without met5, and the GDS merge streams the fill with a
+# technology copy, both on the command line, because the platform sets its own
+# after this file.
 export USE_FILL = 1

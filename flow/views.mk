@@ -16,10 +16,11 @@ VIEWS_FILES := $(VIEWS)/psd_engine.lef $(VIEWS)/psd_engine.v $(VIEWS)/psd_engine
 # LAYOUT
 # The final rule writes its DEF after the database and the GDS, so the views
 # depend on the DEF and read the others beside it.
-$(VIEWS)/psd_engine.lef: $(VIEWS_FINAL)/psd_engine.def flow/views_abstract.tcl
+$(VIEWS)/psd_engine.lef: $(VIEWS_FINAL)/psd_engine.def flow/views_abstract.tcl scripts/lef_open_layer.py
 	mkdir -p $(@D) $(VIEWS_RUN)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@.new $(OPENROAD_EXE) -threads 4 -exit flow/views_abstract.tcl \
 	  > $(VIEWS_RUN)/lef.log 2>&1 || (tail -20 $(VIEWS_RUN)/lef.log; exit 1)
+	python3 scripts/lef_open_layer.py met5 $@.new
 	mv $@.new $@
 
 $(VIEWS)/psd_engine.v: $(VIEWS_FINAL)/psd_engine.def flow/views_netlist.tcl

@@ -22,6 +22,7 @@ foreach name {VDD VSS} {
 }
 
 # ABSTRACT
-# Every layer in use is obstructed over the whole die. Metal fill covers met5
-# between the straps, so met5 is obstructed too.
+# Every layer in use is obstructed over the whole die. The Makefile then takes
+# the met5 obstruction out again, because met5 holds only the straps, which
+# are pins, and the top level routes across the block between them.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)

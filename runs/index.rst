@@ -172,6 +172,14 @@ netlist of 23:10.
      - not run
      - not run
      - not measured
+   * - signoff_07
+     - make signoff with fill on met1 to met4 only, PASS
+     - 2.148
+     - 0
+     - 0.070
+     - 2
+     - 0
+     - 388,788
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

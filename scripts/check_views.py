@@ -148,6 +148,9 @@ def check_lef(path, ports, die, faults):
         if not covered:
             faults.append(f"{path}: {layer} is not obstructed over the whole die")
 
+    if macro["obs"].get(STRAP_LAYER):
+        faults.append(f"{path}: {STRAP_LAYER} is obstructed, so the top level cannot cross between the straps")
+
     signal_pins = sum(1 for pin in pins.values() if pin["use"] == "SIGNAL")
     layers = sorted({layer for pin in pins.values() if pin["use"] == "SIGNAL" for layer, _ in pin["shapes"]})
     return (f"LEF {macro['size'][0]} x {macro['size'][1]} um, {signal_pins} signal pins on {' '.join(layers)}, "
