@@ -14,17 +14,15 @@ and south edges, and the logic fills the central channel between them.
 
 ## Status
 
-Rev A passes the whole sign-off (`SIGNOFF PASS`, 30 checks, both modes, slow, typical and fast corners),
-and the project's own checks pass on the same layout. The RTL is frozen, with the outline recorded in the
-specification. The figures below come from `make signoff` in a clean clone of commit `6b5f401` (run
-record `runs/signoff_06_clean.rst`); later commits changed only the testbench and documents.
+Rev A passes the whole sign-off (`SIGNOFF PASS`, 29 checks passed and the rest not applicable, both
+modes, slow, typical and fast corners), and the project's own checks pass on the same layout. The RTL is
+frozen, with the outline recorded in the specification. The figures below come from `make signoff` on
+the tree of commit `d53a609` (run record `runs/signoff_07_met5_open.rst`), whose recorded figures equal
+those of the clean-clone run `runs/signoff_06_clean.rst`. The hand-off views of that layout are written
+by `make views` and described in `doc/integration.rst`.
 
-Still open:
-
-- Rev B, the ECO with the drive-limit clamp and the moved drive pins, is not started. Its test plan is in
-  `doc/verification.rst`.
-- The hand-off views (LEF, Liberty per corner, extracted netlist, SPEF) have no make target yet. The GDS
-  is built by `make final`.
+Still open: rev B, the ECO with the drive-limit clamp and the moved drive pins, is not started. Its test
+plan is in `doc/verification.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -63,6 +61,7 @@ and the scan shift simulation.
 | `make reset-x`, `make scan-shift` | the project's own simulation checks |
 | `make route`, `make final` | routed database, and the GDS merged with the SRAM and cell layouts |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
+| `make views` | LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode, checked |
 | `make picture` | `doc/layout.png` from the placed design |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and a stage is
