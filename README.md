@@ -39,7 +39,7 @@ plan is in `doc/verification.rst`.
 | drive strobe to drive word | 3 cycles, fixed | 3 at every request | bench assertion |
 | cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,704 placed | sign-off `size`, `placement` |
 | power, workload | none | 71.8 mW | sign-off `power` |
-| coverage | 90% of lines and branches | 99.9% and 99.6% | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | sign-off `mutants` |
 | scan | 8 chains within 5% | 780 or 781 flops each, shift passes | `make scan-shift` |
 
