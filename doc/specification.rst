@@ -97,7 +97,7 @@ MAC lanes
 
 The first synthesis of the full design gave 43,039 cells with two MAC lanes and 32,682 with one (before
 scan). One lane is nearest the planned 36,000 cells, so ``MAC_LANES`` is 1. The spectral phase then takes
-about 6,200 cycles and the loop 16,679 cycles in the workload run, inside the 23,000 cycles allowed for
+about 6,200 cycles and the loop 16,742 cycles in the workload run, inside the 23,000 cycles allowed for
 one lane.
 
 Loop budget
