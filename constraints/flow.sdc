@@ -53,5 +53,9 @@ set_output_delay {*}$tester -min 0.0 [get_ports scan_out[*]]
 # bound counts from the pin and not from the mean clock arrival.
 set_input_delay -clock clk 0.0 [get_ports {rst_n test_mode}]
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n test_mode}]
-# rst_n and test_mode have no launching clock, so a hold check would be fictitious.
-set_false_path -hold -from [get_ports {rst_n test_mode}]
+# In shift mode the tester drives rst_n on scan_clk, and its hold into the synchronizer is timed there, so
+# the flow times it the same way and repairs it with its own margin. Against clk, rst_n has no launching
+# edge, and test_mode is a constant in both modes, so those hold checks would be fictitious.
+set_input_delay {*}$tester -min 0.0 -add_delay [get_ports rst_n]
+set_false_path -hold -from [get_clocks clk] -through [get_ports rst_n]
+set_false_path -hold -from [get_ports test_mode]
