@@ -390,9 +390,17 @@ then the other half, so no pair is repeated or dropped whatever the timing of th
   waits as after START.
 * Each channel of a played pair is sat16((x * scale + 128) >>> 8).
 
-Rev B adds a drive-limit clamp ahead of the prefetched pair. The clamped flag travels with the pair, and
-the count of clamped pairs in a row is advanced at the request that plays it, so a half switch or a
-commit cannot break or fake a run.
+Rev B adds a drive-limit clamp to every played pair:
+
+* Each channel of a played pair is limited to -28,672 to 28,672 (seven eighths of full scale). A pair is
+  clamped when either channel was beyond the limit before the clamp.
+* Whether a pair is clamped is decided at the request that plays it, from the same pair, so half
+  switches and commits neither break nor fake a run. A zero answer is an unclamped pair.
+* The request that plays the fourth clamped pair in a row plays it clamped and raises the abort in that
+  cycle, with the same effect as an ABORT packet acted on in that cycle (STATUS ``abort`` 1). Every later
+  request is answered with zero, the loop stops at its next phase boundary and nothing is committed.
+* Reset, START and ABORT set the count of clamped pairs in a row to 0.
+* The strobe-to-word count stays 3 at every request.
 
 Memories
 --------
@@ -471,6 +479,19 @@ Requests that meet on one resource
        was fetched
    * - frame end while a loop runs
      - overrun, abort, no new loop
+   * - rev B: fourth clamped request in the cycle in which a waiting START takes effect
+     - the clamp abort wins: START sets ``running`` and clears ``overrun``, ``abort`` stays 1, and START
+       must be sent again
+   * - rev B: fourth clamped request one cycle before a waiting START takes effect
+     - ``abort`` is set and START clears it one cycle later, as with ABORT followed by START
+   * - rev B: clamped pair due in the cycle after START takes effect
+     - START's flush answers the request with zero, so the run ends without an abort
+   * - rev B: fourth clamped request in the cycle in which a phase ends
+     - as ABORT in that cycle: the next phase does not start and the sequencer is idle
+   * - rev B: fourth clamped request in the cycle of a frame end, sequencer idle
+     - as ABORT in that cycle: the frame end starts no loop
+   * - rev B: fourth clamped request in the cycle of a frame end that overruns
+     - ``abort`` 1 and ``overrun`` 1, the loop stops at its next phase boundary
 
 Arithmetic
 ----------
@@ -554,3 +575,6 @@ The tail flag is then set and the half is committed.
 Tail move. At the start of the next loop, for n from 0 to 255, word n of the target half becomes
 transform word 256+n if the tail flag is set and 0 otherwise. Each tail word is read before stage 1
 writes it.
+
+Drive clamp (rev B). Each channel v of a played pair, after the scaling and saturation above, plays as
+min(max(v, -28672), 28672). The pair is clamped when v > 28672 or v < -28672 on either channel.

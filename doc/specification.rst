@@ -166,9 +166,11 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers. An input budget of 5.3 ns leaves
 13.333 - 5.3 - 0.4 = 7.63 ns for the pad-side buffer, the wire and the setup of the input flop. An output
-budget of 6.0 ns leaves 7.33 ns for the flop's clock-to-output and the wire. The rev B budgets leave
-6.23 ns and 6.03 ns. The one input with logic behind it, ``rsp_ready``, drives the load enable of the 33
-response output flops through one buffer tree, which fits 6.23 ns with room.
+budget of 6.0 ns leaves 13.333 - 6.0 - 0.4 = 6.93 ns for the flop's clock-to-output and the wire. The
+rev B budgets leave 6.23 ns and 5.63 ns. The one input with logic behind it, ``rsp_ready``, drives the
+load enable of the 33 response output flops, and through the FIFO's pop the read pointer and the FIFO
+count's adder. Under rev B's 6.7 ns that path was 0.15 ns short on the rev A layout, and the ECO moves
+the port buffer to the pin (Rev B, ECO).
 
 Floorplan
 ---------
@@ -309,7 +311,112 @@ its share and leaves the rest to the top level's drop to the feed points.
 Rev B
 -----
 
-Rev B is an ECO on the signed-off rev A database. It adds the drive-limit clamp ahead of the drive port's
-prefetched pair, moves ``drv_strobe`` and ``drv_data`` to the north half of the east frontage, and
-tightens the budgets to 6.7 ns in and 7.3 ns out. The clamp lies outside the strobe-to-word path, so the
-3-cycle count holds.
+Rev B is an ECO on the signed-off rev A database. It adds the drive-limit clamp to the drive port, moves
+``drv_strobe`` and ``drv_data`` to the north half of the east frontage, and tightens the port budgets to
+6.7 ns in and 7.3 ns out. The RTL change is a patch in ``eco/``, and the layout change is a script on the
+routed rev A database. Rev A's RTL, constraints and scripts stay as they are, so that ``make`` rebuilds
+the database that the ECO starts from.
+
+Drive-limit clamp
+~~~~~~~~~~~~~~~~~
+
+* The limit is 28,672 (seven eighths of full scale, 0x7000) on both channels. A channel of a played pair
+  above 28,672 is played as 28,672, and one below -28,672 as -28,672. A pair is clamped when either of
+  its channels is.
+* The clamp acts on the pairs as played, after scaling and saturation, between the prefetched pair
+  register and ``drv_data``. The prefetched pair keeps its rev A value, and the clamp and its flag are
+  decoded from it in the cycle of the request that plays it. The flag is therefore always that of the
+  pair on ``drv_data``, and a half switch or a commit cannot separate them. The clamp adds five gate
+  levels to the path between those two registers and no register, so the strobe-to-word count stays 3.
+* A two-bit run count holds the number of requests in a row that played a clamped pair. A request that
+  plays an unclamped pair sets it to 0. A zero pair is unclamped, so a request answered with zero (an
+  uncommitted half, waiting after START or ABORT, ``running`` 0) ends a run.
+* The request that plays the fourth clamped pair in a row raises the abort in the same cycle. The fourth
+  pair is played clamped, and every later request is answered with zero. The clamp's abort joins the
+  ABORT request at the loop sequencer, so it acts exactly as ABORT does in that cycle: a phase that ends
+  then starts no next phase, a frame end then starts no loop, nothing is committed and the written flags
+  clear.
+* Reset, START and ABORT clear the run count (START and ABORT through the port's flush). Test mode does
+  not clear it: scan shift loads it like every other register, and the reset that ends test use clears
+  it.
+* A clamp abort that meets START in the cycle in which START takes effect wins. START still sets
+  ``running`` and clears ``overrun``, but the abort flag stays set, so the new run plays zeros until
+  START is sent again. A clamp abort one cycle earlier is cleared by that START, as an ABORT on the link
+  followed by START would be. One cycle later the request is answered with zero by START's flush, so
+  there is no clamped play.
+* STATUS shows a clamp abort as ``abort`` 1. ``overrun`` stays 0 unless a frame end overran in the same
+  cycle. No STATUS bit is added, because the status word's spare bits are constants in rev A whose logic
+  synthesis removed, and a new bit would reach into the response path. The host tells a clamp abort from
+  its own ABORT by whether it sent one.
+
+The clamp costs 43 gates for the two channels and a buffer for the flag's 1.3 mm run to the loop
+sequencer, the run count two flops and 11 gates, and the abort two OR gates, one where the ABORT request
+enters the loop sequencer and one at the abort flag's input.
+
+ECO
+~~~
+
+* The ECO starts from rev A's final database, the output of ``make final`` at the commit named below,
+  with metal fill and filler cells.
+* Filler cells are removed before placement and inserted again after it. Metal fill on met1 to met4 is
+  removed before routing and drawn again after it with the same rules over the whole die, so it changes
+  only near new or moved wires.
+* The ECO adds the clamp's gates by script, each named after its function and placed beside the
+  registers it connects, with every rev A cell locked. The two run-count flops are scan flops on the
+  clock leaf net that clocks ``u_drive_port.request_d2``, and each joins the scan chain at the flop of
+  that chain nearest to it, between that flop and its successor. The leaf net keeps its buffer.
+* ``drv_strobe`` and ``drv_data[31:0]`` move into the 33 met3 slots that rev A keeps free in the north
+  half of the east frontage, each the mirror image of its rev A slot about the frontage's middle. Their
+  port buffers stay where they are.
+* The input buffer of ``rsp_ready`` moves from the response link's logic, 960 um inside the block, to
+  its pin, and is sized from ``buf_1`` to ``buf_8``. In rev A the outside driver charged the whole wire,
+  which took 1.17 ns to the buffer's output at the slow corner, and rev B's 6.7 ns input budget left
+  ``rsp_ready`` to the response FIFO count 0.15 ns short (run record eco_01).
+* Routing is incremental: the wires of every net whose pins were added, changed or moved are destroyed,
+  and the global and detailed routers route those nets alone against the rest of the routed layout. This
+  includes the clock leaf net that takes the two new flops, whose wire is routed again with its buffer
+  and its other sinks in place, so the arrival at each of its sinks is measured again in rev B (clock
+  margin below), and hold into them is timed by sign-off at every corner.
+* Timing and electrical repair after the edits may resize or add data-path buffers only, never a clock
+  buffer.
+
+The ECO limits are measured by the project's own check on the final databases of both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - How it is measured
+   * - at most 2% of standard cells added or moved
+     - Standard cells are every instance of a kit cell in rev A's final database except filler, decap and
+       tap cells, which carry no function and are replaced around any change. A cell counts as changed
+       when it is added, removed, moved, turned or resized. The changed count is held to 2% of rev A's
+       standard cells.
+   * - no clock buffer added, moved or resized
+     - Every cell on a clock net of rev A, the tree's buffers, the clock mux and the clock gates, keeps its
+       name, master, place and orientation, and no new cell drives a clock net.
+   * - new or moved flops keep their clock leaves and scan chains
+     - Every flop of rev B is on a clock net that exists in rev A, and each rev A flop keeps its clock
+       net. Every chain is traced from ``scan_in`` to ``scan_out`` in both databases, and rev B's chains
+       are rev A's with only new flops inserted.
+   * - SRAMs stay in place
+     - Each SRAM's place and orientation are equal in both databases.
+   * - no other pin moves
+     - Every pin except ``drv_strobe`` and ``drv_data`` has the same layer and shape in both databases.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO moves no logic across a register. Every rev A register keeps its name and its next-state
+function, the clamp sits between two existing registers, and the run count is new. Sign-off therefore
+proves rev B's final netlist against the resynthesized patched RTL register by register, and against the
+patched RTL itself. No sequential proof is needed.
+
+Clock margin
+~~~~~~~~~~~~
+
+Rev B keeps the rev A tree, so the ECO may add load to a leaf net only within the margin that rev A
+leaves. ``scripts/clock_load_margin.tcl`` measures it at the slow corner with sign-off's extracted
+parasitics: it adds capacitance to one leaf net until the latest sink on that net reaches 3.5 ns. The
+figures are in the table below, for the leaf net with the latest sink and for the leaf net that takes the
+ECO's two flops, together with the load that the ECO adds there.
