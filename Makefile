@@ -195,24 +195,119 @@ picture: $(LAYOUT_DEF) flow/picture.tcl
 	  openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s doc/layout.png
 
+# REV B
+# Rev B is the ECO of rev A's final database. Its sources are rev A's with the patches of eco/ applied,
+# in a copy under build/revb/src, and its synthesis is that copy's, for the equivalence proof. The ECO
+# script edits rev A's final database, and the GDS is merged from the result as rev A's is.
+REVB := build/revb
+REVB_SRC := $(REVB)/src
+REVB_RESULTS := $(BUILD)/orfs/results/sky130hd/psd_engine/revb
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+REVB_RTL_FILES := $(addprefix $(REVB_SRC)/,$(RTL_FILES))
+REVB_SYNTH := $(REVB)/synth/psd_engine.v
+ECO_INPUTS := flow/eco_revb.tcl flow/global_route.tcl flow/tie_padding.tcl
+REVB_FINAL_INPUTS := flow/gds_pins.py
+
+$(STAMPS)/revb_src.sha256: $(ECO_PATCHES) $(RTL_FILES) tb/psd_engine_tb.sv $(wildcard model/*.py) FORCE
+$(STAMPS)/eco.sha256: $(ECO_INPUTS) FORCE
+$(STAMPS)/revb_final.sha256: $(REVB_FINAL_INPUTS) FORCE
+
+$(REVB_SRC)/patched: $(STAMPS)/revb_src.sha256
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb model $(REVB_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(REVB_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: revb-src revb-synth
+revb-src: $(REVB_SRC)/patched
+
+revb-synth: $(REVB_SRC)/patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVB)/synth RTL_FILES="$(REVB_RTL_FILES)"
+
+$(REVB)/eco/psd_engine.def: $(BUILD)/final/psd_engine.def $(STAMPS)/eco.sha256 $(BUILD)/platform/fill.json
+	mkdir -p $(@D)
+	ECO_START_ODB=$(BUILD)/final/psd_engine.odb ECO_OUT_DIR=$(@D) ECO_THREADS=8 \
+	  ECO_SCAN_RECORD=$(ORFS_RESULTS)/scan_chains.txt ECO_FILL_RULES=$(BUILD)/platform/fill.json \
+	  $(OPENROAD_EXE) -exit flow/eco_revb.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
+	grep "FLW-091[34]" $(@D)/eco.log
+
+$(REVB)/final/psd_engine.def: $(REVB)/eco/psd_engine.def $(STAMPS)/revb_final.sha256 $(BUILD)/platform/sky130hd.lyt
+	mkdir -p $(@D) $(REVB_RESULTS) $(BUILD)/orfs/logs/sky130hd/psd_engine/revb
+	cp $(REVB)/eco/psd_engine.def $(REVB_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=revb do-gds KLAYOUT_TECH_FILE=$(abspath $(BUILD)/platform/sky130hd.lyt)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_gds=$(REVB_RESULTS)/6_final.gds \
+	  -rd out_gds=$(@D)/psd_engine.gds -r flow/gds_pins.py > $(@D)/gds_pins.log 2>&1 \
+	  || (cat $(@D)/gds_pins.log; exit 1)
+	cp $(REVB)/eco/psd_engine.odb $(REVB)/eco/psd_engine.v $(REVB)/eco/scan_chains.txt $(@D)/
+	cp $(REVB)/eco/psd_engine.def $@
+
+.PHONY: revb-eco revb-final
+revb-eco: $(REVB)/eco/psd_engine.def
+revb-final: revb-synth $(REVB)/final/psd_engine.def
+
 # SIGN-OFF
-# From a clean checkout: synthesis and the flow to GDS, then the whole sign-off
-# run in both modes and the project's own checks, which run even where an
-# earlier one failed. The clock report reads the sign-off run's extracted
-# SPEF, and the scan chains are traced in the routed database. After a change
-# that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
+# From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, then the
+# whole sign-off run of each level and the project's own checks on both, which run even where an earlier
+# one failed. The clock reports read each sign-off run's extracted SPEF, and the scan chains are traced in
+# the routed databases. After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them
+# anew.
 SIGNOFF_DIR ?= build/signoff_full
+REVB_SIGNOFF_DIR ?= build/signoff_revb
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: $(BUILD)/final/psd_engine.def
+.PHONY: signoff signoff-reva signoff-revb
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-reva || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	exit $$status
+
+signoff-reva: $(BUILD)/final/psd_engine.def
 	status=0; \
 	signoff run signoff/psd_engine.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory clock-margin CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory scan-shift PLACED_ODB=$(BUILD)/final/psd_engine.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
+
+signoff-revb: revb-final
+	status=0; \
+	signoff run signoff/psd_engine_revb.toml --out $(REVB_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory revb-clock-report CLOCK_SPEF_DIR=$(REVB_SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_LEVEL=revb CLOCK_SPEF_DIR=$(REVB_SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory revb-reset-x || status=1; \
+	$(MAKE) --no-print-directory revb-scan-shift || status=1; \
+	$(MAKE) --no-print-directory revb-check-floorplan || status=1; \
+	exit $$status
+
+# CLOCK LOAD MARGIN
+# The load that one leaf net can take before its latest sink reaches the 3.5 ns insertion limit, at the
+# slow corner with the sign-off run's SPEF: for the leaf net with the latest sink, and for the leaf net
+# that clocks the ECO's new flops.
+CLOCK_MARGIN_LEVEL ?= reva
+CLOCK_MARGIN_DEF_reva := $(BUILD)/final/psd_engine.def
+CLOCK_MARGIN_DEF_revb := $(REVB)/final/psd_engine.def
+CLOCK_MARGIN_SDC_reva := constraints/func.sdc
+CLOCK_MARGIN_SDC_revb := constraints/revb/func.sdc
+CLOCK_MARGIN_OUT = build/clock_margin/$(CLOCK_MARGIN_LEVEL).txt
+
+.PHONY: clock-margin
+clock-margin: $(CLOCK_MARGIN_DEF_$(CLOCK_MARGIN_LEVEL)) scripts/clock_load_margin.tcl
+	test -n "$(CLOCK_SPEF_DIR)"
+	mkdir -p $(dir $(CLOCK_MARGIN_OUT))
+	rm -f $(CLOCK_MARGIN_OUT)
+	CLOCK_DEF=$< CLOCK_SDC=$(CLOCK_MARGIN_SDC_$(CLOCK_MARGIN_LEVEL)) CLOCK_OUT=$(CLOCK_MARGIN_OUT) \
+	  CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(CORNER_slow).spef CLOCK_CORNER=slow CLOCK_LIMIT=3.5 \
+	  CLOCK_LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_slow).lib $(SRAM_LIB)" \
+	  CLOCK_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" CLOCK_REGISTERS=u_drive_port.request_d2 \
+	  openroad -threads 4 -exit scripts/clock_load_margin.tcl > $(CLOCK_MARGIN_OUT).log 2>&1 \
+	  || (tail -20 $(CLOCK_MARGIN_OUT).log; exit 1)
+	grep -q "^end" $(CLOCK_MARGIN_OUT)
+	cat $(CLOCK_MARGIN_OUT)
 
 # CONTINUOUS INTEGRATION
 # The checks that run at every landing. The sign-off command's function groups, coverage included since
