@@ -117,7 +117,8 @@ def read_def(path):
     for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
         body = match.group(2)
         design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
-        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", body))
+        # The router writes its pin vias on li1 with no segment, so only segments and patches count as wiring.
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)[^()\n]*\( [^)]* \) (?:\(|RECT)", body))
     return design
 
 
@@ -242,7 +243,7 @@ def check_keepouts(report, design, sizes, boxes):
     report.check("channel blockages", not unblocked, f"data channels without a soft blockage {unblocked}")
 
 
-def check_pins(report, design, boxes):
+def check_pins(report, design, boxes, drive_half):
     die = design["die"]
     frontage = (boxes["u_ring_ram"][3], boxes["u_coef_ram"][1])
     middle = sum(frontage) / 2
@@ -269,14 +270,19 @@ def check_pins(report, design, boxes):
         report.check(f"pins {side}", len(sides[side]) == count, f"{len(sides[side])} pins, expected {count}")
     report.check("pin sides", not wrong, f"misplaced {wrong[:5]}")
     if drive and response:
-        report.check("drive pins south half", frontage[0] < min(drive) and max(drive) < middle,
-                     f"y {min(drive):.1f} to {max(drive):.1f}, middle {middle:.1f}")
         report.check("response pins north half", middle < min(response) and max(response) < frontage[1],
                      f"y {min(response):.1f} to {max(response):.1f}")
+    if drive and response and drive_half == "south":
+        report.check("drive pins south half", frontage[0] < min(drive) and max(drive) < middle,
+                     f"y {min(drive):.1f} to {max(drive):.1f}, middle {middle:.1f}")
         free = min(response) - middle
         needed = middle - min(drive)
         report.check("rev B drive slots", free >= needed,
                      f"{free:.1f} um free north of the middle for {needed:.1f} um of drive pins")
+    elif drive and response:
+        report.check("drive pins north half", middle < min(drive) and max(drive) < min(response),
+                     f"y {min(drive):.1f} to {max(drive):.1f}, middle {middle:.1f}, response link from "
+                     f"{min(response):.1f}")
     for name, (special, layers, location) in design["pins"].items():
         allowed = (SUPPLY_LAYER,) if special else SIGNAL_LAYERS
         if not set(layers) <= set(allowed):
@@ -358,6 +364,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after scan replacement, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement and scan stitching")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--drive-half", choices=("south", "north"), default="south",
+                        help="half of the east frontage that holds the drive pins, south in rev A and north in rev B")
     args = parser.parse_args()
     report = Report()
 
@@ -379,8 +387,9 @@ def main():
     report.check("aspect ratio", ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1], f"{ratio:.3f}")
 
     boxes = macro_boxes(placed, sizes)
+    earlier = report.failures
     check_macros(report, placed, boxes, core)
-    if report.failures:
+    if report.failures > earlier:
         print("FAIL floorplan: macros are not where the plan puts them, later checks skipped")
         return 1
 
@@ -393,7 +402,7 @@ def main():
           "with the cells that placement added")
 
     check_keepouts(report, placed, sizes, boxes)
-    check_pins(report, placed, boxes)
+    check_pins(report, placed, boxes, args.drive_half)
     check_chains(report, placed, outputs)
 
     print(f"{'FAIL' if report.failures else 'PASS'} floorplan: {report.failures} checks failed")
