@@ -1,17 +1,23 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``psd_engine`` in the top level. The block is delivered
-in two revisions, each signed off at its own budgets: rev A without the drive-limit clamp, and rev B as an
-ECO of the rev A database with the clamp and the moved drive pins.
+``psd_engine`` is the PSD equalization engine of the two-shaker vibration control processor. It is a hard
+block of 2,309.20 x 1,759.84 um in sky130, clocked at 75 MHz, with ten SRAM macros. We deliver it in two
+revisions, each signed off at its own port budgets:
+
+* rev A, without the drive-limit clamp,
+* rev B, an ECO of the rev A database that adds the clamp, moves the drive strobe and the drive word to the
+  north half of the east edge and tightens the port budgets.
+
+Both revisions have the same outline, supplies, clock tree, scan chains and every pin but the 33 drive
+pins. These notes give what the chip team needs to place either one.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/psd_engine/views/``, and
-writes them again whenever that layout or a view script changes. A revision is handed over as the views
-of its own signed-off layout. The views of rev A below were written from the layout with the ``mux2_4``
-clock root, which passed the whole sign-off (setup slack 2.148 ns, hold slack 0.070 ns).
+``make views`` writes the views of each revision from its own final database, rev A's into
+``build/psd_engine/views/`` and rev B's into ``build/revb/views/``. A view is written again whenever its
+database or its script changes.
 
 .. list-table::
    :header-rows: 1
@@ -24,134 +30,350 @@ clock root, which passed the whole sign-off (setup slack 2.148 ns, hold slack 0.
      - The final GDS with metal fill on met1 to met4, pin shapes on the pin and drawing datatypes
    * - Abstract
      - ``psd_engine.lef``
-     - 2309.20 x 1759.84 um, 122 signal pins (101 on met3, 21 on met4), ``VDD`` and ``VSS`` with their
-       8 met5 straps each, obstruction on met1 to met4 over the whole die and none on met5
+     - The outline, 122 signal pins (101 on met3, 21 on met4), ``VDD`` and ``VSS`` with every met5 strap as
+       pin metal, obstruction on met1 to met4 over the whole die and none on met5
    * - Timing
      - ``lib/psd_engine_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
-     - Functional mode. Setup arcs on 44 inputs, hold arcs on 43 (not ``rst_n``), clock-to-output arcs
-       on 74 outputs, and the clock insertion of ``clk`` (3.12, 1.71 and 1.14 ns at a sharp edge)
+     - Functional mode. Setup arcs on 44 inputs, hold arcs on 43 (not ``rst_n``), clock-to-output arcs on
+       74 outputs, and the clock insertion of ``clk``
    * - Netlists
      - ``psd_engine.v``, ``psd_engine.pg.v``
      - Without power pins and without tap and fill cells, and with power pins and every cell
    * - Parasitics
      - ``spef/psd_engine_ss_100C_1v60.spef``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
-     - 38,820 nets, 465.8, 428.5 and 379.6 pF of wire capacitance
+     - Extracted with the kit's max, nom and min rules, as sign-off extracts them
    * - Constraints
      - ``sdc/psd_engine_func.sdc``, ``sdc/psd_engine_shift.sdc``
-     - The SDC of each mode from ``constraints/``, as the timer resolves it on the routed layout
+     - Each mode's SDC as the timer resolves it on the routed layout, rev B's func SDC with its own
+       budgets
 
-The supply pins are named ``VDD`` and ``VSS`` in the layout and in every view, and the SRAMs' ``vccd1``
-and ``vssd1`` are joined to them. Met5 holds the straps alone, with no fill, and the abstract carries
-them as pin shapes with no met5 obstruction, so top-level met5 wires can cross the block between them.
-
-Each timing model was written in a session with its corner alone loaded, so that the fast model keeps the
-fast clock-to-output. The session reads that corner's SPEF and a copy of ``constraints/func.sdc`` without
+Each timing model is written in a session with its corner alone loaded, so that the fast model keeps the
+fast clock-to-output. The session reads that corner's SPEF and the functional SDC without
 ``set_driving_cell``, because the model would otherwise count the driver of ``clk`` into every arc. The
 arcs therefore start at a sharp edge on the pin, and the top's own drivers must be timed with them. The
-SDC's derates (5% on cells and nets, and 10% on the SRAM, which has a typical view only) are part of the
-arcs, but the clock insertion is given without them. ``scan_clk``, ``test_mode`` and ``scan_en`` carry
-capacitance but no arcs, since the models time the functional mode alone.
+derates of the SDC (5% on cells and nets, 10% on the SRAM) are part of the arcs. ``scan_clk``,
+``test_mode`` and ``scan_en`` carry capacitance but no arcs, since the models time the functional mode
+alone. The mode SDCs name the register nearest the mean clock arrival as the reference of the port
+budgets, so they need no helper script.
 
-The SPEF is extracted as sign-off extracts it, with the kit's max, nom and min calibre rules for the
-slow, typical and fast corners. Its wire capacitance equals sign-off's at every corner. The
-mode SDCs are written with all three corners loaded, so each names one reference register for the port
-budgets (``u_drive_synth.second_cos[12]``) and needs no helper script.
+The netlist without power pins keeps the antenna diodes, whose pins the SPEF joins. The flow's own
+final netlist of rev A leaves them out.
 
-``make views`` ends with ``scripts/check_views.py``, which checks:
+``make views`` ends with ``scripts/check_views.py`` on each revision. It checks:
 
-* that every port of the RTL top is in the LEF, in each Liberty file, in each SPEF and in the netlist,
-  with the direction of the RTL,
-* that the LEF is the size of the die, has its signal pins on met1 to met4 inside the die, carries the
-  met5 straps in ``VDD`` and ``VSS``, obstructs met1 to met4 over the whole die and leaves met5 open,
-* that each Liberty file has ``clk`` as a clock pin with its insertion, setup and hold arcs on every
-  timed input and a clock-to-output arc on every output, and that the insertion falls from the slow to
-  the fast corner,
-* that the wire capacitance falls from the max to the min rules, and that each mode SDC names only RTL
-  ports and netlist instances.
+* that the RTL top has the ports of the port table (Interface specification, Ports), and that the LEF,
+  each Liberty file, each SPEF and the netlist have them with their directions,
+* that the LEF is the size of the die, has every signal pin on met3 or met4 with exactly the shape and
+  place that the final DEF gives it, carries the met5 straps in ``VDD`` and ``VSS``, obstructs met1 to met4
+  over the whole die and leaves met5 open,
+* for rev B, that ``drv_strobe`` and ``drv_data`` stand in the mirror images of their rev A places about
+  one line, and every other pin where rev A's LEF has it,
+* that each Liberty file has ``clk`` as a clock pin with its insertion, setup and hold arcs on every timed
+  input and a clock-to-output arc on every output, and that the insertion falls from the slow to the fast
+  corner,
+* that each arc agrees with the sign-off slack of its port at its corner. The slack that the arc, the
+  budget and the mean clock arrival give may exceed sign-off's by 50 ps at most. Beyond that the two may
+  differ only by the clock pessimism that sign-off gives back, which raises its slack by at most the 10%
+  derate spread over the mean arrival, and on an input by the outside driver's load delay,
+* that the wire capacitance of the SPEF falls from the max to the min rules,
+* that the netlist has every instance of the final netlist with the same cell and connections, and
+  nothing more but whole cell types that the final netlist leaves out,
+* that each mode SDC names only ports of the table and instances of the netlist, and gives every timed
+  port the minimum and maximum delays of the revision's sign-off limits.
 
-Not checked: flat timing of the netlist and SPEF against the timing models at a top, the abstract against
-the GDS, and hold at the top with a real driver. A shift-mode timing model is not written.
+The slack comparison needs a sign-off run of the same final DEF. The check reads the DEF's checksum in
+the run's report and fails on any other run. ``make views`` takes rev A's run from ``build/signoff_full``
+and rev B's from ``build/signoff_revb``, as ``make signoff`` writes them, or from the folders given as
+``VIEWS_SIGNOFF_reva`` and ``VIEWS_SIGNOFF_revb``.
 
-Supplies
---------
+Pins
+----
 
-* The block has one supply pair, ``VDD`` and ``VSS``, shared by the cells and the SRAMs (whose own pins
-  are ``vccd1`` and ``vssd1``).
-* The grid ends on met5 horizontal straps that run the whole width of the die. The top must join each
-  strap at its west and east ends. The block's IR-drop analysis assumes exactly those feed points.
-* The block's own static drop is held to 3% of each rail with 2.5 mW for each SRAM. The top's drop to the
-  feed points adds to it, so the chip's budget must leave the block those 3%.
-* Met5 inside the block carries only the block's straps, spaced so that top-level met5 wires can cross
-  between them. Nothing of the block's signals is on met5, metal fill stops at met4, and the LEF has no
-  met5 obstruction (the straps are pin shapes).
-
-Clock and reset
----------------
-
-* ``clk`` must come from a driver no weaker than ``sky130_fd_sc_hd__buf_4``. The block's tree is planned
-  for at most 3.0 ns of insertion, within the 3.5 ns limit, with the root at the centre of the die. The
-  insertion at each corner is given in the Liberty views, and the top must balance its other sinks to it.
-* ``scan_clk`` is used only when ``test_mode`` is 1. Both clocks enter at the south edge.
-* ``rst_n`` is synchronized inside the block on both edges, and must be held low for at least 4 cycles of
-  ``clk`` while ``clk`` runs.
-* ``test_mode`` and ``scan_en`` must be held at 0 in functional use.
-
-Ports and budgets
------------------
-
-The ports are listed in the interface note (Interface specification, Ports). Every input but
-``rsp_ready`` goes straight into a flip-flop, and every output leaves from one. Budgets count from the
-mean clock arrival at the block's registers.
+Pin centres are in um from the lower left corner of the die. Pins on met3 are 0.80 um deep and 0.30 um
+wide, on the east and west edges, 2.04 um apart. Pins on met4 are 0.30 um wide and 0.80 um deep, on the
+south edge, 2.76 um apart. Every bus counts from bit 0 at the first place given.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
+     - Edge and layer
      - Rev A
      - Rev B
-   * - ``in_valid``, ``in_data``
-     - west
-     - 5.3 ns in
-     - 6.7 ns in
-   * - ``in_ready``
-     - west
-     - 6.0 ns out
-     - 7.3 ns out
+   * - ``in_valid``, ``in_ready``, ``in_data[0]`` to ``in_data[31]``
+     - west, met3
+     - y 846.26, 848.30, then 850.34 up to 913.58
+     - same
    * - ``drv_strobe``
-     - east, south half (rev A); north half (rev B)
-     - 5.3 ns in
-     - 6.7 ns in
-   * - ``drv_data``
-     - east, south half (rev A); north half (rev B)
-     - 6.0 ns out
-     - 7.3 ns out
-   * - ``rsp_ready``
-     - east, north half
-     - 5.3 ns in
-     - 6.7 ns in
-   * - ``rsp_valid``, ``rsp_data``
-     - east, north half
-     - 6.0 ns out
-     - 7.3 ns out
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - south
-     - 20 ns in shift mode
+     - east, met3
+     - y 878.22
+     - y 882.30
+   * - ``drv_data[0]`` to ``drv_data[31]``
+     - east, met3
+     - y 876.18 down to 812.94
+     - y 884.34 up to 947.58
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data[0]`` to ``rsp_data[31]``
+     - east, met3
+     - y 951.66, 953.70, then 955.74 up to 1,018.98
+     - same
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - south, met4
+     - x 1,345.50 up to 1,364.82
+     - same
+   * - ``test_mode``, ``scan_en``, ``clk``, ``scan_clk``, ``rst_n``
+     - south, met4
+     - x 1,367.58, 1,370.34, 1,373.10, 1,375.86, 1,378.62
+     - same
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - south, met4
+     - x 1,381.38 up to 1,400.70
      - same
 
-The outside driver is taken as ``sky130_fd_sc_hd__buf_4`` and the outside load as 20 fF. Minimum delays
-are 0 ns in and out.
+The east pins lie within the frontage of the central channel, whose middle is at y 880.26. Rev A's drive
+pins run south from the middle. Rev B moves each of them to its mirror image about the middle, into the
+slots that rev A keeps free, so the drive port's registers at the middle reach both sets over similar
+wires. One empty slot (y 949.62) then separates ``drv_data[31]`` from ``rsp_valid``. No other pin moves.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, shared by the cells and the SRAMs, whose own pins
+``vccd1`` and ``vssd1`` are joined to it inside the block. The grid has met1 rails, met4 vertical straps
+over the standard-cell area and met5 horizontal straps across the whole die, 5.0 um wide, in VDD and VSS
+pairs 1.66 um apart.
+
+.. list-table:: Met5 straps, centre y in um
+   :header-rows: 1
+
+   * - Place
+     - ``VDD``
+     - ``VSS``
+   * - south SRAM row, south edge
+     - 20.86
+     - 14.20
+   * - south SRAM row, north edge
+     - 689.44
+     - 696.10
+   * - central channel
+     - 739.175, 830.785, 922.395, 1,014.005
+     - 745.835, 837.445, 929.055, 1,020.665
+   * - north SRAM row, south edge
+     - 1,070.40
+     - 1,063.74
+   * - north SRAM row, north edge
+     - 1,738.98
+     - 1,745.64
+
+The top must join every strap at both its west and its east end. Those ends are the feed points of the
+block's IR-drop analysis, and the LEF gives each whole strap as pin metal so that the top can reach them.
+
+Met5 inside the block carries these straps and nothing else. Top-level met5 wires may cross the block
+from west to east in the bands between the straps, with met5 spacing to the strap edges:
+
+* y 0 to 11.70 and 1,748.14 to 1,759.84, along the die edges,
+* y 23.36 to 686.94 and 1,072.90 to 1,736.48, over the SRAM rows,
+* y 698.60 to 736.675 and 1,023.165 to 1,061.24, at the edges of the central channel,
+* y 748.335 to 828.285, 839.945 to 919.895 and 931.555 to 1,011.505, within the central channel.
+
+The straps span the full width on the top metal, so no top-level wire can cross the block from north to
+south.
+
+The requirement allows 3% static drop on each rail (54 mV at 1.8 V) from the top's supply to every cell,
+and the drops of the two levels add. The block's sign-off holds its own drop, from the feed points, to
+3%. The block's share of the chip's 3% is the drop that it measures, given below, and the top's drop to
+the feed points must stay within the rest. The analysis takes 2.5 mW for each SRAM and the workload's
+power for the cells.
+
+.. list-table:: Static drop from the feed points
+   :header-rows: 1
+
+   * - Rail
+     - Rev A
+     - Rev B
+   * - ``VDD``
+     - see runs/...
+     - see runs/...
+   * - ``VSS``
+     - see runs/...
+     - see runs/...
+
+The last drop measured, on the signoff_06 layout, was 7.97 mV (0.44%) on ``VDD`` and 7.89 mV (0.44%) on
+``VSS`` at 71.8 mW of workload power, both at ``u_inverse_ram0``.
+
+Clocks
+------
+
+``clk`` is the core clock, 13.333 ns (75 MHz). ``scan_clk`` is the 40 ns (25 MHz) scan clock. One clock
+mux inside the block passes ``scan_clk`` when ``test_mode`` is 1 and ``clk`` otherwise, so both clocks
+reach every register and every SRAM clock pin through the same tree. Its root is at the centre of the
+central channel, fed up the clock and test channel from the south pins. ``clk`` should be driven by a cell
+no weaker than ``sky130_fd_sc_hd__buf_4``, which is the driver that sign-off assumes.
+
+The port budgets count from the mean clock arrival at the block's registers, so the top balances its own
+registers that exchange data with the block against that arrival. The timing models give the insertion
+from the ``clk`` pin at each corner (``max_clock_tree_path`` and ``min_clock_tree_path``), and a top timed
+with them picks it up. Rev B keeps the rev A tree. Only the leaf net that takes the clamp's two new flops
+was routed again.
+
+.. list-table:: Clock arrival at registers and SRAM clock pins, from the clk pin
+   :header-rows: 1
+
+   * - Corner
+     - Rev A insertion
+     - Rev A skew
+     - Rev B insertion
+     - Rev B skew
+   * - ss_100C_1v60
+     - see runs/...
+     - see runs/...
+     - see runs/...
+     - see runs/...
+   * - tt_025C_1v80
+     - see runs/...
+     - see runs/...
+     - see runs/...
+     - see runs/...
+   * - ff_n40C_1v95
+     - see runs/...
+     - see runs/...
+     - see runs/...
+     - see runs/...
+
+The limits are 3.5 ns of insertion and 0.6 ns of skew at every corner.
+
+Ports and budgets
+-----------------
+
+The ports are listed in the interface note (Interface specification, Ports). Every input but
+``rsp_ready`` goes straight into a flip-flop, and every output leaves from one. ``rsp_ready`` drives the
+load enable of the response output registers, and its budget covers that path. In rev B its input buffer
+stands at the pin.
+
+An input budget is the latest time after the mean clock arrival at which the input may reach the pin. An
+output budget is the part of the period that the outside path from the pin to its register may take.
+Minimum delays are 0 ns in and out, in every mode and revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, rev A
+     - ``func``, rev B
+     - ``shift``, both
+   * - ``in_valid``, ``in_data``, ``drv_strobe``, ``rsp_ready``, ``scan_in``
+     - 5.3 ns in
+     - 6.7 ns in
+     - 20 ns in
+   * - ``in_ready``, ``drv_data``, ``rsp_valid``, ``rsp_data``, ``scan_out``
+     - 6.0 ns out
+     - 7.3 ns out
+     - 20 ns out
+   * - ``rst_n``
+     - at most 6 ns from the pin to the first synchronizer flop
+     - same
+     - 20 ns in
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - 20 ns in
+   * - ``test_mode``
+     - held at 0
+     - held at 0
+     - held at 1
+
+In ``func`` the budgets count from the mean arrival of ``clk``, and in ``shift`` from that of
+``scan_clk``. Sign-off takes ``sky130_fd_sc_hd__buf_4`` as the outside driver and 20 fF as the outside
+load.
+
+Several inputs reach their first register over a long wire, and the timing models lump that wire's
+capacitance at the pin (``drv_strobe`` and ``scan_in``, and ``rsp_ready`` in rev A, about 0.15 to 0.21
+pF). A top that times them with the models counts its driver's delay into the whole capacitance, so their
+setup is pessimistic and their hold optimistic by up to that load delay.
 
 Drive timing
 ------------
 
 ``drv_data`` takes the requested pair exactly 3 cycles after the edge at which ``drv_strobe`` is sampled
 high, in both revisions. The measured frequency response of the shaker system includes this delay, so it
-must not change at the top either.
+must not change at the top either. Requests must be at least 16 cycles apart.
 
-Scan
-----
+Reset
+-----
 
-Eight chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``, with lengths within 5% of
-each other. Shift runs at 25 MHz on ``scan_clk`` with ``test_mode`` at 1 and ``scan_en`` at 1. The clock
-gates open on ``scan_en``.
+* ``rst_n`` is active low and asynchronous at the pin. In functional use it passes a two-stage
+  synchronizer, so the reset is asserted and released at clock edges and takes effect at the second rising
+  edge of ``clk`` after ``rst_n`` is sampled low.
+* ``rst_n`` must be held low for at least 4 cycles of ``clk`` while ``clk`` runs. Two cycles pass through
+  the synchronizer and two more clear the enables of the SRAM input registers.
+* During reset ``in_ready`` and ``rsp_valid`` are 0 and ``drv_data`` is 0. ``in_ready`` rises within 4
+  cycles after the reset ends, and the contents of the SRAMs survive it.
+* In test mode the synchronizer is bypassed and ``rst_n`` acts directly, timed on ``scan_clk`` like the
+  other tester inputs.
+
+Test mode and scan
+------------------
+
+``test_mode`` at 1 selects ``scan_clk`` and hands the reset to the tester. ``scan_en`` at 1 shifts the
+chains and also opens every clock gate through its test enable. In functional use both must be held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+   * - 0 to 7
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - see runs/...
+
+The eight chains are stitched by location and their lengths lie within 5% of each other (780 or 781
+flops in the signoff_06 layout). Rev B puts the two flops of the clamp's run count into the chain whose
+flop is nearest to each, so one or two chains grow by up to two flops. Shift runs at 25 MHz on
+``scan_clk`` with ``test_mode`` and ``scan_en`` at 1, and capture at the same rate with ``scan_en`` at 0.
+The shift mode's SDC times both.
+
+Drive-limit clamp (rev B)
+-------------------------
+
+Rev B limits every played drive pair to seven eighths of full scale. The clamp acts after the scaling and
+saturation, between the prefetched pair and ``drv_data``, so the strobe-to-word count stays 3.
+
+* Each channel above 28,672 plays as 28,672, and each below -28,672 as -28,672. A pair is clamped when
+  either channel is.
+* The request that plays the fourth clamped pair in a row plays it clamped and raises the abort in the
+  same cycle, exactly as an ABORT packet in that cycle would. Every later request is answered with zero,
+  the loop stops at its next phase boundary and nothing is committed.
+* A zero answer is an unclamped pair, so an uncommitted half, the wait after START or ABORT, and
+  ``running`` at 0 all end a run of clamped pairs. Reset, START and ABORT clear the count.
+* STATUS shows a clamp abort as ``abort`` at 1 in word 1, bit 1. ``overrun`` stays 0 unless a frame end
+  overran in the same cycle. No status bit is added, so the host tells a clamp abort from its own ABORT
+  by whether it sent one. START clears the abort as before, except that a clamp abort in the very cycle in
+  which a waiting START takes effect wins, and START must then be sent again.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view only, which the constraints derate by 10% at every corner.
+These figures rest on it and are estimates:
+
+* every setup and hold slack of a path that starts or ends at an SRAM, and so the worst setup slack of a
+  corner wherever an SRAM read path sets it,
+* the ``minimum_period`` of ``clk`` in a timing model wherever such a path sets it,
+* the clock arrival at the SRAM clock pins, in so far as it depends on the pins' capacitance.
+
+The port arcs of the timing models, the budgets and the arrival at the registers do not pass through an
+SRAM. The IR drop takes the required 2.5 mW for each SRAM, not a figure of the view.
+
+Not checked
+-----------
+
+* Flat timing at a top of the netlist and SPEF against the timing models.
+* The abstract against the GDS. The check holds the LEF to the final DEF only.
+* Hold at the top with a real driver on the long input wires named above.
+* The drop and the antenna rules of the top's wiring to the feed points and pins.
+* The SPEF has no capacitance to the metal fill, as sign-off's has none.
+* No timing model of the shift mode is written.
+* The slack comparison catches an arc made optimistic by more than 50 ps, but a pessimistic one only when
+  it exceeds the clock pessimism allowance, which is up to 0.35 ns at the slow corner.

@@ -1,41 +1,42 @@
 # HAND-OFF VIEWS
-VIEWS := $(BUILD)/views
-VIEWS_RUN := $(BUILD)/views_run
-VIEWS_FINAL := $(BUILD)/final
-VIEWS_ODB := $(VIEWS_FINAL)/psd_engine.odb
+# Each revision is handed over as the views of its own final database. The
+# rules below are written once, in VIEWS_LEVEL_RULES, and made for each level
+# with that level's variables.
+VIEWS_LEVELS := reva revb
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES := func shift
 VIEWS_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEWS_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 VIEWS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
-VIEWS_FILES := $(VIEWS)/psd_engine.lef $(VIEWS)/psd_engine.v $(VIEWS)/psd_engine.pg.v $(VIEWS)/psd_engine.gds \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lib/psd_engine_$(corner).lib $(VIEWS)/spef/psd_engine_$(corner).spef) \
-  $(VIEWS)/sdc/psd_engine_func.sdc $(VIEWS)/sdc/psd_engine_shift.sdc
+# REV A
+VIEWS_DIR_reva := $(BUILD)/views
+VIEWS_RUN_reva := $(BUILD)/views_run
+VIEWS_FINAL_reva := $(BUILD)/final
+VIEWS_RTL_reva := rtl/psd_engine.sv
+VIEWS_SDC_reva_func := constraints/func.sdc
+VIEWS_SDC_reva_shift := constraints/shift.sdc
+VIEWS_FUNC_SOURCES_reva := constraints/func.sdc
+VIEWS_LIMITS_reva := signoff/psd_engine.limits.toml
+VIEWS_SIGNOFF_reva ?= $(SIGNOFF_DIR)
+VIEWS_PINS_reva :=
 
-# LAYOUT
-# The final rule writes its DEF after the database and the GDS, so the views
-# depend on the DEF and read the others beside it.
-$(VIEWS)/psd_engine.lef: $(VIEWS_FINAL)/psd_engine.def flow/views_abstract.tcl scripts/lef_open_layer.py
-	mkdir -p $(@D) $(VIEWS_RUN)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@.new $(OPENROAD_EXE) -threads 4 -exit flow/views_abstract.tcl \
-	  > $(VIEWS_RUN)/lef.log 2>&1 || (tail -20 $(VIEWS_RUN)/lef.log; exit 1)
-	python3 scripts/lef_open_layer.py met5 $@.new
-	mv $@.new $@
-
-$(VIEWS)/psd_engine.v: $(VIEWS_FINAL)/psd_engine.def flow/views_netlist.tcl
-	mkdir -p $(@D) $(VIEWS_RUN)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$@.new VIEWS_PG_NETLIST=$(VIEWS)/psd_engine.pg.v.new \
-	  $(OPENROAD_EXE) -threads 4 -exit flow/views_netlist.tcl > $(VIEWS_RUN)/netlist.log 2>&1 \
-	  || (tail -20 $(VIEWS_RUN)/netlist.log; exit 1)
-	mv $(VIEWS)/psd_engine.pg.v.new $(VIEWS)/psd_engine.pg.v
-	mv $@.new $@
-
-$(VIEWS)/psd_engine.pg.v: $(VIEWS)/psd_engine.v
-
-$(VIEWS)/psd_engine.gds: $(VIEWS_FINAL)/psd_engine.def
-	mkdir -p $(@D)
-	cp $(VIEWS_FINAL)/psd_engine.gds $@
+# REV B
+# The func SDC of rev B sources rev A's and sets the rev B budgets after it,
+# so VIEWS_FUNC_SOURCES lists both files in that order. Its pins are held to
+# rev A's abstract: the drive pins must stand in the mirrored slots, and
+# every other pin where rev A has it.
+VIEWS_DIR_revb := build/revb/views
+VIEWS_RUN_revb := build/revb/views_run
+VIEWS_FINAL_revb := $(REVB_FINAL)
+VIEWS_RTL_revb := $(REVB_SOURCES)/rtl/psd_engine.sv
+VIEWS_SDC_revb_func := constraints/revb/func.sdc
+VIEWS_SDC_revb_shift := constraints/shift.sdc
+VIEWS_FUNC_SOURCES_revb := constraints/func.sdc constraints/revb/func.sdc
+VIEWS_LIMITS_revb := signoff/psd_engine_revb.limits.toml
+VIEWS_SIGNOFF_revb ?= $(REVB_SIGNOFF_DIR)
+VIEWS_PINS_revb := --reference-lef $(VIEWS_DIR_reva)/psd_engine.lef --moved drv_strobe 'drv_data[*]'
 
 # PARASITICS
 # The slow corner takes the kit's max rules, typical nom and fast min, from
@@ -48,12 +49,42 @@ VIEWS_RC_ss_100C_1v60 := max
 VIEWS_RC_tt_025C_1v80 := nom
 VIEWS_RC_ff_n40C_1v95 := min
 
-$(VIEWS)/spef/psd_engine_%.spef: $(VIEWS_FINAL)/psd_engine.def $(SRAM_LEF) flow/views_spef.tcl
-	mkdir -p $(@D) $(VIEWS_RUN)
-	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$< VIEWS_RULES=$(VIEWS_RULES).$(VIEWS_RC_$*).calibre VIEWS_SPEF=$@.new \
-	  openroad -no_splash -threads 4 -exit flow/views_spef.tcl > $(VIEWS_RUN)/spef_$*.log 2>&1 \
-	  || (tail -20 $(VIEWS_RUN)/spef_$*.log; exit 1)
-	mv $@.new $@
+define VIEWS_LEVEL_RULES
+VIEWS_FILES_$(1) := $(addprefix $(VIEWS_DIR_$(1))/,psd_engine.lef psd_engine.v psd_engine.pg.v psd_engine.gds \
+  $(foreach corner,$(VIEWS_CORNERS),lib/psd_engine_$(corner).lib spef/psd_engine_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),sdc/psd_engine_$(mode).sdc))
+
+# LAYOUT
+# The final rule writes its DEF after the database and the GDS, so the views
+# depend on the DEF and read the others beside it.
+$(VIEWS_DIR_$(1))/psd_engine.lef: $(VIEWS_FINAL_$(1))/psd_engine.def flow/views_abstract.tcl scripts/lef_open_layer.py
+	mkdir -p $$(@D) $(VIEWS_RUN_$(1))
+	VIEWS_ODB=$(VIEWS_FINAL_$(1))/psd_engine.odb VIEWS_LEF=$$@.new $$(OPENROAD_EXE) -threads 4 -exit \
+	  flow/views_abstract.tcl > $(VIEWS_RUN_$(1))/lef.log 2>&1 || (tail -20 $(VIEWS_RUN_$(1))/lef.log; exit 1)
+	python3 scripts/lef_open_layer.py met5 $$@.new
+	mv $$@.new $$@
+
+$(VIEWS_DIR_$(1))/psd_engine.v: $(VIEWS_FINAL_$(1))/psd_engine.def flow/views_netlist.tcl
+	mkdir -p $$(@D) $(VIEWS_RUN_$(1))
+	VIEWS_ODB=$(VIEWS_FINAL_$(1))/psd_engine.odb VIEWS_NETLIST=$$@.new VIEWS_PG_NETLIST=$$(@D)/psd_engine.pg.v.new \
+	  $$(OPENROAD_EXE) -threads 4 -exit flow/views_netlist.tcl > $(VIEWS_RUN_$(1))/netlist.log 2>&1 \
+	  || (tail -20 $(VIEWS_RUN_$(1))/netlist.log; exit 1)
+	mv $$(@D)/psd_engine.pg.v.new $$(@D)/psd_engine.pg.v
+	mv $$@.new $$@
+
+$(VIEWS_DIR_$(1))/psd_engine.pg.v: $(VIEWS_DIR_$(1))/psd_engine.v
+
+$(VIEWS_DIR_$(1))/psd_engine.gds: $(VIEWS_FINAL_$(1))/psd_engine.def
+	mkdir -p $$(@D)
+	cp $(VIEWS_FINAL_$(1))/psd_engine.gds $$@
+
+# PARASITICS
+$(VIEWS_DIR_$(1))/spef/psd_engine_%.spef: $(VIEWS_FINAL_$(1))/psd_engine.def $(SRAM_LEF) flow/views_spef.tcl
+	mkdir -p $$(@D) $(VIEWS_RUN_$(1))
+	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$$< VIEWS_RULES=$(VIEWS_RULES).$$(VIEWS_RC_$$*).calibre VIEWS_SPEF=$$@.new \
+	  openroad -no_splash -threads 4 -exit flow/views_spef.tcl > $(VIEWS_RUN_$(1))/spef_$$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_RUN_$(1))/spef_$$*.log; exit 1)
+	mv $$@.new $$@
 
 # TIMING MODELS
 # write_timing_model counts the driver of the clock port into every arc, so
@@ -61,44 +92,68 @@ $(VIEWS)/spef/psd_engine_%.spef: $(VIEWS_FINAL)/psd_engine.def $(SRAM_LEF) flow/
 # set_driving_cell. The top's own driver takes its place. Each corner is
 # written in a session of its own, because with several corners loaded every
 # model gets the slow clock-to-output.
-$(VIEWS_RUN)/func_model.sdc: constraints/func.sdc flow/views.mk
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@.new
-	test $$(grep -c '^set_driving_cell' $<) -eq 1
-	! grep -q 'set_driving_cell' $@.new
-	mv $@.new $@
+$(VIEWS_RUN_$(1))/func_model.sdc: $(VIEWS_FUNC_SOURCES_$(1)) flow/views.mk
+	mkdir -p $$(@D)
+	grep -h -v -e '^set_driving_cell' -e '^source \[file' $(VIEWS_FUNC_SOURCES_$(1)) > $$@.new
+	test $$$$(cat $(VIEWS_FUNC_SOURCES_$(1)) | grep -c '^set_driving_cell') -eq 1
+	test $$$$(cat $(VIEWS_FUNC_SOURCES_$(1)) | grep -c '^source \[file') \
+	  -eq $(words $(wordlist 2,$(words $(VIEWS_FUNC_SOURCES_$(1))),$(VIEWS_FUNC_SOURCES_$(1))))
+	! grep -q 'set_driving_cell' $$@.new
+	mv $$@.new $$@
 
-$(VIEWS)/lib/psd_engine_%.lib: $(VIEWS_FINAL)/psd_engine.def $(VIEWS)/spef/psd_engine_%.spef \
-  $(VIEWS_RUN)/func_model.sdc flow/views_timing.tcl
-	mkdir -p $(@D)
-	VIEWS_LIBS="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__$*.lib $(VIEWS_SRAM_LIB)" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(word 2,$^) VIEWS_SDC=$(word 3,$^) VIEWS_LIBRARY=psd_engine_$* VIEWS_LIB=$@.new \
-	  $(OPENROAD_EXE) -threads 4 -exit flow/views_timing.tcl > $(VIEWS_RUN)/lib_$*.log 2>&1 \
-	  || (tail -20 $(VIEWS_RUN)/lib_$*.log; exit 1)
-	mv $@.new $@
+$(VIEWS_DIR_$(1))/lib/psd_engine_%.lib: $(VIEWS_FINAL_$(1))/psd_engine.def $(VIEWS_DIR_$(1))/spef/psd_engine_%.spef \
+  $(VIEWS_RUN_$(1))/func_model.sdc flow/views_timing.tcl
+	mkdir -p $$(@D)
+	VIEWS_LIBS="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__$$*.lib $(VIEWS_SRAM_LIB)" \
+	  VIEWS_ODB=$(VIEWS_FINAL_$(1))/psd_engine.odb VIEWS_SPEF=$$(word 2,$$^) VIEWS_SDC=$$(word 3,$$^) \
+	  VIEWS_LIBRARY=psd_engine_$$* VIEWS_LIB=$$@.new \
+	  $$(OPENROAD_EXE) -threads 4 -exit flow/views_timing.tcl > $(VIEWS_RUN_$(1))/lib_$$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_RUN_$(1))/lib_$$*.log; exit 1)
+	mv $$@.new $$@
 
 # CONSTRAINTS BY MODE
 # Each mode's SDC as the routed layout resolves it, with the reference pin of
 # the port budgets written out, so that it needs no helper script.
-VIEWS_SPEF = $(VIEWS)/spef/psd_engine_$(1).spef
-
-$(VIEWS)/sdc/psd_engine_%.sdc: constraints/%.sdc $(VIEWS_FINAL)/psd_engine.def flow/views_sdc.tcl \
-  $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(corner)))
-	mkdir -p $(@D) $(VIEWS_RUN)
+$(VIEWS_DIR_$(1))/sdc/psd_engine_%.sdc: $(VIEWS_FUNC_SOURCES_$(1)) $(VIEWS_SDC_$(1)_shift) \
+  $(VIEWS_FINAL_$(1))/psd_engine.def flow/views_sdc.tcl \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/spef/psd_engine_$(corner).spef)
+	mkdir -p $$(@D) $(VIEWS_RUN_$(1))
 	VIEWS_LIBS_SLOW="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM_LIB)" \
 	  VIEWS_LIBS_TYPICAL="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS_SRAM_LIB)" \
 	  VIEWS_LIBS_FAST="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_SRAM_LIB)" \
-	  VIEWS_SPEF_SLOW=$(call VIEWS_SPEF,ss_100C_1v60) VIEWS_SPEF_TYPICAL=$(call VIEWS_SPEF,tt_025C_1v80) \
-	  VIEWS_SPEF_FAST=$(call VIEWS_SPEF,ff_n40C_1v95) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$< VIEWS_SDC_OUT=$@.new \
-	  $(OPENROAD_EXE) -threads 4 -exit flow/views_sdc.tcl > $(VIEWS_RUN)/sdc_$*.log 2>&1 \
-	  || (tail -20 $(VIEWS_RUN)/sdc_$*.log; exit 1)
-	mv $@.new $@
+	  VIEWS_SPEF_SLOW=$(VIEWS_DIR_$(1))/spef/psd_engine_ss_100C_1v60.spef \
+	  VIEWS_SPEF_TYPICAL=$(VIEWS_DIR_$(1))/spef/psd_engine_tt_025C_1v80.spef \
+	  VIEWS_SPEF_FAST=$(VIEWS_DIR_$(1))/spef/psd_engine_ff_n40C_1v95.spef \
+	  VIEWS_ODB=$(VIEWS_FINAL_$(1))/psd_engine.odb VIEWS_SDC=$$(VIEWS_SDC_$(1)_$$*) VIEWS_SDC_OUT=$$@.new \
+	  $$(OPENROAD_EXE) -threads 4 -exit flow/views_sdc.tcl > $(VIEWS_RUN_$(1))/sdc_$$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_RUN_$(1))/sdc_$$*.log; exit 1)
+	mv $$@.new $$@
+
+.PHONY: views-$(1)
+views-$(1): $$(VIEWS_FILES_$(1)) $(VIEWS_RTL_$(1)) $(filter %.lef,$(VIEWS_PINS_$(1)))
+	$$(call VIEWS_CHECK,$(1))
+endef
 
 # CHECK
+# The Liberty arcs are compared with the slack of the sign-off run in
+# VIEWS_SIGNOFF_<level>, which must have timed the same final DEF.
+VIEWS_CHECK = python3 scripts/check_views.py --ports doc/interface.rst --rtl $(VIEWS_RTL_$(1)) \
+  --def $(VIEWS_FINAL_$(1))/psd_engine.def --final-netlist $(VIEWS_FINAL_$(1))/psd_engine.v \
+  --lef $(VIEWS_DIR_$(1))/psd_engine.lef $(VIEWS_PINS_$(1)) --netlist $(VIEWS_DIR_$(1))/psd_engine.v \
+  --lib $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/lib/psd_engine_$(corner).lib) \
+  --spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/spef/psd_engine_$(corner).spef) \
+  --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_DIR_$(1))/sdc/psd_engine_$(mode).sdc) \
+  --limits $(VIEWS_LIMITS_$(1)) --signoff $(VIEWS_SIGNOFF_$(1)) --kit-lib $(VIEWS_KIT_LIB)
+
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL_RULES,$(level))))
+
+# Rev B's port list is read from its patched copy of the sources.
+$(VIEWS_RTL_revb): $(REVB_SOURCES)/patched
+
+# Both levels are checked, even where the first fails.
 .PHONY: views
-views: $(VIEWS_FILES)
-	python3 scripts/check_views.py --rtl rtl/psd_engine.sv --config flow/config.mk \
-	  --lef $(VIEWS)/psd_engine.lef --netlist $(VIEWS)/psd_engine.v \
-	  --lib $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lib/psd_engine_$(corner).lib) \
-	  --spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/spef/psd_engine_$(corner).spef) \
-	  --sdc $(VIEWS)/sdc/psd_engine_func.sdc $(VIEWS)/sdc/psd_engine_shift.sdc
+views: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_FILES_$(level)) $(VIEWS_RTL_$(level)))
+	status=0; \
+	$(call VIEWS_CHECK,reva) || status=1; \
+	$(call VIEWS_CHECK,revb) || status=1; \
+	exit $$status

@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
 
 import argparse
+import bisect
+import hashlib
+import json
 import re
+import statistics
 import sys
+import tomllib
+from pathlib import Path
 
 TOP = "psd_engine"
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
+PIN_LAYERS = ("met3", "met4")
 STRAP_LAYER = "met5"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TOLERANCE = 0.001
@@ -17,6 +24,17 @@ CLOCK = "clk"
 UNTIMED = {"clk", "scan_clk", "test_mode", "scan_en"}
 SETUP_ONLY = {"rst_n"}
 
+# ARCS AGAINST SIGN-OFF
+# Sign-off times each port from the reference register's clock arrival with
+# the OCV derates, and then gives back the pessimism of the clock path that the
+# reference register and the port's own register share. The arcs cannot know
+# that credit, so sign-off's slack may exceed the arcs' by up to the derate
+# spread over the reference arrival. The outside driver sees the pin's
+# capacitance lumped in the model and a resistive wire in sign-off, so an
+# input may also differ by up to its driver's load delay. Beyond those, the
+# two may differ by SLACK_MARGIN alone.
+SLACK_MARGIN = 0.05
+
 
 class ViewError(Exception):
     pass
@@ -27,6 +45,34 @@ def bits(name, msb, lsb):
         return [name]
     step = 1 if lsb >= msb else -1
     return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+
+def pattern_regex(patterns):
+    return re.compile("|".join(re.escape(pattern).replace(r"\*", ".*") for pattern in patterns) or "(?!)")
+
+
+# PORT TABLE
+def table_ports(path):
+    text = open(path).read()
+    section = re.search(r"^Ports\n-+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n)", text, re.S | re.M)
+    if not section:
+        raise ViewError(f"{path}: no section Ports")
+    rows = []
+    for line in section.group(1).splitlines():
+        if line.strip().startswith("* - "):
+            rows.append([line.strip()[4:]])
+        elif line.strip().startswith("- ") and rows:
+            rows[-1].append(line.strip()[2:])
+    if not rows or rows[0][:3] != ["Port", "Direction", "Width"]:
+        raise ViewError(f"{path}: the Ports table has no Port, Direction and Width columns")
+    ports = {}
+    for row in rows[1:]:
+        name, direction, width = row[0].strip("`"), row[1], int(row[2])
+        if direction not in ("in", "out"):
+            raise ViewError(f"{path}: {name} has direction {direction}")
+        for bit in bits(name, None if width == 1 else width - 1, None if width == 1 else 0):
+            ports[bit] = {"in": "input", "out": "output"}[direction]
+    return ports
 
 
 # RTL PORTS
@@ -51,12 +97,47 @@ def rtl_ports(path):
     return ports
 
 
-def die_size(path):
-    match = re.search(r"^export\s+DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", open(path).read(), re.M)
-    if not match:
-        raise ViewError(f"{path}: no DIE_AREA")
-    x0, y0, x1, y1 = map(float, match.groups())
-    return x1 - x0, y1 - y0
+# DEF
+def read_def_pins(path):
+    text = []
+    with open(path) as layout:
+        for line in layout:
+            text.append(line)
+            if line.startswith("END PINS"):
+                break
+    text = "".join(text)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
+    if not (units and die and section):
+        raise ViewError(f"{path}: no UNITS, DIEAREA or PINS")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
+    pins = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ViewError(f"{path}: pin statement not understood: {statement.strip()[:60]}")
+        name = words[1]
+        use = re.search(r"\+ USE (\w+)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        shapes = []
+        for port in re.split(r"\+ PORT\b", statement)[1:] or [statement]:
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not place:
+                raise ViewError(f"{path}: pin {name} is not placed")
+            if place.group(3) != "N":
+                raise ViewError(f"{path}: pin {name} has orientation {place.group(3)}, which the check does not read")
+            px, py = int(place.group(1)), int(place.group(2))
+            for layer, ax, ay, bx, by in re.findall(
+                    r"\+ LAYER (\w+)(?: \+ \w+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                shapes.append((layer, tuple(round((value + offset) / scale, 3) for value, offset in
+                                            ((int(ax), px), (int(ay), py), (int(bx), px), (int(by), py)))))
+        pins[name] = {"use": use.group(1) if use else "SIGNAL",
+                      "direction": direction.group(1).lower() if direction else None, "shapes": shapes}
+    return (x1 - x0, y1 - y0), pins
 
 
 # LEF
@@ -91,7 +172,7 @@ def read_lef(path):
             layer = words[1]
         elif key == "RECT":
             try:
-                rect = tuple(float(word) for word in words[1:5])
+                rect = tuple(round(float(word), 3) for word in words[1:5])
             except ValueError:
                 raise ViewError(f"{path}:{number}: RECT not understood")
             if section == "pin":
@@ -100,14 +181,13 @@ def read_lef(path):
                 macro["obs"].setdefault(layer, []).append(rect)
             else:
                 raise ViewError(f"{path}:{number}: RECT outside a pin or obstruction")
-    return macros
-
-
-def check_lef(path, ports, die, faults):
-    macros = read_lef(path)
     if list(macros) != [TOP]:
         raise ViewError(f"{path}: macros {sorted(macros)}, expected {TOP} alone")
-    macro = macros[TOP]
+    return macros[TOP]
+
+
+def check_lef(path, ports, die, layout_pins, faults):
+    macro = read_lef(path)
     width, height = die
     if macro["size"] is None or abs(macro["size"][0] - width) > TOLERANCE or abs(macro["size"][1] - height) > TOLERANCE:
         faults.append(f"{path}: SIZE {macro['size']} differs from the die {width:.3f} x {height:.3f}")
@@ -119,17 +199,23 @@ def check_lef(path, ports, die, faults):
             faults.append(f"{path}: no pin {port}")
             continue
         if (pin["direction"] or "").lower() != direction:
-            faults.append(f"{path}: {port} is {pin['direction']}, the RTL says {direction}")
+            faults.append(f"{path}: {port} is {pin['direction']}, the port table says {direction}")
         if not pin["shapes"]:
             faults.append(f"{path}: {port} has no shape")
         for layer, (x0, y0, x1, y1) in pin["shapes"]:
-            if layer not in SIGNAL_LAYERS:
+            if layer not in PIN_LAYERS:
                 faults.append(f"{path}: {port} has a shape on {layer}")
             if x0 < -TOLERANCE or y0 < -TOLERANCE or x1 > width + TOLERANCE or y1 > height + TOLERANCE:
                 faults.append(f"{path}: {port} has a shape outside the die")
+        placed = layout_pins.get(port)
+        if placed is None:
+            faults.append(f"{path}: {port} is not a pin of the layout")
+        elif sorted(pin["shapes"]) != sorted(placed["shapes"]):
+            faults.append(f"{path}: {port} at {describe(pin['shapes'])}, the layout has it at "
+                          f"{describe(placed['shapes'])}")
     extra = sorted(name for name, pin in pins.items() if pin["use"] == "SIGNAL" and name not in ports)
     if extra:
-        faults.append(f"{path}: signal pins that the RTL lacks: {' '.join(extra)}")
+        faults.append(f"{path}: signal pins that the port table lacks: {' '.join(extra)}")
 
     straps = {}
     for name, use in SUPPLIES.items():
@@ -137,8 +223,8 @@ def check_lef(path, ports, die, faults):
         if pin is None or pin["use"] != use:
             faults.append(f"{path}: no {use} pin {name}")
             continue
-        straps[name] = sum(1 for layer, (x0, _, x1, _) in pin["shapes"]
-                           if layer == STRAP_LAYER and x0 <= TOLERANCE and x1 >= width - TOLERANCE)
+        straps[name] = sorted((y0, y1) for layer, (x0, y0, x1, y1) in pin["shapes"]
+                              if layer == STRAP_LAYER and x0 <= TOLERANCE and x1 >= width - TOLERANCE)
         if not straps[name]:
             faults.append(f"{path}: {name} has no {STRAP_LAYER} strap across the die")
 
@@ -151,10 +237,71 @@ def check_lef(path, ports, die, faults):
     if macro["obs"].get(STRAP_LAYER):
         faults.append(f"{path}: {STRAP_LAYER} is obstructed, so the top level cannot cross between the straps")
 
-    signal_pins = sum(1 for pin in pins.values() if pin["use"] == "SIGNAL")
-    layers = sorted({layer for pin in pins.values() if pin["use"] == "SIGNAL" for layer, _ in pin["shapes"]})
-    return (f"LEF {macro['size'][0]} x {macro['size'][1]} um, {signal_pins} signal pins on {' '.join(layers)}, "
-            + ", ".join(f"{name} {count} straps" for name, count in straps.items()))
+    signal = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
+    layers = {}
+    for pin in signal.values():
+        for layer in {layer for layer, _ in pin["shapes"]}:
+            layers[layer] = layers.get(layer, 0) + 1
+    summary = (f"LEF {macro['size'][0]} x {macro['size'][1]} um, {len(signal)} signal pins ("
+               + ", ".join(f"{count} on {layer}" for layer, count in sorted(layers.items())) + "), "
+               + ", ".join(f"{name} {len(found)} straps" for name, found in straps.items()))
+    return macro, summary
+
+
+def describe(shapes):
+    return " ".join(f"{layer} ({x0}, {y0}) ({x1}, {y1})" for layer, (x0, y0, x1, y1) in sorted(shapes)) or "nowhere"
+
+
+def centre(shapes):
+    xs = [(x0 + x1) / 2 for _, (x0, _, x1, _) in shapes]
+    ys = [(y0 + y1) / 2 for _, (_, y0, _, y1) in shapes]
+    return sum(xs) / len(xs), sum(ys) / len(ys)
+
+
+def check_moved_pins(path, macro, reference_path, moved, faults):
+    reference = read_lef(reference_path)["pins"]
+    pins = macro["pins"]
+    is_moved = pattern_regex(moved)
+    axes = {}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] != "SIGNAL":
+            continue
+        before = reference.get(name)
+        if before is None:
+            faults.append(f"{path}: {name} is not a pin of {reference_path}")
+            continue
+        if not is_moved.fullmatch(name):
+            if sorted(pin["shapes"]) != sorted(before["shapes"]):
+                faults.append(f"{path}: {name} has moved from {describe(before['shapes'])} to "
+                              f"{describe(pin['shapes'])}")
+            continue
+        if sorted(pin["shapes"]) == sorted(before["shapes"]):
+            faults.append(f"{path}: {name} stands in its place of {reference_path}, {describe(pin['shapes'])}")
+            continue
+        if len(pin["shapes"]) != 1 or len(before["shapes"]) != 1 or pin["shapes"][0][0] != before["shapes"][0][0]:
+            faults.append(f"{path}: {name} is not one shape on the layer of its place in {reference_path}")
+            continue
+        (x, y), (old_x, old_y) = centre(pin["shapes"]), centre(before["shapes"])
+        if abs(x - old_x) < TOLERANCE:
+            axes[name] = ("y", (y + old_y) / 2)
+        elif abs(y - old_y) < TOLERANCE:
+            axes[name] = ("x", (x + old_x) / 2)
+        else:
+            faults.append(f"{path}: {name} has left its edge")
+    if moved and not any(is_moved.fullmatch(name) for name in pins):
+        faults.append(f"{path}: no pin matches {' '.join(moved)}")
+    if not axes:
+        return "moved pins: none in a mirrored slot"
+
+    # The slots are mirror images of the old ones about one line, so a pin
+    # whose own line differs from the others' is in a wrong slot.
+    kind = statistics.mode(kind for kind, _ in axes.values())
+    line = statistics.median(value for axis_kind, value in axes.values() if axis_kind == kind)
+    for name, (axis_kind, value) in sorted(axes.items()):
+        if axis_kind != kind or abs(value - line) > TOLERANCE:
+            faults.append(f"{path}: {name} is not the mirror image of its place in {reference_path} about "
+                          f"{kind} = {line:.3f} um")
+    return f"moved pins: {len(axes)} mirrored about {kind} = {line:.3f} um, the others where {reference_path} has them"
 
 
 # LIBERTY
@@ -173,8 +320,9 @@ class Group:
         return [group for group in self.groups if group.kind == kind]
 
 
-def parse_liberty(path):
-    text = open(path).read()
+def parse_liberty(path, text=None):
+    if text is None:
+        text = open(path).read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
     tokens = TOKEN.findall(text)
     position = 0
@@ -224,16 +372,55 @@ def parse_liberty(path):
     return library
 
 
-def check_liberty(path, ports, faults):
-    library = parse_liberty(path)
+def liberty_pins(path, library):
     cells = library.find("cell")
     if [cell.args for cell in cells] != [[TOP]]:
         raise ViewError(f"{path}: cells {[cell.args for cell in cells]}, expected {TOP} alone")
-    cell = cells[0]
-    pins = {pin.args[0]: pin for pin in cell.find("pin")}
-    for bus in cell.find("bus"):
+    pins = {pin.args[0]: pin for pin in cells[0].find("pin")}
+    for bus in cells[0].find("bus"):
         pins.update({pin.args[0]: pin for pin in bus.find("pin")})
+    return pins
 
+
+def numbers(text):
+    return [float(value) for value in text.split(",") if value.strip()]
+
+
+def lookup(library, table, point):
+    # Linear in each index, and extrapolated beyond the first and last points.
+    template = next((group for group in library.find("lu_table_template") if group.args == table.args), None)
+    axes = []
+    for index in (1, 2):
+        variable = template.attributes.get(f"variable_{index}") if template else None
+        values = table.complex.get(f"index_{index}") or (template.complex.get(f"index_{index}") if template else None)
+        if variable is None:
+            break
+        if variable not in point or not values:
+            raise ViewError(f"{library.args[0]}: table {table.args} on {variable} not understood")
+        axes.append((numbers(values[0][0]), point[variable]))
+    rows = [numbers(row) for row in table.complex["values"][0]]
+
+    def weights(axis, value):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        low = max(0, min(len(axis) - 2, bisect.bisect_right(axis, value) - 1))
+        return low, low + 1, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+    if not axes:
+        return rows[0][0]
+    if len(axes) == 1:
+        low, high, share = weights(*axes[0])
+        row = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return row[low] + share * (row[high] - row[low])
+    low, high, share = weights(*axes[0])
+    first, second, part = weights(*axes[1])
+    near = rows[low][first] + part * (rows[low][second] - rows[low][first])
+    far = rows[high][first] + part * (rows[high][second] - rows[high][first])
+    return near + share * (far - near)
+
+
+def check_liberty(path, library, ports, faults):
+    pins = liberty_pins(path, library)
     arcs = 0
     for port, direction in ports.items():
         pin = pins.get(port)
@@ -241,7 +428,7 @@ def check_liberty(path, ports, faults):
             faults.append(f"{path}: no pin {port}")
             continue
         if pin.attributes.get("direction") != direction:
-            faults.append(f"{path}: {port} is {pin.attributes.get('direction')}, the RTL says {direction}")
+            faults.append(f"{path}: {port} is {pin.attributes.get('direction')}, the port table says {direction}")
         kinds = {timing.attributes.get("timing_type") for timing in pin.find("timing")
                  if timing.attributes.get("related_pin") == CLOCK}
         arcs += len(pin.find("timing"))
@@ -268,12 +455,138 @@ def check_liberty(path, ports, faults):
             if not rise or "values" not in rise[0].complex:
                 faults.append(f"{path}: {CLOCK} has no clock tree delays")
             else:
-                insertion = float(rise[0].complex["values"][0][0].split(",")[0])
+                insertion = numbers(rise[0].complex["values"][0][0])[0]
     try:
         voltage = float(library.attributes["nom_voltage"])
     except (KeyError, ValueError):
         raise ViewError(f"{path}: no nom_voltage")
     return voltage, insertion, arcs
+
+
+# SIGN-OFF
+def signoff_run(directory, layout):
+    report = Path(directory) / "report.json"
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
+    if inputs.get(layout) != digest:
+        raise ViewError(f"{report}: the run did not time {layout} as it stands now (sha256 {digest[:12]})")
+
+
+def signoff_facts(path):
+    facts = {"slack": {}, "delay": {}, "derate": {}, "uncertainty": {}, "period": None, "reference": None}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "slack":
+            check, slack, end, start = words[2], float(words[4]), words[5], words[6]
+            port = end if check.startswith("output") else start
+            key = (port, check)
+            facts["slack"][key] = min(facts["slack"].get(key, slack), slack)
+        elif words[0] == "reference" and words[1] == CLOCK:
+            facts["reference"] = float(words[3])
+        elif words[0] == "clock" and words[1] == CLOCK:
+            facts["period"] = float(words[2])
+        elif words[0] == "sdc" and words[1] == "set_clock_uncertainty" and words[-1] == CLOCK:
+            facts["uncertainty"][words[2]] = float(words[3])
+        elif words[0] == "sdc" and words[1] == "set_timing_derate" and len(words) == 4:
+            facts["derate"][words[2]] = float(words[3])
+        elif words[0] == "sdc" and words[1] in ("set_input_delay", "set_output_delay") and "-reference_pin" in words:
+            side = "max" if "-max" in words else "min"
+            facts["delay"][(words[-1].removeprefix("ports:"), side)] = float(words[2])
+    if None in (facts["reference"], facts["period"]) or len(facts["derate"]) != 2 or len(facts["uncertainty"]) != 2:
+        raise ViewError(f"{path}: no reference arrival, period, uncertainty or derates of {CLOCK}")
+    return facts
+
+
+def kit_cell(path, name):
+    text = open(path).read()
+    start = text.find(f'cell ("{name}")')
+    if start < 0:
+        raise ViewError(f"{path}: no cell {name}")
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    return parse_liberty(path, text[:text.index("cell (")] + text[start:end + 1] + "\n}\n")
+
+
+def check_arcs(path, library, corner, facts, kit_path, environment, faults):
+    if library.complex.get("capacitive_load_unit") != [["1", "pF"]]:
+        raise ViewError(f"{path}: capacitance is not in pF")
+    kit = kit_cell(kit_path, environment["driver"])
+    output = next((pin for pin in kit.find("cell")[0].find("pin") if pin.attributes.get("direction") == "output"), None)
+    if output is None or not output.find("timing"):
+        raise ViewError(f"{kit_path}: {environment['driver']} has no output arc")
+    driver = output.find("timing")[0]
+
+    def drive(load):
+        # The driving cell adds its load-dependent delay only.
+        loaded = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+        empty = {"input_net_transition": 0.0, "total_output_net_capacitance": 0.0}
+        delays = [lookup(kit, driver.find(kind)[0], loaded) - lookup(kit, driver.find(kind)[0], empty)
+                  for kind in ("cell_rise", "cell_fall")]
+        slew = max(lookup(kit, driver.find(kind)[0], loaded) for kind in ("rise_transition", "fall_transition"))
+        return min(delays), max(delays), slew
+
+    pins = liberty_pins(path, library)
+    period, reference = facts["period"], facts["reference"]
+    late, early = facts["derate"]["-late"], facts["derate"]["-early"]
+    setup_margin, hold_margin = facts["uncertainty"]["-setup"], facts["uncertainty"]["-hold"]
+    credit = (late - early) * reference
+    clock_early, clock_late, clock_slew = drive(float(pins[CLOCK].attributes.get("capacitance", 0)))
+    load = environment["load_ff"] / 1000
+
+    differences = []
+    for port, pin in sorted(pins.items()):
+        capacitance = float(pin.attributes.get("capacitance", 0))
+        timings = [timing for timing in pin.find("timing") if timing.attributes.get("related_pin") == CLOCK]
+        if pin.attributes.get("direction") == "input":
+            fastest, slowest, slew = drive(capacitance)
+            point = {"related_pin_transition": clock_slew, "constrained_pin_transition": slew}
+            wanted = (("setup", "max", "setup_rising", None), ("hold", "min", "hold_rising", None))
+        else:
+            fastest = slowest = 0.0
+            point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load + capacitance}
+            wanted = (("output setup", "max", "rising_edge", False), ("output hold", "min", "rising_edge", True))
+
+        for check, side, timing_type, early_times in wanted:
+            groups = [timing for timing in timings if timing.attributes.get("timing_type") == timing_type]
+            # Early clock-to-output times stand in the groups with an sdf_cond.
+            if early_times is not None and any("sdf_cond" in group.attributes for group in groups):
+                groups = [group for group in groups if ("sdf_cond" in group.attributes) == early_times]
+            kinds = ("cell_rise", "cell_fall") if early_times is not None else ("rise_constraint", "fall_constraint")
+            values = [lookup(library, group.find(kind)[0], point) for group in groups for kind in kinds
+                      if group.find(kind)]
+            budget = facts["delay"].get((port, side))
+            slack = facts["slack"].get((port, check))
+            if not values or budget is None:
+                continue
+            if slack is None:
+                faults.append(f"{path}: sign-off has no {check} slack on {port}")
+                continue
+
+            if check == "setup":
+                predicted = period - setup_margin + clock_early - late * reference - budget - slowest - max(values)
+                low, high = -SLACK_MARGIN, credit + slowest + SLACK_MARGIN
+            elif check == "hold":
+                predicted = early * reference + budget + fastest - clock_late - max(values) - hold_margin
+                low, high = -fastest - SLACK_MARGIN, credit + SLACK_MARGIN
+            elif check == "output setup":
+                predicted = period - setup_margin + early * reference - budget - clock_late - max(values)
+                low, high = -SLACK_MARGIN, credit + SLACK_MARGIN
+            else:
+                predicted = clock_early + min(values) - late * reference - budget - hold_margin
+                low, high = -SLACK_MARGIN, credit + SLACK_MARGIN
+            difference = slack - predicted
+            differences.append(difference)
+            if not low <= difference <= high:
+                faults.append(f"{path}: {check} on {port}, sign-off {slack:.3f} ns, the arcs give {predicted:.3f} ns, "
+                              f"{difference:+.3f} ns outside {low:+.3f} to {high:+.3f}")
+    if not differences:
+        faults.append(f"{path}: no arc was compared with sign-off at {corner}")
+        return "no arcs compared"
+    return (f"{len(differences)} port checks against sign-off, differences {min(differences):+.3f} to "
+            f"{max(differences):+.3f} ns")
 
 
 # SPEF
@@ -315,37 +628,94 @@ def check_spef(path, ports, faults):
 
 
 # NETLIST
-def netlist_names(path, ports, faults):
+def plain_name(text):
+    return text.strip().removeprefix("\\")
+
+
+def read_netlist(path):
     text = open(path).read()
     module = re.search(rf"^module\s+{TOP}\b(.*?)^endmodule", text, re.S | re.M)
     if not module:
         raise ViewError(f"{path}: no module {TOP}")
-    found = {}
-    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;",
-                                                module.group(1), re.M):
-        for bit in bits(name, None if not msb else int(msb), None if not lsb else int(lsb)):
-            found[bit] = direction
-    for port, direction in ports.items():
-        if found.get(port) != direction:
-            faults.append(f"{path}: port {port} is {found.get(port)}, the RTL says {direction}")
-    instances = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", module.group(1), re.M))
+    ports = {}
+    instances = {}
+    assigns = set()
+    physical = 0
+    for statement in module.group(1).split(";"):
+        statement = statement.strip()
+        declaration = re.fullmatch(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)", statement)
+        if declaration:
+            direction, msb, lsb, port = declaration.groups()
+            for bit in bits(port, None if not msb else int(msb), None if not lsb else int(lsb)):
+                ports[bit] = direction
+            continue
+        if not statement or statement.startswith(("(", "wire ", "wire\n", "reg ")):
+            continue
+        if statement.startswith("assign "):
+            assigns.add(" ".join(statement.split()))
+            continue
+        instance = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, re.S)
+        if not instance:
+            raise ViewError(f"{path}: statement not understood: {statement[:60]}")
+        master, instance_name, body = instance.groups()
+        pins = {pin: plain_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        if not pins:
+            physical += 1
+            continue
+        instances[plain_name(instance_name)] = (master, pins)
     if not instances:
         raise ViewError(f"{path}: no instances")
-    return instances
+    return ports, instances, assigns, physical
+
+
+def check_netlist(path, final_path, ports, faults):
+    found, instances, assigns, _ = read_netlist(path)
+    for port, direction in ports.items():
+        if found.get(port) != direction:
+            faults.append(f"{path}: port {port} is {found.get(port)}, the port table says {direction}")
+    _, final, final_assigns, physical = read_netlist(final_path)
+    missing = sorted(set(final) - set(instances))
+    extra = sorted(set(instances) - set(final))
+
+    # The flow writes its final netlist without the masters that it takes for
+    # physical only, the antenna diodes among them, and drops each such master
+    # whole. Our netlist keeps them, because the SPEF joins their pins.
+    final_masters = {master for master, _ in final.values()}
+    left_out = {}
+    for item in extra:
+        if instances[item][0] not in final_masters:
+            left_out[instances[item][0]] = left_out.get(instances[item][0], 0) + 1
+    extra = [item for item in extra if instances[item][0] in final_masters]
+    for label, names, source in (("lacks", missing, final), ("adds", extra, instances)):
+        if names:
+            listed = ", ".join(f"{item} ({source[item][0]})" for item in names[:5])
+            faults.append(f"{path}: {label} {len(names)} instance{'s' if len(names) > 1 else ''} of {final_path}: {listed}"
+                          + (" and more" if len(names) > 5 else ""))
+    changed = [item for item in sorted(set(final) & set(instances)) if final[item] != instances[item]]
+    for item in changed[:5]:
+        faults.append(f"{path}: {item} is {instances[item][0]} {instances[item][1]}, "
+                      f"{final_path} has {final[item][0]} {final[item][1]}")
+    if len(changed) > 5:
+        faults.append(f"{path}: {len(changed) - 5} more instances differ from {final_path}")
+    if assigns != final_assigns:
+        faults.append(f"{path}: {len(assigns ^ final_assigns)} assign statements differ from {final_path}")
+    kept = " and ".join(f"{count} {master}" for master, count in sorted(left_out.items()))
+    return (f"netlist {path}: {len(instances)} instances, {final_path} {len(final)} and {physical} unconnected"
+            + (f", and it leaves out {kept}" if kept else ""))
 
 
 # SDC
-def check_sdc(path, ports, instances, faults):
+def check_sdc(path, mode, ports, instances, limit, clocks, faults):
     text = open(path).read()
-    clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
-    if not clocks:
+    own_clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
+    if not own_clocks:
         faults.append(f"{path}: no clock")
     if re.search(r"^\s*source\s", text, re.M):
         faults.append(f"{path}: sources another file")
     for group in re.findall(r"get_ports\s+\{([^}]*)\}", text):
         for port in group.split():
             if port not in ports:
-                faults.append(f"{path}: port {port} is not in the RTL")
+                faults.append(f"{path}: port {port} is not in the port table")
     references = set()
     for group in re.findall(r"get_pins\s+\{([^}]*)\}", text):
         for pin in group.split():
@@ -353,31 +723,87 @@ def check_sdc(path, ports, instances, faults):
             references.add(instance)
             if instance not in instances:
                 faults.append(f"{path}: instance {instance} is not in the netlist")
-    return clocks, references
+
+    # PORT BUDGETS
+    held = set(re.findall(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{([^}]*)\}\]", text))
+    budgets = {}
+    unreferenced = set()
+    for kind, value, options, group in re.findall(
+            r"^set_(input|output)_delay\s+(\S+)\s+(.*?)\[get_ports\s+\{([^}]*)\}\]\s*$", text, re.M):
+        for port in group.split():
+            if "-reference_pin" not in options:
+                unreferenced.add(port)
+                continue
+            for side in ("max", "min"):
+                if f"-{side}" in options or ("-max" not in options and "-min" not in options):
+                    budgets[(port, side)] = float(value)
+    for port, direction in ports.items():
+        if direction == "input" and (port in clocks or port in held or port in unreferenced):
+            continue
+        low, high = limit["input_ns" if direction == "input" else "output_ns"]
+        for side, wanted in (("min", low), ("max", high)):
+            value = budgets.get((port, side))
+            if value is None or abs(value - wanted) > TOLERANCE:
+                faults.append(f"{path}: {port} has {side} {direction} delay {value} from the mean clock arrival, "
+                              f"the limits give {wanted}")
+    budget_text = (f"in {limit['input_ns'][1]} ns, out {limit['output_ns'][1]} ns"
+                   + (f", {' '.join(sorted(unreferenced))} from the pin" if unreferenced else ""))
+    return f"SDC {mode} {path}: clocks {' '.join(own_clocks)}, {len(references)} reference instances, {budget_text}"
+
+
+def port_limit(limits, mode, path):
+    for entry in limits.get("timing", {}).get("port", []):
+        if mode in entry.get("modes", []) and entry.get("name") == "*":
+            return entry
+    raise ViewError(f"{path}: no [[timing.port]] for all ports in mode {mode}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the hand-off views to the RTL top's ports and the die.")
+    parser = argparse.ArgumentParser(description="Hold the hand-off views to the port table, the layout and sign-off.")
+    parser.add_argument("--ports", required=True, help="interface note with the Ports table")
     parser.add_argument("--rtl", required=True)
-    parser.add_argument("--config", required=True, help="flow configuration with DIE_AREA")
+    parser.add_argument("--def", dest="layout", required=True, help="final DEF")
+    parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--reference-lef", help="abstract whose pin places the others keep")
+    parser.add_argument("--moved", nargs="+", default=[], help="pins that leave their reference place")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--spef", nargs="+", required=True)
-    parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE")
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off run of the same DEF")
+    parser.add_argument("--kit-lib", required=True, help="folder of the kit's Liberty files by corner")
     options = parser.parse_args()
 
     faults = []
     try:
-        ports = rtl_ports(options.rtl)
-        print(f"RTL {TOP}: {len(ports)} port bits")
-        print(check_lef(options.lef, ports, die_size(options.config), faults))
+        ports = table_ports(options.ports)
+        print(f"port table {options.ports}: {len(ports)} port bits")
+        rtl = rtl_ports(options.rtl)
+        if rtl != ports:
+            differing = sorted(set(rtl.items()) ^ set(ports.items()))
+            faults.append(f"{options.rtl}: ports differ from the port table: {differing[:6]}")
 
+        die, layout_pins = read_def_pins(options.layout)
+        macro, summary = check_lef(options.lef, ports, die, layout_pins, faults)
+        print(summary)
+        if options.reference_lef:
+            print(check_moved_pins(options.lef, macro, options.reference_lef, options.moved, faults))
+
+        limits = tomllib.loads(Path(options.limits).read_text())
+        signoff_run(options.signoff, options.layout)
         corners = []
         for path in options.lib:
-            voltage, insertion, arcs = check_liberty(path, ports, faults)
+            library = parse_liberty(path)
+            corner = library.args[0].removeprefix(f"{TOP}_")
+            voltage, insertion, arcs = check_liberty(path, library, ports, faults)
             corners.append((voltage, insertion, path))
-            print(f"Liberty {path}: {arcs} arcs on the ports, clock insertion {insertion} ns at {voltage} V")
+            facts = signoff_facts(Path(options.signoff) / "timing" / "func" / corner / "sta.tsv")
+            kit = Path(options.kit_lib) / f"sky130_fd_sc_hd__{corner}.lib"
+            compared = check_arcs(path, library, corner, facts, kit, port_limit(limits, "func", options.limits),
+                                  faults)
+            print(f"Liberty {path}: {arcs} arcs on the ports, clock insertion {insertion} ns at {voltage} V, {compared}")
         if len(corners) != 3 or len({voltage for voltage, _, _ in corners}) != 3:
             faults.append("Liberty: expected three corners of distinct voltage")
         elif None not in [insertion for _, insertion, _ in corners]:
@@ -398,12 +824,16 @@ def main():
         elif not ranked[0][0] > ranked[1][0] > ranked[2][0]:
             faults.append("SPEF: wire capacitance does not fall from max to min rules")
 
-        instances = netlist_names(options.netlist, ports, faults)
-        print(f"netlist {options.netlist}: {len(instances)} instances")
-        for path in options.sdc:
-            clocks, references = check_sdc(path, ports, instances, faults)
-            print(f"SDC {path}: clocks {' '.join(clocks)}, {len(references)} reference instances")
-    except (OSError, ViewError, IndexError, KeyError, ValueError) as error:
+        print(check_netlist(options.netlist, options.final_netlist, ports, faults))
+        _, instances, _, _ = read_netlist(options.netlist)
+        modes = dict(entry.split("=", 1) for entry in options.sdc)
+        clocks = set()
+        for path in modes.values():
+            clocks.update(re.findall(r"create_clock\s.*\[get_ports\s+\{([^}]*)\}\]", open(path).read()))
+        for mode, path in modes.items():
+            print(check_sdc(path, mode, ports, instances, port_limit(limits, mode, options.limits), clocks,
+                            faults))
+    except (OSError, ViewError, IndexError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL views: {error}")
         return 1
 
