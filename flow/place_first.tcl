@@ -2,10 +2,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK ROOT
-# The clock mux is the root of the tree. It is fixed at the centre of the
-# central channel, straight above the clock and test channel, so the trunk
-# from the south pins runs up that channel and the tree is balanced from the
-# middle of the die.
+# The clock mux is held at the centre of the central channel, straight above
+# the clock and test channel, while the cells are placed, so that the placer
+# does not pull it to the south pins. The tree script then moves it to the
+# middle of the clock sinks.
 foreach inst [$block getInsts] {
   switch -glob [$inst getName] {
     u_clock_mux?u_mux { set root $inst }
