@@ -324,4 +324,14 @@ model-check:
 function:
 	signoff run signoff/psd_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci: model-check function reset-x place check-floorplan early-place equiv scan-shift
+# The reply buffer's credit bound, which makes the one surviving rev A mutant harmless, by induction.
+.PHONY: formal
+formal:
+	tb/formal/readback_credit.sh build/formal/readback_credit
+
+# Rev B's function groups run on the patched copy of the sources.
+.PHONY: revb-function
+revb-function: $(REVB_SRC)/patched
+	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
+
+ci: model-check formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv scan-shift
