@@ -215,7 +215,9 @@ set run_next0 [new_net eco_run_next0]
 set run_next1 [new_net eco_run_next1]
 set free [new_net eco_run_free]
 set kept [new_net eco_run_kept]
+set play [new_net eco_run_play]
 set step [new_net eco_run_step]
+set armed [new_net eco_run_armed]
 set fourth [new_net eco_clamp_abort]
 set count0 [new_net eco_run_count0]
 set hold0 [new_net eco_run_hold0]
@@ -223,9 +225,15 @@ set carry [new_net eco_run_carry]
 set count1 [new_net eco_run_count1]
 set hold1 [new_net eco_run_hold1]
 
+# The flag arrives last, over its long wire, so the gates are arranged for it
+# to pass one gate to the run count and one to the loop sequencer. Every cell
+# from here on is placed beside the request delay register.
+set first_run_cell [llength $new_cells]
 add_cell nor3_1 eco_run_free [list A $start_net B $abort_net C $waiting_net Y $free]
-add_cell and4_1 eco_run_step [list A $request_net B $running_net C $free D $pair_clamped X $step]
-add_cell and3_1 eco_clamp_abort [list A $step B $run0 C $run1 X $fourth]
+add_cell and3_1 eco_run_play [list A $request_net B $running_net C $free X $play]
+add_cell and2_1 eco_run_step [list A $play B $pair_clamped X $step]
+add_cell and3_1 eco_run_armed [list A $play B $run0 C $run1 X $armed]
+add_cell and2_1 eco_clamp_abort [list A $armed B $pair_clamped X $fourth]
 add_cell nor2_1 eco_run_kept [list A $start_net B $abort_net Y $kept]
 add_cell and2b_1 eco_run_count0 [list A_N $run0 B $step X $count0]
 add_cell mux2_1 eco_run_hold0 [list A0 $run0 A1 $count0 S $request_net X $hold0]
@@ -264,7 +272,7 @@ foreach iterm $abort_loads {
   move_load $iterm $abort_any
 }
 lappend touched_nets $abort_request
-add_cell or2_1 eco_sequencer_abort [list A $abort_request B $fourth X $abort_any]
+add_cell a21o_1 eco_sequencer_abort [list A1 $armed A2 $pair_clamped B1 $abort_request X $abort_any]
 
 set abort_d [[$abort_flag findITerm D] getNet]
 set abort_next [new_net eco_abort_next]
@@ -347,6 +355,9 @@ if { [llength $unplaced] > 0 } {
   utl::error FLW 908 "ECO: [llength $unplaced] new cells have no placed neighbour."
 }
 $clamp_driver setLocation {*}[$clamp_or getLocation]
+foreach cell [lrange $new_cells $first_run_cell end] {
+  $cell setLocation {*}[$request getLocation]
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
