@@ -277,7 +277,12 @@ project measures insertion and skew over every register and macro clock pin at e
 sign-off figures count registers only. The root is driven by the clock mux, a ``mux2_4``, because a
 ``mux2_1`` there took 0.44 ns at the slow corner.
 
-.. list-table:: Clock tree as signed off (run record signoff_06)
+The tree script moves the mux to the mean position of the clock sinks, (1,134.8, 881.3) um, near the
+centre of the central channel, because the tree builder puts its root there and a mux left above the
+clock and test channel drove the root over 310 um of wire (run record cts_04). The trunk runs up the
+clock and test channel and along the central channel to the mux, repeated every 400 um at most.
+
+.. list-table:: Clock tree as signed off (run record signoff_08)
    :header-rows: 1
 
    * - Corner
@@ -285,17 +290,17 @@ sign-off figures count registers only. The root is driven by the clock mux, a ``
      - Latest arrival
      - Skew
    * - slow
-     - 3.114 ns
-     - 3.344 ns
-     - 0.230 ns
+     - 2.980 ns
+     - 3.176 ns
+     - 0.196 ns
    * - typical
-     - 1.694 ns
-     - 1.840 ns
-     - 0.146 ns
+     - 1.650 ns
+     - 1.776 ns
+     - 0.126 ns
    * - fast
-     - 1.121 ns
-     - 1.220 ns
-     - 0.099 ns
+     - 1.089 ns
+     - 1.177 ns
+     - 0.088 ns
 
 Power grid
 ----------
@@ -350,19 +355,21 @@ Drive-limit clamp
   its own ABORT by whether it sent one.
 
 The clamp costs 43 gates for the two channels and a buffer for the flag's 1.3 mm run to the loop
-sequencer, the run count two flops and 11 gates, and the abort two OR gates, one where the ABORT request
-enters the loop sequencer and one at the abort flag's input.
+sequencer, the run count two flops and 13 gates, and the abort an ``a21o`` where the ABORT request enters
+the loop sequencer and an OR gate at the abort flag's input. The flag arrives last, so it passes one gate
+to the loop sequencer (run record eco_02).
 
 ECO
 ~~~
 
-* The ECO starts from rev A's final database, the output of ``make final`` at the commit named below,
-  with metal fill and filler cells.
+* The ECO starts from rev A's final database, the output of ``make final`` at commit ``f3328c6``, the
+  last commit that changes rev A's RTL, constraints or flow scripts, with metal fill and filler cells.
 * Filler cells are removed before placement and inserted again after it. Metal fill on met1 to met4 is
   removed before routing and drawn again after it with the same rules over the whole die, so it changes
   only near new or moved wires.
-* The ECO adds the clamp's gates by script, each named after its function and placed beside the
-  registers it connects, with every rev A cell locked. The two run-count flops are scan flops on the
+* The ECO adds the clamp's gates by script, each named after the net it drives and its function, with
+  every rev A cell locked. The clamp's gates are placed at the mean of the pins they connect, beside the
+  prefetched pair, and the run count and abort gates beside ``u_drive_port.request_d2``. The two run-count flops are scan flops on the
   clock leaf net that clocks ``u_drive_port.request_d2``, and each joins the scan chain at the flop of
   that chain nearest to it, between that flop and its successor. The leaf net keeps its buffer.
 * ``drv_strobe`` and ``drv_data[31:0]`` move into the 33 met3 slots that rev A keeps free in the north
@@ -418,5 +425,28 @@ Clock margin
 Rev B keeps the rev A tree, so the ECO may add load to a leaf net only within the margin that rev A
 leaves. ``scripts/clock_load_margin.tcl`` measures it at the slow corner with sign-off's extracted
 parasitics: it adds capacitance to one leaf net until the latest sink on that net reaches 3.5 ns. The
-figures are in the table below, for the leaf net with the latest sink and for the leaf net that takes the
-ECO's two flops, together with the load that the ECO adds there.
+figures are below, for the leaf net with the latest sink and for the leaf net that takes the ECO's two
+flops (``make clock-margin``, on the layouts of the sign-off runs named in the README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf net
+     - Latest sink, rev A
+     - Load budget, rev A
+     - Latest sink, rev B
+     - Load budget, rev B
+   * - latest of the tree (``clknet_leaf_78``)
+     - 3.177 ns
+     - 297 fF
+     - 3.177 ns
+     - 297 fF
+   * - the ECO's leaf (``clknet_leaf_51``, ``u_drive_port.request_d2``)
+     - 3.081 ns
+     - 362 fF
+     - 3.097 ns
+     - 354 fF
+
+The ECO's two flops and their rerouted leaf wire took about 8 fF of the 362 fF and 16 ps of the 0.42 ns
+that the leaf had, and the rest of the tree moved by at most 2 ps. An ECO may add up to about 290 fF to
+any leaf net, some 60 flop clock pins with their wire, before the latest sink reaches 3.5 ns.
