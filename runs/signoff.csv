@@ -1,15 +1,16 @@
 name,figure,value
+psd_engine,bench_drive_latency_cycles,3
 psd_engine,bench_loop_cycles,16742
-psd_engine,cell_area_um2,388788
+psd_engine,cell_area_um2,385097
 psd_engine,core_area_um2,3.96276e+06
 psd_engine,die_area_um2,4.06382e+06
-psd_engine,excepted_endpoints,4
+psd_engine,excepted_endpoints,6
 psd_engine,exceptions,5
-psd_engine,hold_slack_ns,0.070149
+psd_engine,hold_slack_ns,0.133836
 psd_engine,max_delays_ns,6
 psd_engine,period_ns,13.333
-psd_engine,power_mw,71.8375
-psd_engine,setup_slack_ns,2.14808
+psd_engine,power_mw,71.5454
+psd_engine,setup_slack_ns,1.42049
 psd_engine,synth_cells,32261
-psd_engine,timed_endpoints,34325
-psd_engine,wire_length_um,2.36175e+06
+psd_engine,timed_endpoints,34326
+psd_engine,wire_length_um,2.35557e+06
