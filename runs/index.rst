@@ -180,6 +180,38 @@ netlist of 23:10.
      - 2
      - 0
      - 388,788
+   * - cts_04
+     - clock mux at the middle of the sinks, routed, slack check only, PASS
+     - 1.420
+     - 0
+     - 0.134
+     - not read
+     - 0
+     - 385,097
+   * - signoff_08
+     - rev A, rst_n hold in the flow, new tree, new lock, PASS, figures recorded
+     - 1.420
+     - 0
+     - 0.134
+     - not read
+     - 0
+     - 385,097
+   * - eco_01
+     - rev B ECO on an interim rev A layout, three runs, layout groups PASS in the third
+     - 0.106 :sup:`d`
+     - 0
+     - 0.147 :sup:`d`
+     - not run
+     - 0 :sup:`f`
+     - not measured
+   * - eco_02
+     - rev B ECO on signoff_08's database, three runs, layout groups PASS in the third
+     - 0.489 :sup:`d`
+     - 0
+     - 0.134 :sup:`d`
+     - not run
+     - 0 :sup:`f`
+     - 385,610
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
@@ -190,3 +222,5 @@ netlist of 23:10.
 :sup:`d` From a sign-off run of slack, limits and clocks alone.
 
 :sup:`e` Functional mode, from the session that writes the mode SDCs on the views' own SPEF.
+
+:sup:`f` The router's count after the ECO's incremental detailed route.
