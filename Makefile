@@ -184,9 +184,9 @@ early-place: $(BUILD)/place/psd_engine.def
 	signoff run signoff/psd_engine.toml --early $< --out build/signoff_early_place
 
 # README PICTURE
-# A picture of the placed layout, committed as doc/layout.png. Below about 1,000 pixels across the
-# viewer leaves out the standard cells.
-LAYOUT_DEF ?= $(BUILD)/place/psd_engine.def
+# A picture of rev B's final routed layout, committed as doc/layout.png. Below about 1,000 pixels across
+# the viewer leaves out the standard cells.
+LAYOUT_DEF ?= build/revb/final/psd_engine.def
 
 .PHONY: picture
 picture: $(LAYOUT_DEF) flow/picture.tcl
@@ -208,14 +208,15 @@ REVB_SYNTH := $(REVB)/synth/psd_engine.v
 ECO_INPUTS := flow/eco_revb.tcl flow/global_route.tcl flow/tie_padding.tcl
 REVB_FINAL_INPUTS := flow/gds_pins.py
 
-$(STAMPS)/revb_src.sha256: $(ECO_PATCHES) $(RTL_FILES) tb/psd_engine_tb.sv $(wildcard model/*.py) FORCE
+$(STAMPS)/revb_src.sha256: $(ECO_PATCHES) $(RTL_FILES) tb/psd_engine_tb.sv tb/reset_x_tb.sv $(wildcard model/*.py) \
+  $(wildcard tests/cases/revb/*) FORCE
 $(STAMPS)/eco.sha256: $(ECO_INPUTS) FORCE
 $(STAMPS)/revb_final.sha256: $(REVB_FINAL_INPUTS) FORCE
 
 $(REVB_SRC)/patched: $(STAMPS)/revb_src.sha256
 	rm -rf $(REVB_SRC)
 	mkdir -p $(REVB_SRC)
-	cp -r rtl tb model $(REVB_SRC)/
+	cp -r rtl tb model tests $(REVB_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(REVB_SRC) < $$patch || exit 1; done
 	touch $@
 
@@ -329,9 +330,15 @@ function:
 formal:
 	tb/formal/readback_credit.sh build/formal/readback_credit
 
+# Rev B's model checks itself and its cases in the patched copy.
+.PHONY: revb-model-check
+revb-model-check: $(REVB_SRC)/patched
+	cd $(REVB_SRC) && python3 model/test_model.py
+	cd $(REVB_SRC) && python3 model/gen_cases.py --check
+
 # Rev B's function groups run on the patched copy of the sources.
 .PHONY: revb-function
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-ci: model-check formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv scan-shift
+ci: model-check revb-model-check formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv scan-shift

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They
 worked concrete cases through it and reported faults that they could show. A second review of the plan
-found six more cases. Each row gives the failing case, its severity, the fix that the design carries, and
+found six more cases. The rev B plan had a review of its own. Each row gives the failing case, its severity, the fix that the design carries, and
 the bench run, assertion or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
 
@@ -129,9 +129,9 @@ Second review
      - The rev B clamp counts pairs in fetch order, so a commit or half switch breaks or fakes a run of
        four.
      - medium
-     - The clamped flag travels with the prefetched pair, and the run is counted at the request that
-       plays it.
-     - rev B test plan in the verification plan (rev B not built yet)
+     - The clamp and its flag are decoded from the pair at the request that plays it, and the run is
+       counted there.
+     - rev B ``test=clamp``, runs across a commit and across a half switch
    * - R2-5
      - A START soon after an ABORT clears the abort before the loop reaches its phase boundary, and the old
        loop commits stale drive.
@@ -144,3 +144,99 @@ Second review
      - medium
      - ``rsp_ready`` drives the output register's load enable directly. Its budget covers that path.
      - ``test=backpressure``, port budget in the timing sign-off
+
+Rev B
+-----
+
+The rev B plan (the specification's Rev B section and the clamp rules of the interface note) was read by
+one reviewer who had no part in it and had only the requirements and the plan, with the RTL patch and the
+ECO script to work cases against. RB-1 to RB-3 come from a first reading of the plan, RB-4 to RB-10 from
+that review. The reviewer found sound the clamp arithmetic at and around the limit on both channels, the
+run count's gates against the patched RTL, the strobe-to-word count, the budget arithmetic, the wire
+added by the moved pins, the ECO limits and the equivalence without retiming.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - The fourth clamped request's abort lands in the cycle in which a waiting START takes effect. START's
+       clear has priority in the loop sequencer, so the abort is lost.
+     - medium
+     - The clamp abort wins: the abort flag takes the clamp abort in that cycle, and START must be sent
+       again. The interface note gives the outcome one cycle before, at and after that cycle.
+     - ``test=clamp``, START against the fourth clamped pair: the offset that keeps the abort, and one
+       cycle before and after it, each with its outcome; every fourth clamped play in a row must be
+       followed by zero answers and ``abort``
+   * - RB-2
+     - The rev A workload raises the drive scale to 128.0 before its last slot, so six samples saturate
+       beyond 28,672. Under rev B they clamp, a run of four can abort, and the loop figure and the power
+       activity no longer come from the intended run.
+     - medium
+     - The model has the clamp. The rev B workload stays under seven eighths of full scale, and clipping
+       moves to a clamp run of its own whose expected result includes the abort.
+     - rev B workload at a drive scale of 20.0 (range report: no pair beyond 28,672); ``test=clamp``,
+       clipped workload, abort at request 1,192
+   * - RB-3
+     - The port budget figures left the 0.4 ns setup uncertainty out of the output side: 6.93 ns and
+       5.63 ns remain, not 7.33 and 6.03.
+     - low
+     - The specification gives 6.93 ns and 5.63 ns.
+     - rev B timing sign-off on ``drv_data``
+   * - RB-4
+     - The clamp abort entered only the abort flag, so a fourth clamped request at a phase end let the next
+       phase run (the spectral phase rewrote tables 3, 4 and 6), at a frame end let a loop start, where an
+       ABORT in the same cycle stops both.
+     - medium
+     - The clamp abort joins the ABORT request at the loop sequencer (``sequencer_abort``), so it acts as
+       ABORT in its own cycle. The interface note gives the outcome at a phase end, at a frame end and at
+       an overrunning frame end.
+     - the RB-1 probes show the abort acting in its own cycle, and a copy with the clamp abort
+       registered a cycle late fails ``test=clamp``; no run meets a phase end or a frame end exactly (listed
+       in the verification plan)
+   * - RB-5
+     - The ECO routes the whole clock leaf net of the new flops again, which changes the arrival at every
+       sink on it, and the clock margin figure bounded insertion only.
+     - medium
+     - The specification states the reroute. The clock margin table gives the leaf's latest sink in both
+       revisions (3.081 and 3.097 ns), and hold into its flops is timed by sign-off at every corner.
+     - ``make clock-margin`` and ``make revb-clock-report`` on rev B, sign-off ``slack`` and ``clocks``
+   * - RB-6
+     - The plan named no start commit, no clock margin table and a run record that did not exist.
+     - low
+     - The specification names ``f3328c6`` and gives the table, and runs/ holds eco_01 and eco_02.
+     - the specification and runs/
+   * - RB-7
+     - The port budget paragraph said ``rsp_ready`` drives only the 33 load enables, and left out the FIFO
+       pop into the count and the read pointer, which was 0.15 ns short under rev B.
+     - low
+     - The paragraph names the whole cone. The ECO moves the port buffer to the pin (+0.489 ns in
+       eco_02).
+     - rev B timing sign-off on ``rsp_ready``
+   * - RB-8
+     - The plan said the clamp adds two or three gate levels. The ECO adds five on the drive word and
+       eight ahead of the abort flag, over a 1.3 mm wire.
+     - low
+     - The specification gives five levels. The flag now passes one gate to the loop sequencer, and the
+       count of 3 rests on no added register.
+     - rev B timing sign-off, eco_02
+   * - RB-9
+     - Nothing verified the clamp: the model and the bench had none, and the interface's arithmetic had no
+       clamp step, so a boundary mutant (``>=`` for ``>``) would pass.
+     - medium
+     - The interface's arithmetic has the clamp step. The model and the bench carry it as patches in
+       ``eco/``, with the boundary values on both channels and both signs.
+     - the model's clamp check; ``test=clamp``, limits case (28,672 and 28,673 on both channels and
+       signs); a copy with the limit reached at 28,672 fails it
+   * - RB-10
+     - The ECO script ran no repair, ignored its antenna and router reports, and kept a procedure that it
+       never called.
+     - low
+     - The script stops on any router or antenna violation and buffers the clamp flag's long wire. Its
+       nets are held by sign-off's electrical check. The dead procedure is gone.
+     - ``make revb-eco``, sign-off ``electrical``, ``antenna``, ``routing``

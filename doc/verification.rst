@@ -125,8 +125,10 @@ Other checks of the project
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules. One survives in rev A, and it changes no
-output of the engine:
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The run with
+``--only lock,design,bench,coverage,mutants`` (out folder ``build/bench_work_a2``) caught 29 of the 30
+and all 20 of the control mutants, and its coverage was 99.9% of lines and 99.8% of branches. The one
+survivor changes no output of the engine:
 
 .. list-table::
    :header-rows: 1
@@ -166,15 +168,118 @@ those in flight. The covers reach a sum of 8, and 7 during a readback with a wor
 fails with a trace in which three STATUS replies fill the buffer. With the mutant applied to a copy of
 ``response_link`` the proof still passes, and with the room flag's ``+ 5'd1`` removed it fails.
 
-Rev B test plan
----------------
+Rev B runs
+----------
 
-The drive-limit clamp is not built in rev A. Its bench runs will cover:
+The rev B testbench is the rev A testbench with its patch in ``eco/``, and it runs on the patched RTL.
+The reference model and its case generator are patched as well, and the rev B generator writes the
+cases whose drive the clamp changes into ``tests/cases/revb/``. The model's self-checks gain a clamp
+check, which plays a half with pairs at and beyond the limit, runs of three and a run of four, and
+which fails with the limit taken as reached at 28,672 itself. The rev B bench keeps the eleven rev A
+runs and adds ``test=clamp``:
 
-* a pair beyond seven eighths of full scale on either channel is played clamped to that level;
-* four clamped pairs in a row raise the abort, three do not;
-* a run of four that spans a commit, and one that spans a half switch, raises the abort, because the
-  count follows the played pairs and not the fetch order;
-* clamped pairs 254 and 255 of one half, an unclamped pair 0 of the next and clamped pairs 1 and 2 raise
-  no abort;
-* the strobe-to-word count stays 3 at every request with the clamp in.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rev B
+   * - ``test=workload``, ``test=strobe``, ``test=burst``, ``test=abort_phases``
+     - Read the rev B workload, whose drive scale stays at 20.0 in every slot. The model's range report
+       gives 0 as the longest run of drive pairs beyond 28,672.
+   * - ``test=overrun``, ``test=reset_mid``, ``test=reset_min``, ``test=limits``
+     - The 16 played pairs of half 1 are expected through the clamp, zero after a fourth clamped pair
+       in a row, and STATUS must show the abort exactly when that happened. None of these halves holds a
+       run of four in the sign-off run below.
+   * - ``test=tables``, ``test=backpressure``, ``test=test_mode``
+     - As in rev A.
+   * - ``test=clamp``
+     - The cases below, in this order.
+
+Every case but the first plays halves of chosen pairs that the bench stages. With the factor and g at
+0 a loop adds nothing to the tail that it moves, so the transform tail that a LOAD writes before a
+frame end is the half that the loop commits, played at a drive scale of 1.0. After START, loop 1
+commits zeros to half 1, loop 2 commits the first chosen half to half 0 and loop 3 the second one to
+half 1. The port plays 512 zero pairs before the first chosen one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case of ``test=clamp``
+     - What it shows
+   * - clipped workload
+     - ``tests/cases/revb/clamp``: the workload at a drive scale of 128.0. Every request is compared with
+       the model. Twelve pairs are clamped, in runs of one and of three, until the fourth pair of a
+       run of four raises the abort at request 1,192. STATUS then shows ``abort`` without ``overrun``,
+       and the factor and output tables hold the three committed loops.
+   * - limits
+     - 28,672, 28,673, -28,672 and -28,673 on either channel, full scale and both channels beyond the
+       limit, each between unclamped pairs. Runs of three clamped pairs end at an unclamped pair, at a
+       pair exactly at the limit (on each channel and sign, with a clamped pair after it), at a half
+       switch (pairs 254 and 255 clamped, pair 0 of the next half not, pairs 1 and 2 clamped) and at 512
+       zero answers. No abort follows, and ABORT ends the case after three more clamped pairs.
+   * - across a commit
+     - The first pair played after the ABORT and START is clamped. A run of four has the commit of half 1
+       between its second and third pair and aborts at its fourth.
+   * - across a half switch
+     - A run of four over pairs 254 and 255 of half 0 and pairs 0 and 1 of half 1 aborts at pair 1. The
+       drive scale is 2.0 here, so that these pairs saturate at both signs before they are clamped.
+   * - reset
+     - Three clamped pairs and then a reset. The first pair after it is clamped without an abort.
+   * - START against the fourth clamped pair
+     - The RB-1 cases, below.
+
+In every run, once the expected pairs show a fourth clamped play in a row, every later request must be
+answered with zero until the first frame end after a START, and the cases that abort also read
+``abort`` in STATUS. The strobe-to-word count is measured in every run with requests, as in rev A.
+
+Whether a pair was clamped cannot be seen at the port, because a pair at the limit may be a clamped
+one. The bench takes the expected pair for that. The model never plays an unclamped channel at
+exactly the limit in its cases, which its generator checks, and the bench knows the staged pairs.
+
+The cycle in which a waiting START takes effect cannot be seen at the ports either, so the RB-1 cases
+search for it. In each probe START is sent behind the third frame end of its staged halves, where it
+waits for loop 3, and the fourth pair of a run of four clamped pairs is requested at a chosen offset
+from the expected end of loop 3. A probe has one of the outcomes of the interface note's table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fourth clamped request
+     - What the bench sees
+   * - one cycle or more before START takes effect
+     - the fourth pair is played clamped, and STATUS shows ``running`` without ``abort``
+   * - in the cycle in which START takes effect
+     - the fourth pair is played clamped, STATUS shows ``running`` and ``abort`` without ``overrun``,
+       and a frame end after 512 more pairs starts no loop
+   * - one cycle or more after
+     - the request is answered with zero, and STATUS shows ``running`` without ``abort``
+
+The offset is counted from the request that lets loop 3 start plus the length of loop 1, and the probes
+start at -24 and +24, which must give the first and third outcomes. They halve the interval until they
+meet an offset of the second outcome, and then try the offsets one cycle before and after it, which
+must give the first and third. The run fails when no offset keeps the abort. Loop 3 must have committed
+in every probe except the one at -24, whose abort comes inside the loop's last phase, so that nothing
+may be committed.
+
+START and ABORT are followed by at least 256 zero answers before a committed half plays again, and a
+reset as well. A zero answer also ends a run, so the ports show that no abort follows these events, but
+not that they cleared the run count themselves. For the same reason a run count that only the played
+pairs of a half reset, and not the zero answers of a waiting port, cannot be told apart at the ports.
+
+The rev B runs passed sign-off's lock, design, bench and mutant checks on a patched copy of the sources
+(``--only lock,design,bench,mutants``, out folder ``build/bench_work_revb2``). The twelve runs took 12.1 s
+of simulation, the nine runs with requests measured a strobe-to-word count of 3, and the mutant check
+caught 29 of 30 and 20 of 20 control mutants, with the rev A survivor above. None of its 50 mutants lay
+in the clamp itself. The RB-1 probes found the abort kept at offset 7 and gave the first outcome at 6
+and the third at 8.
+
+The rev B runs were also tried on copies of the patched RTL with one fault each, in the simulator as
+sign-off builds the bench. ``test=clamp`` failed on every one: START's clear given priority over the
+clamp abort (no offset keeps the abort), the limit taken as reached at 28,672 (a run broken by a pair
+at the limit aborts), the abort raised at the third clamped pair (the clipped workload aborts early)
+and the clamp abort registered one cycle late (the abort also stays one cycle after the found offset).
+
+Not covered by a directed run: a fourth clamped request in the very cycle of a phase end, of a frame end
+or of an overrunning frame end (design review RB-4). The RTL joins the clamp abort to the ABORT request
+ahead of the loop sequencer, so those meetings take ABORT's outcome, and the equivalence proofs hold the
+final netlist to that RTL, but no bench run places the request on those cycles.
