@@ -9,6 +9,8 @@ proc draw_picture { } {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true

@@ -14,3 +14,18 @@ psd_engine,setup_slack_ns,1.42049
 psd_engine,synth_cells,32261
 psd_engine,timed_endpoints,34326
 psd_engine,wire_length_um,2.35557e+06
+psd_engine_revb,bench_drive_latency_cycles,3
+psd_engine_revb,bench_loop_cycles,16742
+psd_engine_revb,cell_area_um2,385607
+psd_engine_revb,core_area_um2,3.96276e+06
+psd_engine_revb,die_area_um2,4.06382e+06
+psd_engine_revb,excepted_endpoints,6
+psd_engine_revb,exceptions,5
+psd_engine_revb,hold_slack_ns,0.133835
+psd_engine_revb,max_delays_ns,6
+psd_engine_revb,period_ns,13.333
+psd_engine_revb,power_mw,71.5596
+psd_engine_revb,setup_slack_ns,0.488897
+psd_engine_revb,synth_cells,32517
+psd_engine_revb,timed_endpoints,34340
+psd_engine_revb,wire_length_um,2.36186e+06

@@ -4,78 +4,89 @@
 processor. It takes two accelerometer channels on a valid/ready link, averages their 2x2 cross-spectral
 matrix per frequency bin, corrects the drive spectral matrix from the error against the reference through
 the stored inverse frequency response, and synthesizes the random drive that its drive port plays one
-sample pair per strobe. It is one flat block in sky130hd at 75 MHz, with about 32,000 cells before scan,
-ten 512x32 SRAMs and one complex MAC lane.
+sample pair per strobe. It is one flat block in sky130hd at 75 MHz, with about 36,000 cells, ten 512x32
+SRAMs and one complex MAC lane. It comes in two revisions: rev A, and rev B, an ECO of rev A's signed-off
+database that adds a drive-limit clamp, moves the drive pins to the north half of the east edge and takes
+tighter port budgets.
 
-![Placed layout](doc/layout.png)
+![Final routed layout of rev B](doc/layout.png)
 
-The picture is the placed design (`make place picture`): the SRAMs stand in two rows against the north
-and south edges, and the logic fills the central channel between them.
+The picture is rev B's final routed layout (`make picture`): the SRAMs stand in two rows against the north
+and south edges, the logic fills the central channel between them, and the data channels between the
+macros carry their wiring.
 
 ## Status
 
-Rev A passes the whole sign-off (`SIGNOFF PASS`, 29 checks passed and the rest not applicable, both
-modes, slow, typical and fast corners), and the project's own checks pass on the same layout. The RTL is
-frozen, with the outline recorded in the specification. The figures below come from `make signoff` on
-the tree of commit `d53a609` (run record `runs/signoff_07_met5_open.rst`), whose recorded figures equal
-those of the clean-clone run `runs/signoff_06_clean.rst`. The hand-off views of that layout are written
-by `make views` and described in `doc/integration.rst`.
+Both revisions pass the whole sign-off from one `make signoff`: rev A with `SIGNOFF PASS` (29 checks
+passed, the rest not applicable) and rev B, the ECO of rev A's final database, with `SIGNOFF PASS` (30
+passed, the frozen check of the ECO included). The project's own checks pass on both: the clock report
+at every corner, the clock load margin, the reset check from an unknown state, the scan shift through
+every chain, the floorplan check, and on rev B the ECO limits. The figures below come from
+`make signoff SIGNOFF_ARGS=--record` on the tree of commit `COMMIT_B` (run records
+`runs/signoff_08_reva.rst` and `runs/signoff_09_revb.rst`). Release 1.0 is not yet named.
 
-Still open: rev B, the ECO with the drive-limit clamp and the moved drive pins, is not started. Its test
-plan is in `doc/verification.rst`.
+Open: nothing is pending, so there is no `signoff/pending` file. The weak spots are listed in the
+integration notes (What was not checked): SRAM timing rests on a typical-only view with a 10% derate,
+so every path through an SRAM is an estimate, and minimum fill density is not judged by the kit's deck.
 
-| Target | Limit | Measured | Source |
+| Target | Limit (rev A / rev B) | Rev A | Rev B |
 |---|---|---|---|
-| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +2.148 ns | sign-off `slack` |
-| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.070 ns | sign-off `slack` |
-| port budgets rev A | 5.3 ns in, 6.0 ns out, from the mean clock arrival | met | sign-off `sdc`, `slack`, `clocks` |
-| insertion delay, registers and SRAM clock pins | <= 3.5 ns | 3.344 ns (slow corner) | `make clock-report` |
-| clock skew, registers and SRAM clock pins | <= 0.6 ns | 0.230 ns (slow corner) | `make clock-report` |
-| static IR drop | 3% per rail | 0.44% (8.0 mV) | sign-off `ir` |
-| DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | `make check-floorplan` |
-| outline | about 1.3 : 1 | 2,309.20 x 1,759.84 um | sign-off `placement` |
-| loop time, frame end to committed drive | 23,000 cycles with one lane (20,000 locked) | 16,742 cycles | bench `test=workload` |
-| drive strobe to drive word | 3 cycles, fixed | 3 at every request | bench assertion |
-| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,704 placed | sign-off `size`, `placement` |
-| power, workload | none | 71.8 mW | sign-off `power` |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | sign-off `mutants` |
-| scan | 8 chains within 5% | 780 or 781 flops each, shift passes | `make scan-shift` |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns |
+| port budgets, from the mean clock arrival | 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | met | met |
+| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns |
+| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns |
+| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| drive strobe to drive word | one count, at most 7, the same in both | 3 at every request | 3 at every request |
+| loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles |
+| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same |
+| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) |
+| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed |
+| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged | | 62 of 36,306 changed (0.17%), every limit met |
+| power, workload | none | 71.5 mW | 71.6 mW |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.3% and 99.2% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes |
 
-No item is pending, so there is no `signoff/pending` file.
+Each figure comes from the sign-off command's report (`build/signoff_full` for rev A, `build/signoff_revb`
+for rev B) or from the project's own checks in the same run (`make clock-report`, `make revb-clock-report`,
+`make check-eco`, `make check-floorplan`, `make scan-shift`).
 
 ## Using the repository
 
-The test command is `make ci`. It runs the model's self-checks, the sign-off command's function groups
-(bench, coverage and mutants), the reset check from an unknown state, the flow through placement with the
-floorplan check and the early sign-off run, the equivalence proof of the placed netlist against the RTL,
-and the scan shift simulation.
+The test command is `make ci`. It runs the model's self-checks, the credit proof of the reply buffer,
+the sign-off command's function groups (bench, coverage and mutants) for rev A and for rev B's patched
+sources, the reset check from an unknown state on both, the flow through placement with the floorplan
+check and the early sign-off run, the equivalence proof of the placed netlist against the RTL, and the
+scan shift simulation.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist in `build/psd_engine/synth/` |
 | `make place` | floorplan, power grid, pins, scan and placement in `build/psd_engine/` |
-| `make check-floorplan` | the placed design held to the floorplan and scan targets |
-| `make equiv` | equivalence of the placed netlist with the RTL |
-| `make reset-x`, `make scan-shift` | the project's own simulation checks |
-| `make route`, `make final` | routed database, and the GDS merged with the SRAM and cell layouts |
-| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
-| `make views` | LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode, checked |
-| `make picture` | `doc/layout.png` from the placed design |
+| `make route`, `make final` | rev A's routed database, and the GDS merged with the SRAM and cell layouts |
+| `make revb-final` | rev B: the patched sources in `build/revb/src`, their synthesis, the ECO on rev A's final database and its GDS |
+| `make signoff` | both levels to GDS, the sign-off of each and the project's own checks on each |
+| `make views` | LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both revisions, checked |
+| `make check-eco` | rev B's ECO limits against rev A's final layout |
+| `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
+| `make picture` | `doc/layout.png` from rev B's final layout |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and a stage is
-redone when the content of its inputs changes.
+redone when the content of its inputs changes. Rev A's RTL, constraints and flow scripts stay as they are
+since rev B began, so that `make` rebuilds the database that the ECO starts from. Rev B's RTL, bench and
+model changes are patches in `eco/`, applied to a copy.
 
-The machine needs the sign-off command `signoff`, OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys,
-KLayout and the sky130A PDK with its SRAM macros. Synthesis, the router, the simulator and the
+The machine needs the sign-off command `signoff`, OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys with
+SymbiYosys, KLayout and the sky130A PDK with its SRAM macros. Synthesis, the router, the simulator and the
 equivalence checker are the team's own tools, described in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its budgets, floorplan, clocking and power grid
-- `doc/interface.rst`: ports, packets, memories, drive timing and arithmetic
-- `doc/design_review.rst`: the review findings and the tests that cover them
-- `doc/integration.rst`: notes for the chip team
-- `doc/verification.rst`: the testbench runs, the project's own checks and the rev B test plan
-- `runs/index.rst`: the table of flow runs and their records
+- `doc/specification.rst`: the design, its budgets, floorplan, clocking, power grid and the rev B plan
+- `doc/interface.rst`: ports, packets, memories, drive timing, the clamp and arithmetic
+- `doc/design_review.rst`: the review findings of the plan and of the rev B plan, and the tests that cover them
+- `doc/integration.rst`: notes for the chip team on both revisions
+- `doc/verification.rst`: the testbench runs of both revisions and the project's own checks
+- `runs/index.rst`: the table of flow, ECO and sign-off runs and their records
