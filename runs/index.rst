@@ -212,6 +212,14 @@ netlist of 23:10.
      - not run
      - 0 :sup:`f`
      - 385,610
+   * - signoff_09
+     - rev B, ECO of signoff_08's database, PASS, figures recorded
+     - 0.489
+     - 0
+     - 0.134
+     - not read
+     - 0
+     - 385,607
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
