@@ -191,22 +191,23 @@ power for the cells.
      - Rev A
      - Rev B
    * - ``VDD``
-     - see runs/...
-     - see runs/...
+     - 7.95 mV (0.44%)
+     - 7.95 mV (0.44%)
    * - ``VSS``
-     - see runs/...
-     - see runs/...
+     - 7.87 mV (0.44%)
+     - 7.87 mV (0.44%)
 
-The last drop measured, on the signoff_06 layout, was 7.97 mV (0.44%) on ``VDD`` and 7.89 mV (0.44%) on
-``VSS`` at 71.8 mW of workload power, both at ``u_inverse_ram0``.
+These come from the sign-off runs signoff_08 (rev A, 71.5 mW of workload power) and signoff_09 (rev B,
+71.6 mW).
 
 Clocks
 ------
 
 ``clk`` is the core clock, 13.333 ns (75 MHz). ``scan_clk`` is the 40 ns (25 MHz) scan clock. One clock
 mux inside the block passes ``scan_clk`` when ``test_mode`` is 1 and ``clk`` otherwise, so both clocks
-reach every register and every SRAM clock pin through the same tree. Its root is at the centre of the
-central channel, fed up the clock and test channel from the south pins. ``clk`` should be driven by a cell
+reach every register and every SRAM clock pin through the same tree. Its root, the clock mux, stands at
+the middle of the clock sinks near the centre of the central channel, fed up the clock and test channel
+and along the central channel from the south pins. ``clk`` should be driven by a cell
 no weaker than ``sky130_fd_sc_hd__buf_4``, which is the driver that sign-off assumes.
 
 The port budgets count from the mean clock arrival at the block's registers, so the top balances its own
@@ -224,20 +225,24 @@ was routed again.
      - Rev B insertion
      - Rev B skew
    * - ss_100C_1v60
-     - see runs/...
-     - see runs/...
-     - see runs/...
-     - see runs/...
+     - 2.980 to 3.176 ns
+     - 0.196 ns
+     - 2.982 to 3.177 ns
+     - 0.195 ns
    * - tt_025C_1v80
-     - see runs/...
-     - see runs/...
-     - see runs/...
-     - see runs/...
+     - 1.650 to 1.776 ns
+     - 0.126 ns
+     - 1.651 to 1.776 ns
+     - 0.125 ns
    * - ff_n40C_1v95
-     - see runs/...
-     - see runs/...
-     - see runs/...
-     - see runs/...
+     - 1.089 to 1.177 ns
+     - 0.088 ns
+     - 1.089 to 1.177 ns
+     - 0.088 ns
+
+These come from ``make clock-report`` and ``make revb-clock-report`` with the extracted SPEF of the
+sign-off runs signoff_08 and signoff_09. The mean register arrival that the port budgets count from is
+2.948 ns at the slow corner in rev A and 2.949 ns in rev B (sign-off's ``clock_latency_ns``).
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew at every corner.
 
@@ -326,11 +331,10 @@ chains and also opens every clock gate through its test enable. In functional us
    * - 0 to 7
      - ``scan_in[i]``
      - ``scan_out[i]``
-     - see runs/...
+     - 780 or 781 in rev A (chains 1 and 5 hold 781), chain 3 holds 782 in rev B
 
-The eight chains are stitched by location and their lengths lie within 5% of each other (780 or 781
-flops in the signoff_06 layout). Rev B puts the two flops of the clamp's run count into the chain whose
-flop is nearest to each, so one or two chains grow by up to two flops. Shift runs at 25 MHz on
+The eight chains are stitched by location and their lengths lie within 5% of each other. Rev B puts the
+two flops of the clamp's run count into the chain whose flop is nearest to each, both into chain 3. Shift runs at 25 MHz on
 ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1, and capture at the same rate with ``scan_en`` at 0.
 The shift mode's SDC times both.
 
