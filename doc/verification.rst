@@ -266,12 +266,12 @@ reset as well. A zero answer also ends a run, so the ports show that no abort fo
 not that they cleared the run count themselves. For the same reason a run count that only the played
 pairs of a half reset, and not the zero answers of a waiting port, cannot be told apart at the ports.
 
-The rev B runs passed sign-off's lock, design, bench and mutant checks on a patched copy of the sources
-(``--only lock,design,bench,mutants``, out folder ``build/bench_work_revb2``). The twelve runs took 12.1 s
-of simulation, the nine runs with requests measured a strobe-to-word count of 3, and the mutant check
-caught 29 of 30 and 20 of 20 control mutants, with the rev A survivor above. None of its 50 mutants lay
-in the clamp itself. The RB-1 probes found the abort kept at offset 7 and gave the first outcome at 6
-and the third at 8.
+The rev B runs passed sign-off's function groups on a patched copy of the sources
+(``--only lock,design,bench,coverage,mutants``, out folder ``build/bench_work_revb4``). The twelve runs
+took 7.9 s of simulation, the nine runs with requests measured a strobe-to-word count of 3, coverage
+was 99.9% of lines and 99.8% of branches, and the mutant check caught 29 of 30 and 20 of 20 control
+mutants, with the rev A survivor above. None of its 50 mutants lay in the clamp itself. The RB-1
+probes found the abort kept at offset 7 and gave the first outcome at 6 and the third at 8.
 
 The rev B runs were also tried on copies of the patched RTL with one fault each, in the simulator as
 sign-off builds the bench. ``test=clamp`` failed on every one: START's clear given priority over the

@@ -59,7 +59,8 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=limits",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=clamp"
     ]
   },
   "spec": "doc/specification.rst",
