@@ -14,8 +14,9 @@ checks on rev B::
             period_ns=13.333 setup_slack_ns=0.4889 hold_slack_ns=0.13384
    SIGNOFF PASS psd_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The bench of this run was the rev B patch of 06:26, before its last cases were added. The patch of
-commit ``2105ded`` passed lock, design, bench, coverage and mutants on the same RTL (99.9% of lines,
+This run's bench, gate simulation, coverage and mutants left the clamp run out: ``eco/design.json``
+listed the eleven rev A runs only, until commit ``7ef13ab`` added ``test=clamp``. With that run, lock,
+design, bench, coverage and mutants passed on the same RTL in a scratch configuration (99.9% of lines,
 99.8% of branches, 29 of 30 and 20 of 20 mutants), and the release run repeats every check with it.
 
 .. list-table::
