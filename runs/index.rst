@@ -220,6 +220,14 @@ netlist of 23:10.
      - not read
      - 0
      - 385,607
+   * - views_02
+     - hand-off views of signoff_08 and signoff_09, view checks PASS on both
+     - 1.420 / 0.489 :sup:`d`
+     - 0
+     - 0.134 :sup:`d`
+     - not run
+     - not run
+     - not measured
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
