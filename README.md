@@ -17,13 +17,17 @@ macros carry their wiring.
 
 ## Status
 
-Both revisions pass the whole sign-off from one `make signoff`: rev A with `SIGNOFF PASS` (29 checks
-passed, the rest not applicable) and rev B, the ECO of rev A's final database, with `SIGNOFF PASS` (30
-passed, the frozen check of the ECO included). The project's own checks pass on both: the clock report
-at every corner, the clock load margin, the reset check from an unknown state, the scan shift through
-every chain, the floorplan check, and on rev B the ECO limits. The figures below come from
-`make signoff SIGNOFF_ARGS=--record` on the tree of commit `COMMIT_B` (run records
-`runs/signoff_08_reva.rst` and `runs/signoff_09_revb.rst`). Release 1.0 is not yet named.
+Both revisions pass the whole sign-off from one `make signoff` on a clean checkout: rev A with
+`SIGNOFF PASS` (30 checks passed, the rest not applicable) and rev B, the ECO of rev A's final database,
+with `SIGNOFF PASS` (31 passed, the frozen check of the ECO included), both with the release bars. The
+project's own checks pass on both: the clock report at every corner, the clock load margin, the reset
+check from an unknown state, the scan shift through every chain, the floorplan check, and on rev B the
+ECO limits. `make views` then wrote and checked the hand-off views of both revisions.
+
+Release 1.0 is commit `7ef13ab`. Every figure below comes from its clean-checkout run
+`make signoff SIGNOFF_ARGS=--release` followed by `make views` (run record `runs/release_1_0.rst`, which
+compares each figure of this table with that run). The sign-off runs that first recorded them are
+`runs/signoff_08_reva.rst` and `runs/signoff_09_revb.rst`.
 
 Open: nothing is pending, so there is no `signoff/pending` file. The weak spots are listed in the
 integration notes (What was not checked): SRAM timing rests on a typical-only view with a 10% derate,
@@ -45,7 +49,7 @@ so every path through an SRAM is an estimate, and minimum fill density is not ju
 | cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed |
 | ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged | | 62 of 36,306 changed (0.17%), every limit met |
 | power, workload | none | 71.5 mW | 71.6 mW |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.3% and 99.2% |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes |
 
