@@ -1,4 +1,5 @@
-# Writes the placed netlist for the equivalence check, without the scan outputs, which the RTL ties low.
+# SCAN OUTPUTS
+# The RTL ties the scan outputs low, so the netlist goes to the proof without them.
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set removed 0
