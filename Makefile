@@ -250,9 +250,9 @@ revb-final: revb-synth $(REVB)/final/psd_engine.def
 # SIGN-OFF
 # From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, then the
 # whole sign-off run of each level and the project's own checks on both, which run even where an earlier
-# one failed. The clock reports read each sign-off run's extracted SPEF, and the scan chains are traced in
-# the routed databases. After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them
-# anew.
+# one failed. The synthesized and the final netlist of each level are proved equal to its RTL. The clock
+# reports read each sign-off run's extracted SPEF, and the scan chains are traced in the routed databases.
+# After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
 REVB_SIGNOFF_DIR ?= build/signoff_revb
 SIGNOFF_ARGS ?=
@@ -267,6 +267,7 @@ signoff:
 signoff-reva: $(BUILD)/final/psd_engine.def
 	status=0; \
 	signoff run signoff/psd_engine.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory rtl-proof-reva || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory clock-margin CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
@@ -277,6 +278,7 @@ signoff-reva: $(BUILD)/final/psd_engine.def
 signoff-revb: revb-final
 	status=0; \
 	signoff run signoff/psd_engine_revb.toml --out $(REVB_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory rtl-proof-revb || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(MAKE) --no-print-directory revb-clock-report CLOCK_SPEF_DIR=$(REVB_SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_LEVEL=revb CLOCK_SPEF_DIR=$(REVB_SIGNOFF_DIR)/parasitics || status=1; \

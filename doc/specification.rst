@@ -415,9 +415,11 @@ Equivalence
 ~~~~~~~~~~~
 
 The ECO moves no logic across a register. Every rev A register keeps its name and its next-state
-function, the clamp sits between two existing registers, and the run count is new. Sign-off therefore
-proves rev B's final netlist against the resynthesized patched RTL register by register, and against the
-patched RTL itself. No sequential proof is needed.
+function, the clamp sits between two existing registers, and the run count is new. Sign-off's ``equiv``
+proves rev B's final netlist against the resynthesized patched RTL register by register, in full. Its
+``rtl`` check of that synthesized netlist against the patched RTL leaves the multiplier products and the
+sums of products to random simulation, as it does for rev A, so the complete proof from the patched RTL
+to both netlists is ``make rtl-proof-revb`` (verification plan, Proof from RTL to gates).
 
 Clock margin
 ~~~~~~~~~~~~

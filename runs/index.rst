@@ -236,6 +236,14 @@ netlist of 23:10.
      - not read
      - 0
      - 385,097 / 385,607
+   * - proof_01
+     - synthesized and final netlists of signoff_08 and signoff_09 proved equal to their RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

@@ -60,9 +60,14 @@ design, bench, coverage and mutants passed on the same RTL in a scratch configur
      - 8 chains of 780 or 781
      - 8 chains of 780 to 782, shift passes
 
-Equivalence: sign-off's ``equiv`` proved rev B's final netlist against the resynthesized patched RTL and
-``rtl`` against the patched RTL, register by register with ``scan_en`` held at 0. The ECO moves no logic
-across a register, so no sequential proof was needed.
+Equivalence: sign-off's ``equiv`` proved rev B's final netlist against the resynthesized patched RTL's
+netlist, register by register with ``scan_en`` held at 0, in full (6,244 of 6,244 next states). Its ``rtl``
+check of that synthesized netlist against the patched RTL was not a full proof, which this record said
+it was until release 1.0.1. Its note reads "not a full proof: 574 of 19388 compare points rest on 20000
+random cycles". Those points are the next states of the multiplier products and of the sums of products
+(verification plan, Proof from RTL to gates). The complete proof from the patched RTL to rev B's
+synthesized and final netlists was added later as ``make rtl-proof-revb`` and is recorded in
+runs/proof_01_rtl_to_gates.rst.
 
 Own checks on the same layout, each PASS: ``make check-eco`` (7 limits), ``make revb-clock-report``,
 ``make clock-margin CLOCK_MARGIN_LEVEL=revb``, ``make revb-reset-x`` (from X and 16 random starts on the
