@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold rev B's final layout to the ECO limits, against rev A's final layout."""
 
 import argparse
 import re

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the placed psd_engine and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import re

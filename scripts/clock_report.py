@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Judge clock insertion and skew over every register and SRAM clock pin, corner by corner."""
 
 import argparse
 import re

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Remove one layer's obstructions from a LEF abstract, in place."""
 import sys
 
 layer, path = sys.argv[1], sys.argv[2]
