@@ -32,10 +32,14 @@ database or its script changes.
      - ``psd_engine.lef``
      - The outline, 122 signal pins (101 on met3, 21 on met4), ``VDD`` and ``VSS`` with every met5 strap as
        pin metal, obstruction on met1 to met4 over the whole die and none on met5
-   * - Timing
+   * - Timing, func
      - ``lib/psd_engine_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
-     - Functional mode. Setup arcs on 44 inputs, hold arcs on 43 (not ``rst_n``), clock-to-output arcs on
-       74 outputs, and the clock insertion of ``clk``
+     - Setup arcs on 44 inputs, hold arcs on 43 (not ``rst_n``), clock-to-output arcs on 74 outputs, and the
+       clock insertion of ``clk``
+   * - Timing, shift
+     - ``lib/psd_engine_shift_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - Setup and hold arcs on 45 inputs, clock-to-output arcs on 74 outputs, and the clock insertion of
+       ``scan_clk``
    * - Netlists
      - ``psd_engine.v``, ``psd_engine.pg.v``
      - Without power pins and without tap and fill cells, and with power pins and every cell
@@ -48,13 +52,31 @@ database or its script changes.
        budgets
 
 Each timing model is written in a session with its corner alone loaded, so that the fast model keeps the
-fast clock-to-output. The session reads that corner's SPEF and the functional SDC without
-``set_driving_cell``, because the model would otherwise count the driver of ``clk`` into every arc. The
-arcs therefore start at a sharp edge on the pin, and the top's own drivers must be timed with them. The
-derates of the SDC (5% on cells and nets, 10% on the SRAM) are part of the arcs. ``scan_clk``,
-``test_mode`` and ``scan_en`` carry capacitance but no arcs, since the models time the functional mode
-alone. The mode SDCs name the register nearest the mean clock arrival as the reference of the port
-budgets, so they need no helper script.
+fast clock-to-output. The session reads that corner's SPEF and the SDC of the model's mode without
+``set_driving_cell``, because the model would otherwise count the driver of the clock port into every arc.
+The arcs therefore start at a sharp edge on the pin, and the top's own drivers must be timed with them.
+The derates of the SDC (5% on cells and nets, 10% on the SRAM) are part of the arcs. The mode SDCs name
+the register nearest the mean clock arrival as the reference of the port budgets, so they need no helper
+script.
+
+The top times each mode with that mode's models and SDC, as sign-off does. Func takes the func models with
+``clk`` at 13.333 ns, and shift takes the shift models with ``scan_clk`` at 40 ns. Every model names its
+cell ``psd_engine``, so the top reads the models of one mode at a time. Each library is named after its
+file (``psd_engine_shift_ss_100C_1v60``, for example), so the two modes' models can be told apart in a
+report.
+
+In the shift models every tester input has setup and hold arcs to ``scan_clk``, and every output a
+clock-to-output arc from it, against the 20 ns budgets of Ports and budgets. ``scan_en`` is timed in this
+mode, and its setup arc, which covers the enable of every scan flop and clock gate, is the tightest port
+arc of the mode. ``rst_n`` clears the registers directly in test mode, so its setup and hold arcs give the
+tighter of its recovery and removal at those registers and its setup and hold at the synchronizer. The
+clock insertion is that of ``scan_clk`` through the clock mux. ``clk`` carries capacitance but no arcs in
+the shift models, as ``scan_clk`` and ``scan_en`` do in the func models.
+
+``test_mode`` carries capacitance and no arc in both sets of models. Sign-off holds it by case analysis,
+at 0 in func and at 1 in shift, and times no path from it, so the models give it none rather than an arc
+that nothing was checked against. The top must hold the pin at the same value in each mode with its own
+case analysis. The clock mux select and the reset bypass that it drives are then static, as in sign-off.
 
 The netlist without power pins keeps the antenna diodes, whose pins the SPEF joins. The flow's own
 final netlist of rev A leaves them out.
@@ -68,13 +90,16 @@ final netlist of rev A leaves them out.
   over the whole die and leaves met5 open,
 * for rev B, that ``drv_strobe`` and ``drv_data`` stand in the mirror images of their rev A places about
   one line, and every other pin where rev A's LEF has it,
-* that each Liberty file has ``clk`` as a clock pin with its insertion, setup and hold arcs on every timed
-  input and a clock-to-output arc on every output, and that the insertion falls from the slow to the fast
-  corner,
-* that each arc agrees with the sign-off slack of its port at its corner. The slack that the arc, the
-  budget and the mean clock arrival give may exceed sign-off's by 50 ps at most. Beyond that the two may
-  differ only by the clock pessimism that sign-off gives back, which raises its slack by at most the 10%
-  derate spread over the mean arrival, and on an input by the outside driver's load delay,
+* that each Liberty file has its mode's clock (``clk`` or ``scan_clk``) as a clock pin with its
+  insertion, setup and hold arcs on every timed input, a clock-to-output arc on every output and no arc on
+  a port that the mode does not time, that each mode has three corners, and that the insertion falls from
+  the slow to the fast corner,
+* that each arc agrees with the sign-off slack of its port in its mode and corner. The slack that the
+  arc, the budget and the mean clock arrival give may exceed sign-off's by 50 ps at most. Beyond that the
+  two may differ only by the clock pessimism that sign-off gives back, which raises its slack by at most
+  the 10% derate spread over the mean arrival, and on an input by the outside driver's load delay. The
+  arcs of ``rst_n`` are compared with the worse of sign-off's setup and recovery, and of its hold and
+  removal,
 * that the wire capacitance of the SPEF falls from the max to the min rules,
 * that the netlist has every instance of the final netlist with the same cell and connections, and
   nothing more but whole cell types that the final netlist leaves out,
@@ -212,9 +237,9 @@ no weaker than ``sky130_fd_sc_hd__buf_4``, which is the driver that sign-off ass
 
 The port budgets count from the mean clock arrival at the block's registers, so the top balances its own
 registers that exchange data with the block against that arrival. The timing models give the insertion
-from the ``clk`` pin at each corner (``max_clock_tree_path`` and ``min_clock_tree_path``), and a top timed
-with them picks it up. Rev B keeps the rev A tree. Only the leaf net that takes the clamp's two new flops
-was routed again.
+from the ``clk`` pin at each corner (``max_clock_tree_path`` and ``min_clock_tree_path``), the shift
+models that from the ``scan_clk`` pin, and a top timed with them picks it up. Rev B keeps the rev A tree.
+Only the leaf net that takes the clamp's two new flops was routed again.
 
 .. list-table:: Clock arrival at registers and SRAM clock pins, from the clk pin
    :header-rows: 1
@@ -364,7 +389,7 @@ These figures rest on it and are estimates:
 
 * every setup and hold slack of a path that starts or ends at an SRAM, and so the worst setup slack of a
   corner wherever an SRAM read path sets it,
-* the ``minimum_period`` of ``clk`` in a timing model wherever such a path sets it,
+* the ``minimum_period`` of ``clk`` or ``scan_clk`` in a timing model wherever such a path sets it,
 * the clock arrival at the SRAM clock pins, in so far as it depends on the pins' capacitance.
 
 The port arcs of the timing models, the budgets and the arrival at the registers do not pass through an
@@ -378,6 +403,6 @@ Not checked
 * Hold at the top with a real driver on the long input wires named above.
 * The drop and the antenna rules of the top's wiring to the feed points and pins.
 * The SPEF has no capacitance to the metal fill, as sign-off's has none.
-* No timing model of the shift mode is written.
 * The slack comparison catches an arc made optimistic by more than 50 ps, but a pessimistic one only when
-  it exceeds the clock pessimism allowance, which is up to 0.35 ns at the slow corner.
+  it exceeds the clock pessimism allowance, which is up to 0.35 ns at the slow corner, and on the setup arc
+  of an input with a long wire also the outside driver's load delay (up to 1.08 ns in all).

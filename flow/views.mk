@@ -5,6 +5,9 @@
 VIEWS_LEVELS := reva revb
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
+# Liberty file and library of each mode, before the corner
+VIEWS_MODEL_func := psd_engine_
+VIEWS_MODEL_shift := psd_engine_shift_
 VIEWS_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEWS_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 VIEWS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -17,15 +20,16 @@ VIEWS_FINAL_reva := $(BUILD)/final
 VIEWS_RTL_reva := rtl/psd_engine.sv
 VIEWS_SDC_reva_func := constraints/func.sdc
 VIEWS_SDC_reva_shift := constraints/shift.sdc
-VIEWS_FUNC_SOURCES_reva := constraints/func.sdc
+VIEWS_SOURCES_reva_func := constraints/func.sdc
+VIEWS_SOURCES_reva_shift := constraints/shift.sdc
 VIEWS_LIMITS_reva := signoff/psd_engine.limits.toml
 VIEWS_SIGNOFF_reva ?= $(SIGNOFF_DIR)
 VIEWS_PINS_reva :=
 
 # REV B
 # The func SDC of rev B sources rev A's and sets the rev B budgets after it,
-# so VIEWS_FUNC_SOURCES lists both files in that order. Its pins are held to
-# rev A's abstract: the drive pins must stand in the mirrored slots, and
+# so VIEWS_SOURCES_revb_func lists both files in that order. Its pins are held
+# to rev A's abstract: the drive pins must stand in the mirrored slots, and
 # every other pin where rev A has it.
 VIEWS_DIR_revb := build/revb/views
 VIEWS_RUN_revb := build/revb/views_run
@@ -33,7 +37,8 @@ VIEWS_FINAL_revb := $(REVB_FINAL)
 VIEWS_RTL_revb := $(REVB_SOURCES)/rtl/psd_engine.sv
 VIEWS_SDC_revb_func := constraints/revb/func.sdc
 VIEWS_SDC_revb_shift := constraints/shift.sdc
-VIEWS_FUNC_SOURCES_revb := constraints/func.sdc constraints/revb/func.sdc
+VIEWS_SOURCES_revb_func := constraints/func.sdc constraints/revb/func.sdc
+VIEWS_SOURCES_revb_shift := constraints/shift.sdc
 VIEWS_LIMITS_revb := signoff/psd_engine_revb.limits.toml
 VIEWS_SIGNOFF_revb ?= $(REVB_SIGNOFF_DIR)
 VIEWS_PINS_revb := --reference-lef $(VIEWS_DIR_reva)/psd_engine.lef --moved drv_strobe 'drv_data[*]'
@@ -51,8 +56,10 @@ VIEWS_RC_ff_n40C_1v95 := min
 
 define VIEWS_LEVEL_RULES
 VIEWS_FILES_$(1) := $(addprefix $(VIEWS_DIR_$(1))/,psd_engine.lef psd_engine.v psd_engine.pg.v psd_engine.gds \
-  $(foreach corner,$(VIEWS_CORNERS),lib/psd_engine_$(corner).lib spef/psd_engine_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),sdc/psd_engine_$(mode).sdc))
+  $(foreach corner,$(VIEWS_CORNERS),spef/psd_engine_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),sdc/psd_engine_$(mode).sdc \
+    $(foreach corner,$(VIEWS_CORNERS),lib/$(VIEWS_MODEL_$(mode))$(corner).lib)))
+VIEWS_LIB_DIR_$(1) := $(VIEWS_DIR_$(1))/lib
 
 # LAYOUT
 # The final rule writes its DEF after the database and the GDS, so the views
@@ -86,35 +93,10 @@ $(VIEWS_DIR_$(1))/spef/psd_engine_%.spef: $(VIEWS_FINAL_$(1))/psd_engine.def $(S
 	  || (tail -20 $(VIEWS_RUN_$(1))/spef_$$*.log; exit 1)
 	mv $$@.new $$@
 
-# TIMING MODELS
-# write_timing_model counts the driver of the clock port into every arc, so
-# the models are timed from a copy of the functional SDC without
-# set_driving_cell. The top's own driver takes its place. Each corner is
-# written in a session of its own, because with several corners loaded every
-# model gets the slow clock-to-output.
-$(VIEWS_RUN_$(1))/func_model.sdc: $(VIEWS_FUNC_SOURCES_$(1)) flow/views.mk
-	mkdir -p $$(@D)
-	grep -h -v -e '^set_driving_cell' -e '^source \[file' $(VIEWS_FUNC_SOURCES_$(1)) > $$@.new
-	test $$$$(cat $(VIEWS_FUNC_SOURCES_$(1)) | grep -c '^set_driving_cell') -eq 1
-	test $$$$(cat $(VIEWS_FUNC_SOURCES_$(1)) | grep -c '^source \[file') \
-	  -eq $(words $(wordlist 2,$(words $(VIEWS_FUNC_SOURCES_$(1))),$(VIEWS_FUNC_SOURCES_$(1))))
-	! grep -q 'set_driving_cell' $$@.new
-	mv $$@.new $$@
-
-$(VIEWS_DIR_$(1))/lib/psd_engine_%.lib: $(VIEWS_FINAL_$(1))/psd_engine.def $(VIEWS_DIR_$(1))/spef/psd_engine_%.spef \
-  $(VIEWS_RUN_$(1))/func_model.sdc flow/views_timing.tcl
-	mkdir -p $$(@D)
-	VIEWS_LIBS="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__$$*.lib $(VIEWS_SRAM_LIB)" \
-	  VIEWS_ODB=$(VIEWS_FINAL_$(1))/psd_engine.odb VIEWS_SPEF=$$(word 2,$$^) VIEWS_SDC=$$(word 3,$$^) \
-	  VIEWS_LIBRARY=psd_engine_$$* VIEWS_LIB=$$@.new \
-	  $$(OPENROAD_EXE) -threads 4 -exit flow/views_timing.tcl > $(VIEWS_RUN_$(1))/lib_$$*.log 2>&1 \
-	  || (tail -20 $(VIEWS_RUN_$(1))/lib_$$*.log; exit 1)
-	mv $$@.new $$@
-
 # CONSTRAINTS BY MODE
 # Each mode's SDC as the routed layout resolves it, with the reference pin of
 # the port budgets written out, so that it needs no helper script.
-$(VIEWS_DIR_$(1))/sdc/psd_engine_%.sdc: $(VIEWS_FUNC_SOURCES_$(1)) $(VIEWS_SDC_$(1)_shift) \
+$(VIEWS_DIR_$(1))/sdc/psd_engine_%.sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_SOURCES_$(1)_$(mode))) \
   $(VIEWS_FINAL_$(1))/psd_engine.def flow/views_sdc.tcl \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/spef/psd_engine_$(corner).spef)
 	mkdir -p $$(@D) $(VIEWS_RUN_$(1))
@@ -134,18 +116,51 @@ views-$(1): $$(VIEWS_FILES_$(1)) $(VIEWS_RTL_$(1)) $(filter %.lef,$(VIEWS_PINS_$
 	$$(call VIEWS_CHECK,$(1))
 endef
 
+# TIMING MODELS
+# write_timing_model counts the driver of the clock port into every arc, so
+# each mode's models are timed from a copy of its SDC without
+# set_driving_cell. The top's own driver takes its place. Each corner is
+# written in a session of its own, because with several corners loaded every
+# model gets the slow clock-to-output. The rules are made for each level and
+# mode, and the library takes the name of its file.
+define VIEWS_MODEL_RULES
+$(VIEWS_RUN_$(1))/$(2)_model.sdc: $(VIEWS_SOURCES_$(1)_$(2)) flow/views.mk
+	mkdir -p $$(@D)
+	grep -h -v -e '^set_driving_cell' -e '^source \[file' $(VIEWS_SOURCES_$(1)_$(2)) > $$@.new
+	test $$$$(cat $(VIEWS_SOURCES_$(1)_$(2)) | grep -c '^set_driving_cell') -eq 1
+	test $$$$(cat $(VIEWS_SOURCES_$(1)_$(2)) | grep -c '^source \[file') \
+	  -eq $(words $(wordlist 2,$(words $(VIEWS_SOURCES_$(1)_$(2))),$(VIEWS_SOURCES_$(1)_$(2))))
+	! grep -q 'set_driving_cell' $$@.new
+	mv $$@.new $$@
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/lib/$(VIEWS_MODEL_$(2))$(corner).lib): \
+  $(VIEWS_DIR_$(1))/lib/$(VIEWS_MODEL_$(2))%.lib: $(VIEWS_FINAL_$(1))/psd_engine.def \
+  $(VIEWS_DIR_$(1))/spef/psd_engine_%.spef $(VIEWS_RUN_$(1))/$(2)_model.sdc flow/views_timing.tcl
+	mkdir -p $$(@D)
+	VIEWS_LIBS="$(VIEWS_KIT_LIB)/sky130_fd_sc_hd__$$*.lib $(VIEWS_SRAM_LIB)" \
+	  VIEWS_ODB=$(VIEWS_FINAL_$(1))/psd_engine.odb VIEWS_SPEF=$$(word 2,$$^) VIEWS_SDC=$$(word 3,$$^) \
+	  VIEWS_LIBRARY=$(VIEWS_MODEL_$(2))$$* VIEWS_LIB=$$@.new \
+	  $$(OPENROAD_EXE) -threads 4 -exit flow/views_timing.tcl > $(VIEWS_RUN_$(1))/lib_$(2)_$$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_RUN_$(1))/lib_$(2)_$$*.log; exit 1)
+	mv $$@.new $$@
+endef
+
 # CHECK
-# The Liberty arcs are compared with the slack of the sign-off run in
-# VIEWS_SIGNOFF_<level>, which must have timed the same final DEF.
+# The Liberty arcs of each mode are compared with that mode's slack in the
+# sign-off run in VIEWS_SIGNOFF_<level>, which must have timed the same final
+# DEF. The check reads the Liberty files from VIEWS_LIB_DIR_<level>, so that
+# a folder of altered copies can be given to it on the command line.
 VIEWS_CHECK = python3 scripts/check_views.py --ports doc/interface.rst --rtl $(VIEWS_RTL_$(1)) \
   --def $(VIEWS_FINAL_$(1))/psd_engine.def --final-netlist $(VIEWS_FINAL_$(1))/psd_engine.v \
   --lef $(VIEWS_DIR_$(1))/psd_engine.lef $(VIEWS_PINS_$(1)) --netlist $(VIEWS_DIR_$(1))/psd_engine.v \
-  --lib $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/lib/psd_engine_$(corner).lib) \
+  --lib $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+    $(VIEWS_LIB_DIR_$(1))/$(VIEWS_MODEL_$(mode))$(corner).lib)) \
   --spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/spef/psd_engine_$(corner).spef) \
   --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_DIR_$(1))/sdc/psd_engine_$(mode).sdc) \
   --limits $(VIEWS_LIMITS_$(1)) --signoff $(VIEWS_SIGNOFF_$(1)) --kit-lib $(VIEWS_KIT_LIB)
 
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL_RULES,$(level))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call VIEWS_MODEL_RULES,$(level),$(mode)))))
 
 # Rev B's port list is read from its patched copy of the sources.
 $(VIEWS_RTL_revb): $(REVB_SOURCES)/patched

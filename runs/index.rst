@@ -236,6 +236,14 @@ netlist of 23:10.
      - not read
      - 0
      - 385,097 / 385,607
+   * - views_03
+     - shift-mode Liberty of signoff_08 and signoff_09 at three corners, view checks PASS on both
+     - 1.420 / 0.489
+     - 0
+     - 0.134
+     - not run
+     - not run
+     - not measured
    * - proof_01
      - synthesized and final netlists of signoff_08 and signoff_09 proved equal to their RTL
      - not timed

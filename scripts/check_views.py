@@ -17,12 +17,20 @@ STRAP_LAYER = "met5"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TOLERANCE = 0.001
 
-# PORT TIMING IN FUNCTIONAL MODE
-# The clocks carry no data arcs. test_mode and scan_en are held at 0 by case
-# analysis. rst_n is bounded for setup only, because its hold check is false.
-CLOCK = "clk"
-UNTIMED = {"clk", "scan_clk", "test_mode", "scan_en"}
-SETUP_ONLY = {"rst_n"}
+# PORT TIMING BY MODE
+# The clocks carry no data arcs. In func test_mode and scan_en are held at 0
+# by case analysis, and rst_n is bounded for setup only, because its hold
+# check is false. In shift test_mode is held at 1, so clk reaches no register
+# and rst_n clears the registers directly on scan_clk. A held port must carry
+# no arc at all, since sign-off times nothing from it.
+MODES = {
+    "func": {"clock": "clk", "untimed": {"clk", "scan_clk", "test_mode", "scan_en"}, "setup_only": {"rst_n"}},
+    "shift": {"clock": "scan_clk", "untimed": {"clk", "scan_clk", "test_mode"}, "setup_only": set()},
+}
+
+# The models fold the recovery and removal checks of a reset input into its
+# setup and hold arcs, so each arc is held to the worse of the pair.
+FOLDED = {"recovery": "setup", "removal": "hold"}
 
 # ARCS AGAINST SIGN-OFF
 # Sign-off times each port from the reference register's clock arrival with
@@ -419,7 +427,14 @@ def lookup(library, table, point):
     return near + share * (far - near)
 
 
-def check_liberty(path, library, ports, faults):
+def library_mode(path, library):
+    name = library.args[0].removeprefix(f"{TOP}_")
+    mode = next((mode for mode in MODES if mode != "func" and name.startswith(f"{mode}_")), "func")
+    return mode, name.removeprefix(f"{mode}_") if mode != "func" else name
+
+
+def check_liberty(path, library, mode, ports, faults):
+    clock_name, untimed = MODES[mode]["clock"], MODES[mode]["untimed"]
     pins = liberty_pins(path, library)
     arcs = 0
     for port, direction in ports.items():
@@ -430,30 +445,32 @@ def check_liberty(path, library, ports, faults):
         if pin.attributes.get("direction") != direction:
             faults.append(f"{path}: {port} is {pin.attributes.get('direction')}, the port table says {direction}")
         kinds = {timing.attributes.get("timing_type") for timing in pin.find("timing")
-                 if timing.attributes.get("related_pin") == CLOCK}
+                 if timing.attributes.get("related_pin") == clock_name}
         arcs += len(pin.find("timing"))
-        if port in UNTIMED:
+        if port in untimed:
+            if port != clock_name and pin.find("timing"):
+                faults.append(f"{path}: {port} has arcs, but mode {mode} times nothing from it")
             continue
         if direction == "input":
-            wanted = {"setup_rising"} if port in SETUP_ONLY else {"setup_rising", "hold_rising"}
+            wanted = {"setup_rising"} if port in MODES[mode]["setup_only"] else {"setup_rising", "hold_rising"}
         else:
             wanted = {"rising_edge"}
         missing = wanted - kinds
         if missing:
-            faults.append(f"{path}: {port} lacks {' '.join(sorted(missing))} to {CLOCK}")
+            faults.append(f"{path}: {port} lacks {' '.join(sorted(missing))} to {clock_name}")
 
-    clock = pins.get(CLOCK)
+    clock = pins.get(clock_name)
     insertion = None
     if clock is None or clock.attributes.get("clock") != "true":
-        faults.append(f"{path}: {CLOCK} is not a clock pin")
+        faults.append(f"{path}: {clock_name} is not a clock pin")
     else:
         trees = [timing for timing in clock.find("timing") if timing.attributes.get("timing_type") == "max_clock_tree_path"]
         if not trees:
-            faults.append(f"{path}: {CLOCK} has no clock tree path")
+            faults.append(f"{path}: {clock_name} has no clock tree path")
         else:
             rise = trees[0].find("cell_rise")
             if not rise or "values" not in rise[0].complex:
-                faults.append(f"{path}: {CLOCK} has no clock tree delays")
+                faults.append(f"{path}: {clock_name} has no clock tree delays")
             else:
                 insertion = numbers(rise[0].complex["values"][0][0])[0]
     try:
@@ -472,20 +489,21 @@ def signoff_run(directory, layout):
         raise ViewError(f"{report}: the run did not time {layout} as it stands now (sha256 {digest[:12]})")
 
 
-def signoff_facts(path):
+def signoff_facts(path, clock):
     facts = {"slack": {}, "delay": {}, "derate": {}, "uncertainty": {}, "period": None, "reference": None}
     for line in open(path):
         words = line.rstrip("\n").split("\t")
         if words[0] == "slack":
             check, slack, end, start = words[2], float(words[4]), words[5], words[6]
             port = end if check.startswith("output") else start
+            check = FOLDED.get(check, check)
             key = (port, check)
             facts["slack"][key] = min(facts["slack"].get(key, slack), slack)
-        elif words[0] == "reference" and words[1] == CLOCK:
+        elif words[0] == "reference" and words[1] == clock:
             facts["reference"] = float(words[3])
-        elif words[0] == "clock" and words[1] == CLOCK:
+        elif words[0] == "clock" and words[1] == clock:
             facts["period"] = float(words[2])
-        elif words[0] == "sdc" and words[1] == "set_clock_uncertainty" and words[-1] == CLOCK:
+        elif words[0] == "sdc" and words[1] == "set_clock_uncertainty" and words[-1] == clock:
             facts["uncertainty"][words[2]] = float(words[3])
         elif words[0] == "sdc" and words[1] == "set_timing_derate" and len(words) == 4:
             facts["derate"][words[2]] = float(words[3])
@@ -493,7 +511,7 @@ def signoff_facts(path):
             side = "max" if "-max" in words else "min"
             facts["delay"][(words[-1].removeprefix("ports:"), side)] = float(words[2])
     if None in (facts["reference"], facts["period"]) or len(facts["derate"]) != 2 or len(facts["uncertainty"]) != 2:
-        raise ViewError(f"{path}: no reference arrival, period, uncertainty or derates of {CLOCK}")
+        raise ViewError(f"{path}: no reference arrival, period, uncertainty or derates of {clock}")
     return facts
 
 
@@ -510,7 +528,7 @@ def kit_cell(path, name):
     return parse_liberty(path, text[:text.index("cell (")] + text[start:end + 1] + "\n}\n")
 
 
-def check_arcs(path, library, corner, facts, kit_path, environment, faults):
+def check_arcs(path, library, corner, clock, facts, kit_path, environment, faults):
     if library.complex.get("capacitive_load_unit") != [["1", "pF"]]:
         raise ViewError(f"{path}: capacitance is not in pF")
     kit = kit_cell(kit_path, environment["driver"])
@@ -533,13 +551,14 @@ def check_arcs(path, library, corner, facts, kit_path, environment, faults):
     late, early = facts["derate"]["-late"], facts["derate"]["-early"]
     setup_margin, hold_margin = facts["uncertainty"]["-setup"], facts["uncertainty"]["-hold"]
     credit = (late - early) * reference
-    clock_early, clock_late, clock_slew = drive(float(pins[CLOCK].attributes.get("capacitance", 0)))
+    clock_early, clock_late, clock_slew = drive(float(pins[clock].attributes.get("capacitance", 0)))
     load = environment["load_ff"] / 1000
 
     differences = []
+    worst = {}
     for port, pin in sorted(pins.items()):
         capacitance = float(pin.attributes.get("capacitance", 0))
-        timings = [timing for timing in pin.find("timing") if timing.attributes.get("related_pin") == CLOCK]
+        timings = [timing for timing in pin.find("timing") if timing.attributes.get("related_pin") == clock]
         if pin.attributes.get("direction") == "input":
             fastest, slowest, slew = drive(capacitance)
             point = {"related_pin_transition": clock_slew, "constrained_pin_transition": slew}
@@ -579,14 +598,21 @@ def check_arcs(path, library, corner, facts, kit_path, environment, faults):
                 low, high = -SLACK_MARGIN, credit + SLACK_MARGIN
             difference = slack - predicted
             differences.append(difference)
+            kind = "hold" if side == "min" else "setup"
+            for source, value in (("sign-off", slack), ("arcs", predicted)):
+                if (kind, source) not in worst or value < worst[(kind, source)][0]:
+                    worst[(kind, source)] = (value, port)
             if not low <= difference <= high:
                 faults.append(f"{path}: {check} on {port}, sign-off {slack:.3f} ns, the arcs give {predicted:.3f} ns, "
                               f"{difference:+.3f} ns outside {low:+.3f} to {high:+.3f}")
     if not differences:
         faults.append(f"{path}: no arc was compared with sign-off at {corner}")
         return "no arcs compared"
+    lowest = "; ".join(f"worst {kind} {worst[(kind, 'arcs')][0]:.3f} ns by the arcs ({worst[(kind, 'arcs')][1]}), "
+                       f"{worst[(kind, 'sign-off')][0]:.3f} ns at sign-off ({worst[(kind, 'sign-off')][1]})"
+                       for kind in ("setup", "hold") if (kind, "arcs") in worst)
     return (f"{len(differences)} port checks against sign-off, differences {min(differences):+.3f} to "
-            f"{max(differences):+.3f} ns")
+            f"{max(differences):+.3f} ns; {lowest}")
 
 
 # SPEF
@@ -793,24 +819,28 @@ def main():
 
         limits = tomllib.loads(Path(options.limits).read_text())
         signoff_run(options.signoff, options.layout)
-        corners = []
+        modes = dict(entry.split("=", 1) for entry in options.sdc)
+        corners = {mode: [] for mode in modes}
         for path in options.lib:
             library = parse_liberty(path)
-            corner = library.args[0].removeprefix(f"{TOP}_")
-            voltage, insertion, arcs = check_liberty(path, library, ports, faults)
-            corners.append((voltage, insertion, path))
-            facts = signoff_facts(Path(options.signoff) / "timing" / "func" / corner / "sta.tsv")
+            mode, corner = library_mode(path, library)
+            clock = MODES[mode]["clock"]
+            voltage, insertion, arcs = check_liberty(path, library, mode, ports, faults)
+            corners.setdefault(mode, []).append((voltage, insertion, path))
+            facts = signoff_facts(Path(options.signoff) / "timing" / mode / corner / "sta.tsv", clock)
             kit = Path(options.kit_lib) / f"sky130_fd_sc_hd__{corner}.lib"
-            compared = check_arcs(path, library, corner, facts, kit, port_limit(limits, "func", options.limits),
+            compared = check_arcs(path, library, corner, clock, facts, kit, port_limit(limits, mode, options.limits),
                                   faults)
-            print(f"Liberty {path}: {arcs} arcs on the ports, clock insertion {insertion} ns at {voltage} V, {compared}")
-        if len(corners) != 3 or len({voltage for voltage, _, _ in corners}) != 3:
-            faults.append("Liberty: expected three corners of distinct voltage")
-        elif None not in [insertion for _, insertion, _ in corners]:
-            # One corner a session: the insertion must fall from slow (lowest voltage) to fast.
-            ordered = [insertion for _, insertion, _ in sorted(corners)]
-            if not ordered[0] > ordered[1] > ordered[2]:
-                faults.append(f"Liberty: clock insertion {ordered} does not fall from slow to fast")
+            print(f"Liberty {path}: {arcs} arcs on the ports, {clock} insertion {insertion} ns at {voltage} V, "
+                  f"{compared}")
+        for mode, found in sorted(corners.items()):
+            if len(found) != 3 or len({voltage for voltage, _, _ in found}) != 3:
+                faults.append(f"Liberty: expected three corners of distinct voltage in mode {mode}, found {len(found)}")
+            elif None not in [insertion for _, insertion, _ in found]:
+                # One corner a session: the insertion must fall from slow (lowest voltage) to fast.
+                ordered = [insertion for _, insertion, _ in sorted(found)]
+                if not ordered[0] > ordered[1] > ordered[2]:
+                    faults.append(f"Liberty: {mode} clock insertion {ordered} does not fall from slow to fast")
 
         loads = []
         for path in options.spef:
@@ -826,7 +856,6 @@ def main():
 
         print(check_netlist(options.netlist, options.final_netlist, ports, faults))
         _, instances, _, _ = read_netlist(options.netlist)
-        modes = dict(entry.split("=", 1) for entry in options.sdc)
         clocks = set()
         for path in modes.values():
             clocks.update(re.findall(r"create_clock\s.*\[get_ports\s+\{([^}]*)\}\]", open(path).read()))
