@@ -225,6 +225,47 @@ power for the cells.
 These come from the sign-off runs signoff_08 (rev A, 71.5 mW of workload power) and signoff_09 (rev B,
 71.6 mW).
 
+Power
+~~~~~
+
+The block's power on the workload is given below by class, from sign-off's power report of the same
+runs. Sign-off takes the activity of the bench run ``test=workload`` in mode func (2.82 ms at 13.333 ns)
+and times the power at the typical corner. The SRAM's Liberty has internal power on its two clock pins
+alone, so the required 2.5 mW for each SRAM is added as a class of its own. The activity comes from a run
+without cell delays, so glitch power is left out, and every SRAM figure is an estimate.
+
+.. list-table:: Workload power, tt_025C_1v80, in mW
+   :header-rows: 1
+
+   * - Class
+     - Rev A
+     - Rev B
+   * - SRAM, required figure (2.5 mW for each of ten)
+     - 25.00
+     - 25.00
+   * - SRAM, Liberty (internal power of ``clk0`` and ``clk1``, leakage, pin switching)
+     - 22.97
+     - 22.97
+   * - Sequential cells
+     - 13.54
+     - 13.55
+   * - Clock network, as sign-off's report classes it
+     - 7.93
+     - 7.94
+   * - Combinational cells
+     - 2.10
+     - 2.10
+   * - Total
+     - 71.55
+     - 71.56
+   * - Leakage, part of the classes above
+     - 0.18
+     - 0.18
+
+Of the SRAMs' 22.97 mW from Liberty, 22.78 mW is clock pin internal power and 0.18 mW leakage. The cells
+leak 0.16 uW at the typical corner, so the leakage is the SRAMs'. Leakage at other corners was not
+measured.
+
 Clocks
 ------
 
