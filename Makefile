@@ -314,8 +314,8 @@ clock-margin: $(CLOCK_MARGIN_DEF_$(CLOCK_MARGIN_LEVEL)) scripts/clock_load_margi
 
 # CONTINUOUS INTEGRATION
 # The checks that run at every landing. The sign-off command's function groups, coverage included since
-# RTL freeze, need only the sources. The flow runs through placement, and that placement's netlist is
-# proved against the RTL.
+# RTL freeze, need only the sources. The flow runs through placement, and the synthesized and the placed
+# netlist are proved against the RTL.
 CI_DIR := build/ci
 
 .PHONY: model-check function ci
@@ -343,4 +343,4 @@ revb-model-check: $(REVB_SRC)/patched
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-ci: model-check revb-model-check formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv scan-shift
+ci: model-check revb-model-check formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift
