@@ -196,9 +196,10 @@ added by the moved pins, the ECO limits and the equivalence without retiming.
      - The clamp abort joins the ABORT request at the loop sequencer (``sequencer_abort``), so it acts as
        ABORT in its own cycle. The interface note gives the outcome at a phase end, at a frame end and at
        an overrunning frame end.
-     - the RB-1 probes show the abort acting in its own cycle, and a copy with the clamp abort
-       registered a cycle late fails ``test=clamp``; no run meets a phase end or a frame end exactly (listed
-       in the verification plan)
+     - ``test=clamp``, the RB-4 cases: the fourth clamped request at the end of the forward phase, at a
+       frame end and at a frame end that overruns, each at the cycle located from the ports, and the
+       first two also one cycle later; the sign-off fault ``revb_clamp_abort_late`` (the clamp abort
+       into the abort flag only) fails the first two, and a bench without these cases passed it
    * - RB-5
      - The ECO routes the whole clock leaf net of the new flops again, which changes the arrival at every
        sink on it, and the clock margin figure bounded insertion only.

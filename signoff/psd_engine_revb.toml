@@ -39,3 +39,25 @@ start = "build/psd_engine/final/psd_engine.def"
 keep = ["clock_tree", "ports", "outline", "pins"]
 except = ["drv_strobe", "drv_data*", "u_drive_port.clamp_run*"]
 reason = "Rev B moves the drive strobe and drive word pins into the slots that rev A keeps free in the north half of the east frontage, and the two flops of the clamp run count are new sinks on an existing clock leaf net."
+
+# The rev B sources are a copy made from the patches in eco/, and patch refuses a path through the build
+# link, so each clamp fault patches eco/rtl.patch and the copy is made again from it.
+[[fault]]
+patch = "tests/faults/revb_clamp_limit.patch"
+build = "make revb-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_clamp_flag.patch"
+build = "make revb-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_start_wins.patch"
+build = "make revb-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_clamp_abort_late.patch"
+build = "make revb-src"
+fails = "bench"
