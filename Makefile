@@ -332,6 +332,12 @@ function:
 formal:
 	tb/formal/readback_credit.sh build/formal/readback_credit
 
+# A run count that START or ABORT does not clear changes neither the clamp abort nor the drive word of
+# rev B's drive port, so no bench can catch that fault. This proves it, and that a wrong abort fails.
+.PHONY: revb-formal
+revb-formal: $(REVB_SRC)/patched
+	tb/formal/revb_run_clear.sh $(REVB_SRC)/rtl/drive_port.sv build/formal/revb_run_clear
+
 # Rev B's model checks itself and its cases in the patched copy.
 .PHONY: revb-model-check
 revb-model-check: $(REVB_SRC)/patched
@@ -343,4 +349,4 @@ revb-model-check: $(REVB_SRC)/patched
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-ci: model-check revb-model-check formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift
+ci: model-check revb-model-check formal revb-formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift

@@ -117,10 +117,47 @@ Other checks of the project
    * - equivalence
      - ``make equiv``
      - the placed netlist equals the RTL with ``scan_en`` held at 0
+   * - proof from RTL to gates
+     - ``make rtl-proof-reva``, ``make rtl-proof-revb``
+     - the synthesized and the final netlist of each level equal its RTL, below
+   * - run count clear
+     - ``make revb-formal``
+     - rev B's drive port without the run count's clear by START and ABORT is equal at its outputs
    * - readback credit
      - ``tb/formal/readback_credit.sh``
      - a proof of the reply buffer bound below, a cover that the bound is reached, and a wrong bound of 7
        that must fail
+
+Proof from RTL to gates
+-----------------------
+
+Three proofs take each level from its RTL to its final netlist. Sign-off's ``rtl`` check compares the
+synthesized netlist with the RTL and its ``equiv`` check the final netlist with the synthesized one. The
+second is complete. The first is not: 572 of rev A's 19,382 compare points (574 of 19,388 in rev B) rest
+on 20,000 random cycles, as its note says. They are the next states of the multiplier products and of
+the sums of products, which synthesis builds in radix-4 digits and carry-save rows (runs/proof_01).
+
+The complete proof is our own. ``make rtl-proof-reva`` and ``make rtl-proof-revb`` prove the synthesized
+and the final netlist of each level equal to that level's RTL with the equivalence checker, with the
+synthesis stages as hints, and both are part of ``make signoff``. Only a full proof passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Netlists
+     - Points
+   * - sign-off ``rtl``
+     - RTL to synthesized
+     - every output, SRAM pin, register clock and reset, and all register next states but 572 (rev A) or
+       574 (rev B), which rest on random cycles
+   * - sign-off ``equiv``
+     - synthesized to final
+     - every output, SRAM pin and register next state, with ``scan_en`` at 0
+   * - ``make rtl-proof-<level>``
+     - RTL to synthesized, and RTL to final
+     - every output, SRAM pin and state element, in full, with ``scan_en`` free for the synthesized
+       netlist and at 0 for the final one
 
 Mutants
 -------
@@ -227,6 +264,13 @@ half 1. The port plays 512 zero pairs before the first chosen one.
      - Three clamped pairs and then a reset. The first pair after it is clamped without an abort.
    * - START against the fourth clamped pair
      - The RB-1 cases, below.
+   * - fourth clamped request at a phase end
+     - The RB-4 cases, below. The fourth pair of a run of four in the first chosen half is requested in
+       the cycle in which loop 3 ends its forward phase, and in an epoch of its own one cycle later.
+   * - fourth clamped request at a frame end
+     - The same at the frame end that would start loop 3, with the sequencer idle.
+   * - fourth clamped request at a frame end that overruns
+     - The same at a frame end that comes while loop 3 is in its forward phase, at the located cycle only.
 
 In every run, once the expected pairs show a fourth clamped play in a row, every later request must be
 answered with zero until the first frame end after a START, and the cases that abort also read
@@ -261,6 +305,47 @@ must give the first and third. The run fails when no offset keeps the abort. Loo
 in every probe except the one at -24, whose abort comes inside the loop's last phase, so that nothing
 may be committed.
 
+The RB-4 cases are part of ``test=clamp`` and not runs of their own, because a bench may have twelve
+runs and rev B has twelve. Neither a phase end nor a frame end can be seen at the ports, so the bench
+first locates both with probes that each begin with START:
+
+* The waiting port counts a request in the cycle of the first frame end after START as one before the
+  frame end, and STATUS bit 8 turns to half 1 at the 256th request after it. A request near the frame's
+  last pair, followed by 255 more, shows on which side of the frame end it fell.
+* An ABORT lets a request play when the request's cycle is not later than the ABORT's own. ABORT
+  headers set against the request of a nonzero pair show in which request's cycle an ABORT acts. A
+  factor of 0x2000 on both diagonals gives loop 1 the nonzero half 1 for these probes.
+* ABORTs at chosen offsets from the frame's last pair show the last one that stops the loop before its
+  spectral phase, which changes table 3 because alpha is 0x4000 in these cases. A loop right after START
+  has no tail to read and ends its forward phase 3 cycles earlier, so the final probes use loop 2 after
+  a commit, which starts at its frame end with the tail flag set, as loop 3 of the RB-4 cases does.
+
+Each search halves an interval whose ends must give opposite outcomes. The cases then run in epochs
+of their own, with the factor and g at 0, at the located cycle and one cycle later, and both outcomes
+are checked, so a request that misses the cycle fails one of the two. The bench also checks that every
+planned pair, ABORT header and request was taken at its planned edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fourth clamped request
+     - At the located cycle
+     - One cycle later
+   * - end of the forward phase
+     - the spectral phase does not run (table 3 unchanged), STATUS shows ``abort`` without ``overrun``,
+       and loop 3 commits nothing
+     - the spectral phase runs (table 3 changed) before the loop stops
+   * - frame end, sequencer idle
+     - no loop starts (transform RAM unchanged), ``abort`` without ``overrun``
+     - loop 3 starts and runs its first phase, whose stage 1 rewrites the transform RAM
+   * - frame end that overruns
+     - ``abort`` and ``overrun``, and loop 3 stops at the end of its forward phase (table 3 unchanged)
+       without a commit
+     - not run, because ``overrun`` and ``abort`` are set whether or not the cycles meet
+
+In each case the pairs up to the fourth clamped one are compared as played, and every later request
+must be answered with zero.
+
 START and ABORT are followed by at least 256 zero answers before a committed half plays again, and a
 reset as well. A zero answer also ends a run, so the ports show that no abort follows these events, but
 not that they cleared the run count themselves. For the same reason a run count that only the played
@@ -273,13 +358,62 @@ was 99.9% of lines and 99.8% of branches, and the mutant check caught 29 of 30 a
 mutants, with the rev A survivor above. None of its 50 mutants lay in the clamp itself. The RB-1
 probes found the abort kept at offset 7 and gave the first outcome at 6 and the third at 8.
 
+With the RB-4 cases, the bench (``--only lock,design,bench``, out folder ``build/revb_bench_rb4``) took
+11.2 s of simulation for the twelve runs, 6.2 s of it in ``test=clamp``, against 7.7 s and 3.3 s before
+them. The frame end met the request sampled 1 edge after the frame's last pair, an ABORT acted in the
+cycle of the request sampled 1 edge after its header, and the forward phase of loop 3 ended in the cycle
+of an ABORT whose header came 4,699 edges after the frame's last pair (4,696 for a loop right after
+START). While the cases were written, a copy of the bench that watched the engine's internal signals
+showed the clamp abort in the cycle of the forward phase's end and in the cycle of the frame end.
+
 The rev B runs were also tried on copies of the patched RTL with one fault each, in the simulator as
 sign-off builds the bench. ``test=clamp`` failed on every one: START's clear given priority over the
 clamp abort (no offset keeps the abort), the limit taken as reached at 28,672 (a run broken by a pair
 at the limit aborts), the abort raised at the third clamped pair (the clipped workload aborts early)
 and the clamp abort registered one cycle late (the abort also stays one cycle after the found offset).
 
-Not covered by a directed run: a fourth clamped request in the very cycle of a phase end, of a frame end
-or of an overrunning frame end (design review RB-4). The RTL joins the clamp abort to the ABORT request
-ahead of the loop sequencer, so those meetings take ABORT's outcome, and the equivalence proofs hold the
-final netlist to that RTL, but no bench run places the request on those cycles.
+Since none of the drawn mutants lies in the clamp, rev B's sign-off configuration plants faults of
+its own, each of which must fail ``bench``. Each patch in ``tests/faults/`` changes ``eco/rtl.patch``,
+and the patched copy of the sources is then made again from it, as for the real revision. The run
+with ``--only lock,design,bench,faults`` (out folder ``build/revb_faults``) caught all four, each in
+``test=clamp`` alone, and no other run failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``revb_clamp_limit``
+     - the limit is 28,673
+     - ``test=clamp``, limits case: a channel at -28,673 plays unclamped (``expected 4c009000, seen
+       4c008fff``)
+   * - ``revb_clamp_flag``
+     - the clamped flag is decoded when a pair is packed and kept in a register of its own, which
+       the zeroing of the prefetched pair leaves as it was
+     - ``test=clamp``, limits case: after START the zero pairs of half 0 keep the flag of the clipped
+       workload's last clamped pair, the fourth of them raises the abort, and STATUS shows it while the
+       halves are staged
+   * - ``revb_start_wins``
+     - START's clear of ``abort`` wins over the clamp abort (design review RB-1)
+     - ``test=clamp``, RB-1 cases: ``no request cycle between offsets 7 and 8 keeps the clamp abort
+       against START``
+   * - ``revb_clamp_abort_late``
+     - the clamp abort enters only the abort flag and not the loop sequencer's abort request (design
+       review RB-4)
+     - ``test=clamp``, RB-4 cases: ``the spectral phase ran`` at the phase end and ``the first phase of a
+       loop ran`` at the frame end
+
+A run count that START does not clear is not among them, because no output shows it. After START the
+port answers every request with zero until the first frame end and then plays the zero half 0, and each
+of these answers ends a run, as the paragraph on START and ABORT above says. ``make revb-formal``
+(``tb/formal/revb_run_clear.sh``, in CI) proves it on the patched drive port: a copy without the clear
+by START and ABORT (``flush``) and the port itself, from reset, on the same free inputs and with the
+scaled words cut to shared free inputs, always give the same clamp abort and drive word, and no other
+output reads the count. The same proof fails on a copy whose abort also ignores the run length. The
+proof took 407 s in our run, so it stands in CI and not in sign-off's ``[[fault]]``
+list, where this fault could never be caught and would fail the faults check for good.
+
+Open: in the simulator's own four-state mode, rev B's ``test=overrun``, ``test=reset_mid`` and
+``test=reset_min`` end with unknown drive words, before and after the RB-4 cases alike. Sign-off runs the
+bench in two-state Verilator, where they pass. The cause was not looked for.

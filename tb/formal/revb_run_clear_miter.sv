@@ -1,0 +1,55 @@
+// Two drive ports side by side, rev B's and a copy with a changed run count, on the same inputs.
+module revb_run_clear_miter (
+  input  logic        clk,
+  input  logic        drv_strobe,
+  input  logic [15:0] scale,
+  input  logic        running,
+  input  logic        abort_active,
+  input  logic        start,
+  input  logic        frame_end,
+  input  logic        commit,
+  input  logic        commit_half,
+  input  logic        out_gnt,
+  input  logic [31:0] out_rdata,
+  input  logic [15:0] product_saturated,
+  input  logic [15:0] lower_result
+);
+
+  logic        rst_n;
+  logic        abort_design;
+  logic        abort_copy;
+  logic [31:0] data_design;
+  logic [31:0] data_copy;
+
+  initial rst_n = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n <= 1'b1;
+  end
+
+  drive_port u_design (
+    .clk(clk), .rst_n(rst_n), .product_saturated(product_saturated), .lower_result(lower_result),
+    .drv_strobe(drv_strobe), .drv_data(data_design), .scale(scale), .running(running),
+    .abort_active(abort_active), .start(start), .frame_end(frame_end), .commit(commit),
+    .commit_half(commit_half), .out_req(), .out_addr(), .out_gnt(out_gnt), .out_claim(),
+    .out_rdata(out_rdata), .half_free(), .committed(), .play_half(), .port_waiting(),
+    .clamp_abort(abort_design)
+  );
+
+  drive_port_copy u_copy (
+    .clk(clk), .rst_n(rst_n), .product_saturated(product_saturated), .lower_result(lower_result),
+    .drv_strobe(drv_strobe), .drv_data(data_copy), .scale(scale), .running(running),
+    .abort_active(abort_active), .start(start), .frame_end(frame_end), .commit(commit),
+    .commit_half(commit_half), .out_req(), .out_addr(), .out_gnt(out_gnt), .out_claim(),
+    .out_rdata(out_rdata), .half_free(), .committed(), .play_half(), .port_waiting(),
+    .clamp_abort(abort_copy)
+  );
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (abort_copy == abort_design);
+      assert (data_copy == data_design);
+    end
+  end
+
+endmodule
