@@ -20,9 +20,16 @@ macros carry their wiring.
 Both revisions pass the whole sign-off from one `make signoff` on a clean checkout: rev A with
 `SIGNOFF PASS` (30 checks passed, the rest not applicable) and rev B, the ECO of rev A's final database,
 with `SIGNOFF PASS` (31 passed, the frozen check of the ECO included), both with the release bars. The
-project's own checks pass on both: the clock report at every corner, the clock load margin, the reset
-check from an unknown state, the scan shift through every chain, the floorplan check, and on rev B the
-ECO limits. `make views` then wrote and checked the hand-off views of both revisions.
+project's own checks pass on both: the proof of the synthesized and the final netlist against the RTL,
+the clock report at every corner, the clock load margin, the reset check from an unknown state, the scan
+shift through every chain, the floorplan check, and on rev B the ECO limits. `make views` then wrote and
+checked the hand-off views of both revisions, with timing models of both modes.
+
+Three proofs take each level from RTL to gates. Sign-off's `equiv` proves the final netlist against the
+synthesized one in full. Its `rtl` check of the synthesized netlist against the RTL leaves 572 of
+19,382 compare points (rev B 574 of 19,388), the multiplier products and sums of products, to 20,000
+random cycles, as its note says. `make rtl-proof-reva` and `make rtl-proof-revb` prove both netlists of
+each level against its RTL in full (verification plan, Proof from RTL to gates; `runs/proof_01_rtl_to_gates.rst`).
 
 Release 1.0 is commit `7ef13ab`. Every figure below comes from its clean-checkout run
 `make signoff SIGNOFF_ARGS=--release` followed by `make views` (run record `runs/release_1_0.rst`, which
@@ -37,7 +44,8 @@ so every path through an SRAM is an estimate, and minimum fill density is not ju
 |---|---|---|---|
 | setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns |
 | hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns |
-| port budgets, from the mean clock arrival | 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | met | met |
+| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) |
+| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) |
 | insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns |
 | clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns |
 | static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) |
@@ -52,6 +60,7 @@ so every path through an SRAM is an estimate, and minimum fill density is not ju
 | coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes |
+| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
 
 Each figure comes from the sign-off command's report (`build/signoff_full` for rev A, `build/signoff_revb`
 for rev B) or from the project's own checks in the same run (`make clock-report`, `make revb-clock-report`,
@@ -62,8 +71,8 @@ for rev B) or from the project's own checks in the same run (`make clock-report`
 The test command is `make ci`. It runs the model's self-checks, the credit proof of the reply buffer,
 the sign-off command's function groups (bench, coverage and mutants) for rev A and for rev B's patched
 sources, the reset check from an unknown state on both, the flow through placement with the floorplan
-check and the early sign-off run, the equivalence proof of the placed netlist against the RTL, and the
-scan shift simulation.
+check and the early sign-off run, the equivalence proofs of the synthesized and the placed netlist
+against the RTL, and the scan shift simulation.
 
 | Command | Result |
 |---|---|
@@ -72,8 +81,9 @@ scan shift simulation.
 | `make route`, `make final` | rev A's routed database, and the GDS merged with the SRAM and cell layouts |
 | `make revb-final` | rev B: the patched sources in `build/revb/src`, their synthesis, the ECO on rev A's final database and its GDS |
 | `make signoff` | both levels to GDS, the sign-off of each and the project's own checks on each |
-| `make views` | LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both revisions, checked |
+| `make views` | LEF, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode of both revisions, checked |
 | `make check-eco` | rev B's ECO limits against rev A's final layout |
+| `make rtl-proof-reva`, `make rtl-proof-revb` | the synthesized and the final netlist of each level proved equal to its RTL (part of `make signoff`) |
 | `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
 | `make picture` | `doc/layout.png` from rev B's final layout |
 
