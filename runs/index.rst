@@ -252,6 +252,14 @@ netlist of 23:10.
      - not run
      - not run
      - not measured
+   * - release_1_0_1
+     - make signoff --release and make views from a clean checkout at e7c61e3, both levels PASS with the proofs
+     - 1.420 / 0.489
+     - 0
+     - 0.134
+     - not read
+     - 0
+     - 385,097 / 385,607
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

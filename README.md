@@ -19,8 +19,8 @@ macros carry their wiring.
 
 Both revisions pass the whole sign-off from one `make signoff` on a clean checkout: rev A with
 `SIGNOFF PASS` (30 checks passed, the rest not applicable) and rev B, the ECO of rev A's final database,
-with `SIGNOFF PASS` (31 passed, the frozen check of the ECO included), both with the release bars. The
-project's own checks pass on both: the proof of the synthesized and the final netlist against the RTL,
+with `SIGNOFF PASS` (32 passed, the frozen check of the ECO and its four clamp faults included), both
+with the release bars. The project's own checks pass on both: the proof of the synthesized and the final netlist against the RTL,
 the clock report at every corner, the clock load margin, the reset check from an unknown state, the scan
 shift through every chain, the floorplan check, and on rev B the ECO limits. `make views` then wrote and
 checked the hand-off views of both revisions, with timing models of both modes.
@@ -31,14 +31,31 @@ synthesized one in full. Its `rtl` check of the synthesized netlist against the 
 random cycles, as its note says. `make rtl-proof-reva` and `make rtl-proof-revb` prove both netlists of
 each level against its RTL in full (verification plan, Proof from RTL to gates; `runs/proof_01_rtl_to_gates.rst`).
 
-Release 1.0 is commit `7ef13ab`. Every figure below comes from its clean-checkout run
-`make signoff SIGNOFF_ARGS=--release` followed by `make views` (run record `runs/release_1_0.rst`, which
-compares each figure of this table with that run). The sign-off runs that first recorded them are
-`runs/signoff_08_reva.rst` and `runs/signoff_09_revb.rst`.
+Release 1.0.1 is commit `e7c61e3`. Every figure below comes from its clean-checkout run
+`make signoff SIGNOFF_ARGS=--release` followed by `make views` (run record `runs/release_1_0_1.rst`, which
+compares each figure of this table with that run). Every figure of release 1.0 (commit `7ef13ab`,
+`runs/release_1_0.rst`) repeated, since both databases rebuild from unchanged RTL, constraints, flow and
+ECO scripts. Since 1.0:
+
+- the synthesized and final netlists of both levels are proved against their RTL in `make signoff`,
+  and the records say which check proves which points,
+- the hand-off views have Liberty of mode `shift` at three corners for both revisions, checked against
+  sign-off's shift slack,
+- rev B's bench places the fourth clamped request on a phase end, a frame end and an overrunning frame
+  end (design review RB-4), and rev B's sign-off plants four faults in the clamp, each caught,
+- a run count that START and ABORT do not clear changes no output, which a proof in CI shows, since no
+  bench can catch it,
+- the README gives the port slacks, and the integration notes the power by class.
+
+The sign-off runs that first recorded the figures are `runs/signoff_08_reva.rst` and
+`runs/signoff_09_revb.rst`.
 
 Open: nothing is pending, so there is no `signoff/pending` file. The weak spots are listed in the
 integration notes (What was not checked): SRAM timing rests on a typical-only view with a 10% derate,
-so every path through an SRAM is an estimate, and minimum fill density is not judged by the kit's deck.
+so every path through an SRAM is an estimate, and minimum fill density is not judged by the kit's deck. The
+verification plan lists its own: rev B's bench ends three runs with unknown drive words in the
+simulator's four-state mode (sign-off's two-state runs pass), and the RB-4 cases sit inside `test=clamp`
+because sign-off allows a bench twelve runs.
 
 | Target | Limit (rev A / rev B) | Rev A | Rev B |
 |---|---|---|---|
