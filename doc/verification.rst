@@ -407,12 +407,13 @@ with ``--only lock,design,bench,faults`` (out folder ``build/revb_faults``) caug
 A run count that START does not clear is not among them, because no output shows it. After START the
 port answers every request with zero until the first frame end and then plays the zero half 0, and each
 of these answers ends a run, as the paragraph on START and ABORT above says. ``make revb-formal``
-(``tb/formal/revb_run_clear.sh``, in CI) proves it on the patched drive port: a copy without the clear
-by START and ABORT (``flush``) and the port itself, from reset, on the same free inputs and with the
-scaled words cut to shared free inputs, always give the same clamp abort and drive word, and no other
-output reads the count. The same proof fails on a copy whose abort also ignores the run length. The
-proof took 407 s in our run, so it stands in CI and not in sign-off's ``[[fault]]``
-list, where this fault could never be caught and would fail the faults check for good.
+(``tb/formal/revb_run_clear.sh``, in CI) proves it on the patched drive port, from reset, on free inputs
+and with the scaled words cut to free inputs. The run count feeds ``clamp_abort`` alone, so a port
+without the clear by START and ABORT (``flush``) differs from the real one at that output only. The
+proof adds a second count, written from the port's own without that clear, and shows that the abort
+which it gives equals ``clamp_abort`` in every cycle. The same proof fails when its abort ignores whether
+the played pair is clamped. It takes about 10 s. The fault stays out of sign-off's ``[[fault]]`` list,
+where it could never be caught and would fail the faults check for good.
 
 Open: in the simulator's own four-state mode, rev B's ``test=overrun``, ``test=reset_mid`` and
 ``test=reset_min`` end with unknown drive words, before and after the RB-4 cases alike. Sign-off runs the

@@ -116,5 +116,8 @@ sign-off, both ``scan_en``).
 
 A CI dry run of the same commit on another clean clone (``.ci/run`` with an empty HOME) passed in 15.5
 minutes, with ``make revb-formal`` (the run count clear proof) and the proof of rev A's synthesized
-netlist. Not run here: the unit testbenches, and the simulator's four-state runs of rev B's bench listed as
+netlist. A second dry run, of the commit that named this release, failed in ``make revb-formal``: its
+proof of two whole drive ports side by side had not finished in the script's 600 s (it had taken 407 s
+alone before). The proof was then rewritten as one port with a second run count beside it, which takes
+about 10 s. It is part of CI only, so the release's sign-off and views are not touched by it. Not run here: the unit testbenches, and the simulator's four-state runs of rev B's bench listed as
 open in the verification plan.

@@ -6,7 +6,7 @@ cd "$(dirname "$0")"
 rm -rf "$out"
 mkdir -p "$out/src"
 python3 revb_run_clear.py "$source_file" "$out/src" || exit 1
-cp revb_run_clear.sby revb_run_clear_miter.sv "$out/src/"
+cp revb_run_clear.sby revb_run_clear_top.sv "$out/src/"
 status=0
 
 # task, expected verdict
