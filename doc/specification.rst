@@ -452,3 +452,186 @@ flops (``make clock-margin``, on the layouts of the sign-off runs named in the R
 The ECO's two flops and their rerouted leaf wire took about 8 fF of the 362 fF and 16 ps of the 0.42 ns
 that the leaf had, and the rest of the tree moved by at most 2 ps. An ECO may add up to about 290 fF to
 any leaf net, some 60 flop clock pins with their wire, before the latest sink reaches 3.5 ns.
+
+Rev C
+-----
+
+Rev C is a low-power derivative of rev B and a new implementation, not an ECO. It plays rev B's function
+cycle for cycle at every port, and rev B's testbench passes on it unchanged. It keeps rev B's outline,
+macro places and orientations, pin shapes, port budgets (6.7 ns in, 7.3 ns out), clocks, modes and scan
+interface, so the top level can take it in rev B's place. Its RTL changes are a patch in ``eco/revc``,
+applied to a copy of rev B's patched sources, so rev A and rev B still build from the checkout exactly as
+released. The flow is rev A's, with rev C's netlist, rev B's constraints and the drive pins placed in rev
+B's slots (``flow/revc``).
+
+Where rev B's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives rev B 71.56 mW on the workload at the typical corner. The figure adds the specification's
+2.5 mW for each SRAM to the Liberty-based power of every instance. The SRAM view's only dynamic power is
+its clock-pin energy, 13.8 pJ at every clock edge whether or not the macro is selected, so the fixed
+2.5 mW and the Liberty figure both count the macros (design review RC-3). We give both figures.
+
+.. list-table:: Rev B power by class, from sign-off's per-instance power (``scripts/power_by_unit.py``)
+   :header-rows: 1
+
+   * - Class
+     - mW
+   * - SRAM, the specification's fixed figure
+     - 25.00
+   * - SRAM clock pins, Liberty
+     - 22.97
+   * - sequential cells
+     - 13.55
+   * - clock network (tree buffers, gates and the clock mux)
+     - 7.96
+   * - combinational cells
+     - 2.08
+   * - total with the fixed figure, and without it
+     - 71.56 and 46.56
+
+Every used macro clock pin (ten ``clk0`` and ``transform_ram``'s ``clk1``) toggles in every cycle,
+2.09 mW each, while its port is selected in 1.7% (``reference_ram``, both inverse RAMs) to 30.0%
+(``transform_ram`` port 0) of the workload's cycles. Registers keep their names through synthesis, so
+the sequential power can be given by unit. Combinational and clock cells are named by synthesis and the
+flow and are not.
+
+.. list-table:: Rev B sequential power by unit, workload
+   :header-rows: 1
+
+   * - Unit
+     - mW
+   * - ``bin_sequencer`` with the MAC lane and the reciprocal square root
+     - 5.29
+   * - the ten SRAM wrappers (830 input and capture flops)
+     - 2.60
+   * - ``link_receiver``
+     - 1.42
+   * - ``response_link``
+     - 1.41
+   * - ``fft_engine``
+     - 0.80
+   * - ``drive_port``
+     - 0.60
+   * - ``drive_synth``
+     - 0.56
+   * - ``table_access``
+     - 0.50
+   * - ``loop_sequencer``
+     - 0.35
+
+Most of these registers load on an enable but are clocked in every cycle, as are the wrappers' input and
+capture registers.
+
+Goal
+~~~~
+
+The goal is at most 50 mW on sign-off's figure for the same workload run, which holds the fixed 25.00 mW,
+so at most 25 mW of Liberty-based power against rev B's 46.56 mW. Timing, drop, latency and loop targets
+are rev B's.
+
+SRAM port gates
+~~~~~~~~~~~~~~~
+
+``sram_512x32`` puts each used macro clock pin behind a ``clock_gate``, with two more gates for the port's
+input and capture registers. With the port's enable in cycle N-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Opens at edge
+     - Clocks
+   * - ``u_p0_input_gate``, ``u_p1_input_gate``
+     - the port's enable (``p0_en``, ``p1_en``)
+     - N
+     - address, write data and mask registers (45 flops, 9 on port 1)
+   * - ``u_p0_macro_gate``, ``u_p1_macro_gate``
+     - the registered chip select (``~p0_csb_q``, ``~p1_csb_q``)
+     - N+1
+     - the macro's ``clk0`` or ``clk1``
+   * - ``u_p0_capture_gate``, ``u_p1_capture_gate``
+     - the read flag (``p0_read_q``, ``p1_read_q``), set by the macro's sampling edge
+     - N+2
+     - the read capture register (32 flops)
+
+The macro thus gets a whole clock pulse, its falling edge included, in exactly the cycles in which it
+samples an access. A capture gate keyed on the chip select would open at N+1, when the word is not yet
+there, and an isolated read would capture the previous word (design review RC-1). The chip-select,
+write-enable and read-flag registers stay on the free clock, so the clear reaches them in every cycle.
+Ten wrappers with one port and ``transform_ram`` with two give 33 gates. An idle port's input registers
+now hold their last address and data instead of loading the unit's idle outputs, which the macro never
+samples.
+
+Bank gates
+~~~~~~~~~~
+
+Registers that load on an enable, in banks of about eight bits or more, go behind one gate for each
+enable. The four unit gates stay, and banks inside a gated unit take the unit's gated clock. A bank's
+gate is enabled by a named ``<bank>_load`` signal, and its registers load in every pulse.
+
+The bank gates are written in the RTL through ``clock_gate``. Synthesis was tried first with its own
+clock gating and the kit's test-enabled gate, and it inferred no gate at all, because every register
+sits behind ``clock_mux`` and the synthesis tool takes no enable behind a clock mux. Written gates also
+give each bank a name that the four-state reset run and the gate activity check can see in RTL
+simulation.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gates are the kit's latch-based ``sdlclkp``. A gate's enable must settle before the rising edge at
+the gate's own clock pin, which is earlier than the registers behind it by the buffers of its subtree.
+The input gates' enables come from unit logic that in rev B fed only the data pins of the input
+registers, so they lose about that subtree delay, 0.3 to 0.8 ns at the slow corner. The macro and capture
+gates' enables come straight from a flop beside the gate. Enable paths are clock-gating checks, timed in
+both modes at every corner like any other path.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+* Every gate's test enable is ``scan_en``, so every gate is open in shift and the eight chains shift as
+  in rev B. In capture (``scan_en`` 0) the gates follow their enables, as the unit gates already do.
+* The macro and capture gates' enables are the chip-select and read-flag registers, which the SRAM clear
+  sets. The input gates' enables and the bank loads are decoded from registers with a reset, or are
+  ORed with the unit's reset. No gated clock is unknown after the 4-cycle reset, which the four-state
+  reset run checks.
+
+Clock tree
+~~~~~~~~~~
+
+The macro pins behind their gates remain sinks of the one balanced tree, because the read data leaves the
+macro after its falling edge and the capture register times that against its own clock. Each gate is
+placed beside its sinks, and the SRAM port gates beside the macro's clock pins. A gate adds 0.3 to 0.8 ns
+at the slow corner against the buffer it replaces, and the gated banks lie at the ends of the longest
+branches, so the tree is planned to the gate clock pins with the sinks behind them inside 3.5 ns of
+insertion and 0.6 ns of skew, gated or not, at the slow corner (design review RC-2). The integration
+notes give rev C's mean insertion and port arcs beside rev B's.
+
+Proof
+~~~~~
+
+Sign-off's ``equiv`` and ``rtl`` prove the gates as enables. The wrapper's input registers now hold what
+they held while the port is idle, so rev C's wrapper differs from rev B's in state that nothing observes,
+and it is proved against rev B's wrapper sequentially from the clear, with the macro as a memory model
+(``make revc-wrapper-proof``). The same proof fails on a wrapper whose capture gate takes the chip
+select.
+
+Gate activity
+~~~~~~~~~~~~~
+
+An open gate changes no function, so neither the testbench nor a mutant shows one (design review RC-4).
+``make revc-gate-activity`` runs the workload and counts each macro clock pin's pulses against its
+port's accesses, the input and capture gates' pulses against the port's enable and read flag, and every
+gate's pulses against its enable. It prints each gate's enable rate and fails on a pulse without an
+access or load.
+
+Expected effect
+~~~~~~~~~~~~~~~
+
+The workload selects the eleven used macro ports in 99.6% of one port's cycles in all, so their clock
+pins fall from 22.97 mW to about 2.1 mW. The wrappers' flops fall from 2.60 mW to well under 1 mW, and the
+bank gates take most of the rest of the sequential power, so sequential falls from 13.55 mW to about
+8 mW. The 33 wrapper gates and the bank gates add their own internal power to the clock network, which
+loses the leaf buffers behind closed gates in most cycles. We expect about 46 mW on sign-off's figure,
+about 21 mW without the fixed part. Each gate adds one cell, about 1% more cells in all.
