@@ -262,6 +262,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-reva || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory signoff-revc || status=1; \
 	exit $$status
 
 signoff-reva: $(BUILD)/final/psd_engine.def
@@ -296,6 +297,8 @@ CLOCK_MARGIN_DEF_reva := $(BUILD)/final/psd_engine.def
 CLOCK_MARGIN_DEF_revb := $(REVB)/final/psd_engine.def
 CLOCK_MARGIN_SDC_reva := constraints/func.sdc
 CLOCK_MARGIN_SDC_revb := constraints/revb/func.sdc
+CLOCK_MARGIN_DEF_revc := build/revc/final/psd_engine.def
+CLOCK_MARGIN_SDC_revc := constraints/revb/func.sdc
 CLOCK_MARGIN_OUT = build/clock_margin/$(CLOCK_MARGIN_LEVEL).txt
 
 .PHONY: clock-margin
@@ -350,3 +353,7 @@ revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
 ci: model-check revb-model-check formal revb-formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift
+
+# REV C
+include flow/revc.mk
+include scripts/revc_checks.mk

@@ -1,0 +1,58 @@
+# REV C CHECKS
+# The project's own checks on rev C. Those on the RTL take the patched copy in build/revc/src, and those on
+# the layout read what make revc-final left, so a missing file fails them.
+REVC_SOURCES := $(REVC_SRC)
+REVC_BENCH := $(REVC_SOURCES)/tb/psd_engine_tb.sv
+
+.PHONY: revc-gate-activity revc-four-state revc-wrapper-proof revc-reset-x revc-scan-shift revc-check-floorplan
+
+# Every clock gate's pulses over the workload run against its accesses or loads (RC-4).
+revc-gate-activity: $(REVC_SRC)/patched
+	tools/gate_activity.sh $(CHECKS_DIR)/revc_gate_activity $(CELL_MODELS) $(SRAM_MODEL) $(REVC_RTL_FILES) $(REVC_BENCH)
+
+# The twelve bench runs in four-state simulation; runs that can't pass stand in signoff/pending.
+revc-four-state: $(REVC_SRC)/patched
+	tools/four_state.sh $(CHECKS_DIR)/revc_four_state $(CELL_MODELS) $(SRAM_MODEL) $(REVC_RTL_FILES) $(REVC_BENCH)
+
+# Rev C's SRAM wrapper against rev B's, sequentially from the clear, with the macro as a memory model.
+# The same run shows that a capture gate keyed on the chip select fails (RC-1).
+revc-wrapper-proof: $(REVB_SRC)/patched $(REVC_SRC)/patched
+	tb/formal/revc_wrapper.sh $(REVB_SRC)/rtl/sram_512x32.sv $(REVC_SRC)/rtl/sram_512x32.sv build/formal/revc_wrapper
+
+revc-reset-x: $(REVC_SRC)/patched
+	tools/reset_x.sh $(CHECKS_DIR)/revc_reset_x "$(RESET_X_SEEDS)" $(CELL_MODELS) $(SRAM_MODEL) $(REVC_RTL_FILES) \
+	  $(REVC_SOURCES)/tb/reset_x_tb.sv
+
+revc-scan-shift:
+	$(MAKE) --no-print-directory scan-shift PLACED_ODB=$(REVC_FINAL)/psd_engine.odb \
+	  SCAN_RECORD=$(REVC_FINAL)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/revc_scan
+
+# Rev C has a floorplan of its own, with rev A's settings and the drive pins in the north half.
+revc-check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(REVC)/floorplan/psd_engine.def \
+	  --placed $(REVC_FINAL)/psd_engine.def --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north
+
+# PROOFS FROM RTL TO GATES
+PROOF_RTL_revc = $(REVC_RTL_FILES)
+PROOF_SYNTH_revc := $(REVC)/synth
+PROOF_FINAL_revc := $(REVC_FINAL)/psd_engine.odb
+PROOF_DIR_revc := $(REVC)/proof
+$(eval $(call PROOF_RULES,revc))
+
+# SIGN-OFF
+REVC_SIGNOFF_DIR ?= build/signoff_revc
+
+.PHONY: signoff-revc
+signoff-revc: revc-final
+	status=0; \
+	signoff run signoff/psd_engine_revc.toml --out $(REVC_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory rtl-proof-revc || status=1; \
+	$(MAKE) --no-print-directory revc-clock-report CLOCK_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_LEVEL=revc CLOCK_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory revc-reset-x || status=1; \
+	$(MAKE) --no-print-directory revc-scan-shift || status=1; \
+	$(MAKE) --no-print-directory revc-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory revc-gate-activity || status=1; \
+	$(MAKE) --no-print-directory revc-four-state || status=1; \
+	$(MAKE) --no-print-directory revc-wrapper-proof || status=1; \
+	exit $$status
