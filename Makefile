@@ -352,7 +352,9 @@ revb-model-check: $(REVB_SRC)/patched
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-ci: model-check revb-model-check formal revb-formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift
+ci: model-check revb-model-check formal revb-formal function revb-function reset-x revb-reset-x place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift \
+  revc-function revc-wrapper-proof revc-unit-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
+  revc-early-place revc-equiv
 
 # REV C
 include flow/revc.mk

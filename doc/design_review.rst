@@ -241,3 +241,122 @@ added by the moved pins, the ECO limits and the equivalence without retiming.
      - The script stops on any router or antenna violation and buffers the clamp flag's long wire. Its
        nets are held by sign-off's electrical check. The dead procedure is gone.
      - ``make revb-eco``, sign-off ``electrical``, ``antenna``, ``routing``
+
+Rev C plan
+----------
+
+The rev C plan had two reviews. The first, of the plan before the specification carried it, found RC-1 to
+RC-5. The second was a fresh reviewer with only the requirements and the specification's rev C section,
+who recomputed its figures against the kit's SRAM and cell views (RV-1 to RV-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - A capture gate enabled by the chip select opens at the macro's sampling edge N+1, so an isolated read
+       (a drive prefetch with the loop idle, the last read of a transform stage, a readback) captures the
+       previous word, and the gate is shut at N+2 when the word is there.
+     - low
+     - Each wrapper gate has its edge: input registers at N on the port's enable, macro at N+1 on the
+       registered chip select, capture at N+2 on the read flag that the sampling edge sets.
+     - rev B's bench on rev C (``test=strobe``, ``test=tables``, ``test=backpressure``); ``make
+       revc-wrapper-proof`` proves rev C's wrapper against rev B's and fails on a capture gate keyed on
+       the chip select; the sign-off fault ``revc_capture_on_select`` fails ``bench``
+   * - RC-2
+     - A gate adds 0.3 to 0.8 ns against the buffer it replaces, on the longest branches, so insertion
+       reaches 3.3 to 3.8 ns against 3.5 ns, and the mean insertion that the top counts from moves.
+     - medium
+     - Each gate is moved to the mean place of its clock pins and sized for their number before the tree
+       is built, and the tree is built to the gate clock pins with the sinks behind them (``flow/revc``).
+       The integration notes give rev C's mean insertion and port arcs beside rev B's.
+     - ``make revc-clock-report`` at the slow corner over every register and SRAM clock pin, gated or
+       not, with sign-off's parasitics; ``make views``
+   * - RC-3
+     - Sign-off's power adds 2.5 mW for each SRAM to a Liberty view whose clock-pin energy is already the
+       macro's only dynamic power, so it counts the macros twice, and 71.6 mW read as the block's power.
+     - medium
+     - The specification states both figures and derives the goal on sign-off's figure (50 mW, 25 mW
+       without the fixed part). The integration notes give both for every revision, as estimates.
+     - rev C sign-off ``power`` and goal ``power_mw``; the integration notes' power table
+   * - RC-4
+     - A wrapper or bank gate whose enable is stuck at 1 behaves as rev B, so neither the bench nor a
+       mutant shows it, and it costs up to 2.1 mW for each macro pin.
+     - medium
+     - An own check counts every gate's pulses over the workload against its accesses or loads and fails
+       on a pulse without one.
+     - ``make revc-gate-activity``; the sign-off fault ``revc_macro_gate_open`` is caught by it
+   * - RC-5
+     - Rev C changes ``sram_512x32``, which rev A and rev B build from, so ``make signoff`` would rebuild
+       rev A with gates and rev B's ECO would start from a database that was never signed off.
+     - medium
+     - Rev C's RTL is a patch in ``eco/revc`` on a copy of rev B's patched sources, with a flow folder
+       and make include of its own. Rev A's and rev B's sources, constraints and scripts are unchanged.
+     - release 1.1 repeats rev A's and rev B's figures of release 1.0.1 (``runs/release_1_1.rst``)
+   * - RV-1
+     - The plan's own gate delay puts the latest gated sink at 3.48 to 3.98 ns over rev B's 3.176 ns, and
+       an SRAM capture gate beside the clock pin drives some 160 fF, beyond ``sdlclkp_1``'s limit.
+     - high
+     - As RC-2. Gates stand at the mean of their sinks, not at the macro's clock pin, and are sized to
+       ``sdlclkp_2`` or ``sdlclkp_4`` by their load, so the builder puts no long wire behind them.
+     - ``make revc-clock-report``; sign-off ``electrical`` (capacitance and slew on every gate)
+   * - RV-2
+     - If rev C's mean insertion moves by some tenths of a nanosecond, every clock-to-output and input
+       arc of the hand-off Liberty moves with it, and a top balanced to rev B loses that much.
+     - medium
+     - Rev C keeps rev B's port budgets, which sign-off counts from rev C's own mean arrival, so the top
+       sees the same budgets. The integration notes give the mean insertion and the port arcs of both
+       revisions, so the top can judge the difference.
+     - ``make views`` on both revisions; the integration notes' table
+   * - RV-3
+     - A bank with reset values whose load decodes from reset registers stays shut during a reset in
+       mid-traffic, so it keeps its old value where rev B's register takes its reset value.
+     - high, as stated
+     - Not a fault here: every register of the design with a reset value has an asynchronous reset, which
+       acts without the clock, behind a gate as in rev B. A synchronous clear is part of its bank's load.
+     - ``test=reset_mid``, ``test=reset_min``; ``make revc-reset-x`` from X and 16 random states
+   * - RV-4
+     - Only the wrapper is proved against rev B's. The bank rewrites in every other unit rest on the
+       bench, since sign-off's proofs compare rev C's netlists with rev C's RTL.
+     - medium
+     - Every changed unit but the wrapper is proved against rev B's unit register by register, with the
+       gates as enables.
+     - ``make revc-unit-proof``
+   * - RV-5
+     - The response output flops load on an enable driven by ``rsp_ready``. Behind a gate the enable
+       ends at the gate's clock pin, which comes earlier than the flops, on a path that rev B's ECO had to
+       mend with a buffer at the pin.
+     - medium
+     - A bank whose load reaches an input port is timed as any other path in both modes, and the rev C
+       flow places and repairs it under rev B's budgets from the start.
+     - sign-off ``slack`` on ``rsp_ready`` and every input at every corner
+   * - RV-6
+     - Counting a bank's pulses against its own load cannot fail in RTL simulation, reset cycles would
+       count as pulses without an access, and a bank gate stuck open is not harmless, since the bank then
+       loads every cycle.
+     - low
+     - The check counts from the end of the reset. Macro pins and the wrapper's gates are counted against
+       signals apart from their gates (chip select at the macro pin, port enable, read flag). A bank's
+       registers load in every pulse, so a bank gate stuck open changes what the bank holds, which the
+       bench and the unit proof see.
+     - ``make revc-gate-activity``; ``make revc-unit-proof``
+   * - RV-7
+     - Rev C's utilization is not stated.
+     - low
+     - The floorplan check measures it on rev C's own floorplan against the same 46% limit.
+     - ``make revc-check-floorplan``
+   * - RV-8
+     - A new implementation stitches its chains anew, so rev B's chain map and patterns do not apply.
+     - low
+     - The integration notes say so, and rev C's chain record is handed over with its views.
+     - ``make revc-scan-shift`` against rev C's chain record
+   * - RV-9
+     - The plan's sequential estimate (about 8 mW) contradicts its own "most of the rest".
+     - low
+     - The specification gives the measured figures of the sign-off run by class.
+     - rev C sign-off ``power``

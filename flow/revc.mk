@@ -39,7 +39,7 @@ REVC_PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.
 REVC_CTS_INPUTS := flow/tie_padding.tcl flow/revc/cts.tcl
 REVC_GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl
 REVC_ROUTE_INPUTS := flow/config.mk flow/revc/config.mk
-REVC_ECO_INPUTS := flow/revc/eco.tcl flow/tie_padding.tcl
+REVC_ECO_INPUTS := flow/revc/eco.tcl flow/tie_padding.tcl flow/global_route.tcl
 REVC_FINAL_INPUTS := flow/config.mk flow/revc/config.mk flow/gds_pins.py
 
 $(REVC_STAMPS)/floorplan.sha256: $(REVC_FLOORPLAN_INPUTS) FORCE
@@ -101,9 +101,21 @@ $(REVC)/route/psd_engine.def: $(REVC)/grt/psd_engine.def $(REVC_STAMPS)/route.sh
 	cp $(REVC_REPORTS)/5_route_drc.rpt $(REVC_REPORTS)/drt_antennas.log $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
-$(REVC)/final/psd_engine.def: $(REVC)/route/psd_engine.def $(REVC_STAMPS)/final.sha256 \
+# CLOCK ECO
+# The last clock sinks over the insertion limit are mended on the routed database by sizing the cells that
+# drive them (flow/revc/eco.tcl). The stage starts from the routed database each time, and its result
+# stands in for the routed database of the finishing steps.
+$(REVC)/eco/psd_engine.def: $(REVC)/route/psd_engine.def $(REVC_STAMPS)/eco.sha256
+	mkdir -p $(@D)
+	cp $(REVC)/route/psd_engine.odb $(REVC_RESULTS)/5_route.odb
+	$(REVC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/revc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUT_DIR=$(abspath $(@D))
+	grep "FLW-087[136]" $(REVC)/orfs/logs/sky130hd/psd_engine/base/5_4_eco.log
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+$(REVC)/final/psd_engine.def: $(REVC)/eco/psd_engine.def $(REVC_STAMPS)/final.sha256 \
     $(BUILD)/platform/sky130hd.lyt $(BUILD)/platform/fill.json
 	mkdir -p $(@D)
+	cp $(REVC)/eco/psd_engine.odb $(REVC_RESULTS)/5_route.odb
 	$(REVC_ORFS) do-finish FILL_CONFIG=$(abspath $(BUILD)/platform/fill.json)
 	$(REVC_ORFS) do-gds KLAYOUT_TECH_FILE=$(abspath $(BUILD)/platform/sky130hd.lyt)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_gds=$(REVC_RESULTS)/6_final.gds \
@@ -114,7 +126,7 @@ $(REVC)/final/psd_engine.def: $(REVC)/route/psd_engine.def $(REVC_STAMPS)/final.
 	cp $(REVC_RESULTS)/scan_chains.txt $(@D)/
 	cp $(REVC_RESULTS)/6_final.def $@
 
-.PHONY: revc-floorplan revc-place revc-cts revc-global-route revc-route revc-final
+.PHONY: revc-floorplan revc-place revc-cts revc-global-route revc-route revc-eco revc-final
 revc-floorplan: $(REVC)/floorplan/psd_engine.def
 revc-place: $(REVC)/place/psd_engine.def
 	cat $(REVC)/place/place_summary.rpt
@@ -122,6 +134,7 @@ revc-cts: $(REVC)/cts/psd_engine.def
 	cat $(REVC)/cts/cts_summary.rpt
 revc-global-route: $(REVC)/grt/psd_engine.def
 revc-route: $(REVC)/route/psd_engine.def
+revc-eco: $(REVC)/eco/psd_engine.def
 revc-final: revc-synth $(REVC)/final/psd_engine.def
 
 # CLOCK REPORT

@@ -23,9 +23,15 @@ revc-reset-x: $(REVC_SRC)/patched
 	tools/reset_x.sh $(CHECKS_DIR)/revc_reset_x "$(RESET_X_SEEDS)" $(CELL_MODELS) $(SRAM_MODEL) $(REVC_RTL_FILES) \
 	  $(REVC_SOURCES)/tb/reset_x_tb.sv
 
+REVC_SCAN := PLACED_ODB=$(REVC_FINAL)/psd_engine.odb SCAN_RECORD=$(REVC_FINAL)/scan_chains.txt \
+  SCAN_DIR=$(CHECKS_DIR)/revc_scan
+
+.PHONY: revc-scan-netlist
+revc-scan-netlist:
+	$(MAKE) --no-print-directory $(CHECKS_DIR)/revc_scan/psd_engine.v $(REVC_SCAN)
+
 revc-scan-shift:
-	$(MAKE) --no-print-directory scan-shift PLACED_ODB=$(REVC_FINAL)/psd_engine.odb \
-	  SCAN_RECORD=$(REVC_FINAL)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/revc_scan
+	$(MAKE) --no-print-directory scan-shift $(REVC_SCAN)
 
 # Rev C has a floorplan of its own, with rev A's settings and the drive pins in the north half.
 revc-check-floorplan:
@@ -56,3 +62,30 @@ signoff-revc: revc-final
 	$(MAKE) --no-print-directory revc-four-state || status=1; \
 	$(MAKE) --no-print-directory revc-wrapper-proof || status=1; \
 	exit $$status
+
+# CONTINUOUS INTEGRATION
+# Rev C's function groups on the patched copy, its flow through placement with the floorplan check and the
+# early sign-off run, and the placed netlist proved against rev C's RTL.
+.PHONY: revc-function revc-placed revc-check-floorplan-placed revc-early-place revc-equiv
+revc-placed:
+	$(MAKE) --no-print-directory revc-synth
+	$(MAKE) --no-print-directory revc-place
+
+revc-function: $(REVC_SRC)/patched
+	signoff run signoff/psd_engine_revc.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revc_function
+
+revc-check-floorplan-placed: revc-placed
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(REVC)/floorplan/psd_engine.def \
+	  --placed $(REVC)/place/psd_engine.def --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north
+
+revc-early-place: revc-placed
+	signoff run signoff/psd_engine_revc.toml --early $(REVC)/place/psd_engine.def --out build/signoff_early_revc
+
+revc-equiv: revc-placed
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(REVC)/synth RTL_FILES="$(REVC_RTL_FILES)" \
+	  PLACED_ODB=$(REVC)/place/psd_engine.odb EQUIV_DIR=$(REVC)/equiv
+
+# Every changed unit of rev C but the SRAM wrapper against rev B's unit, the gates proved as enables.
+.PHONY: revc-unit-proof
+revc-unit-proof: $(REVB_SRC)/patched $(REVC_SRC)/patched
+	tools/unit_proof.sh $(REVB_SRC)/rtl $(REVC_SRC)/rtl build/revc/unit_proof

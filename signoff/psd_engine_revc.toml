@@ -38,3 +38,24 @@ reason = "The reset pin is asynchronous and passes the two flops of u_reset_sync
 start = "build/revb/final/psd_engine.def"
 keep = ["pins", "outline"]
 reason = "Rev C is a drop-in for rev B: the outline and every pin shape must equal rev B's final layout."
+
+# The rev C sources are a copy made from the patches in eco/ and eco/revc, so each RTL fault patches
+# eco/revc/rtl.patch and the copy is made again from it (tests/faults/make_revc_faults.sh writes them).
+[[fault]]
+name = "revc_macro_gate_open"
+patch = "tests/faults/revc_macro_gate_open.patch"
+build = "make revc-src"
+command = "make revc-gate-activity"
+says = "gate_activity: FAIL"
+
+[[fault]]
+patch = "tests/faults/revc_capture_on_select.patch"
+build = "make revc-src"
+fails = "bench"
+
+# The test enable fault damages the netlist that the scan shift check writes from the final layout.
+[[fault]]
+name = "revc_test_enable_low"
+build = "make revc-scan-netlist && python3 tests/faults/revc_test_enable_low.py build/checks/revc_scan/psd_engine.v"
+command = "make revc-scan-shift"
+says = "scan_shift: FAIL"

@@ -103,6 +103,58 @@ foreach cell {buf_6 buf_8 buf_12 buf_16 inv_4 inv_8 inv_12 inv_16 clkinv_4 clkin
 }
 clock_tree_synthesis -max_skew 0.5 -max_sink_slew 0.2 -buf_list $tree_cells -distance_between_buffers 400
 
+# TRUNK AND UPPER LEVELS
+# Every sink waits for the trunk and the tree's first levels, and the builder sized them for skew, not for
+# speed: with the gates in the tree it chose buf_8 and inv_4 for the trunk, which drive its 400 um
+# stretches with slow edges. Those cells take the strongest size of their kind, which moves every sink
+# alike and leaves the skew as it was.
+proc strongest_kind { inst } {
+  set master [[$inst getMaster] getName]
+  if { [regexp {__(clk)?inv_[0-9]+$} $master] } {
+    set target sky130_fd_sc_hd__inv_16
+  } elseif { [regexp {__(clk)?buf_[0-9]+$} $master] } {
+    set target sky130_fd_sc_hd__buf_16
+  } else {
+    return 0
+  }
+  if { $master eq $target } {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $target]
+  return 1
+}
+
+set strongest 0
+set net [[$mux findITerm A0] getNet]
+while { [set driver [$net getFirstOutput]] ne "NULL" } {
+  set inst [$driver getInst]
+  incr strongest [strongest_kind $inst]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set net [$iterm getNet]
+    }
+  }
+}
+set level_nets [list [[$mux findITerm X] getNet]]
+for {set level 0} {$level < 3} {incr level} {
+  set next_nets {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match clkbuf_* [$inst getName]] } {
+        incr strongest [strongest_kind $inst]
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend next_nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set level_nets $next_nets
+}
+utl::info FLW 865 "$strongest trunk and upper-level clock cells sized to the strongest of their kind."
+
 # GATES UP THE TREE
 # The builder hangs a gate with one sink, the macro gates above all, where a register would hang, and the
 # gate's own delay then makes its sinks the latest of the tree. A gate whose sinks arrive late is joined
@@ -172,7 +224,7 @@ set limit [expr {$middle + 0.1}]
 utl::info FLW 863 [format "Clock arrivals %.3f to %.3f ns, middle %.3f ns, gates pulled up above %.3f ns." \
   [lindex $arrivals 0] [lindex $arrivals end] $middle $limit]
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set moved 0
   foreach inst [$block getInsts] {
     if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
