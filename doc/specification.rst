@@ -568,8 +568,22 @@ Bank gates
 ~~~~~~~~~~
 
 Registers that load on an enable, in banks of about eight bits or more, go behind one gate for each
-enable. The four unit gates stay, and banks inside a gated unit take the unit's gated clock. A bank's
-gate is enabled by a named ``<bank>_load`` signal, and its registers load in every pulse.
+enable: 137 bank gates, 48 in the bin sequencer and the reciprocal square root and 89 in the other units.
+A bank's gate is enabled by a named ``<bank>_load`` signal, which is rev B's load condition, and its
+registers load in every pulse. With the 33 SRAM port gates and the four unit gates, rev C has 174 gates.
+
+* The four unit gates stay. A bank inside a gated unit (the framer, the transform engine with its
+  butterfly, the drive synthesizer) takes the free clock, and its load is the unit's enable and the bank's
+  own condition. Behind the unit's gate it would stand behind two gates in series, and the tree would
+  then be balanced to that deepest branch, which put every sink some 0.6 ns later (run record cts_05).
+* A bank with an asynchronous reset has the unit's reset in its load, so its gate is open while the reset
+  is asserted. The reset itself acts without a clock, but the testbench's simulator starts every register
+  at 0 and so never sees a falling reset edge, and rev B's registers took their reset values at the
+  clock edges of the reset instead.
+* A bank whose load reads registers without a reset (the transform engine's arrival tags, the input
+  FIFO's head) also has the reset in its load, so that its gate is known after the reset.
+* Registers that load in every cycle, banks under about eight bits, the reset synchronizer and the MAC
+  lane, whose registers load in every cycle of its own unit gate, are not gated.
 
 The bank gates are written in the RTL through ``clock_gate``. Synthesis was tried first with its own
 clock gating and the kit's test-enabled gate, and it inferred no gate at all, because every register
@@ -601,12 +615,26 @@ Clock tree
 ~~~~~~~~~~
 
 The macro pins behind their gates remain sinks of the one balanced tree, because the read data leaves the
-macro after its falling edge and the capture register times that against its own clock. Each gate is
-placed beside its sinks, and the SRAM port gates beside the macro's clock pins. A gate adds 0.3 to 0.8 ns
-at the slow corner against the buffer it replaces, and the gated banks lie at the ends of the longest
-branches, so the tree is planned to the gate clock pins with the sinks behind them inside 3.5 ns of
-insertion and 0.6 ns of skew, gated or not, at the slow corner (design review RC-2). The integration
-notes give rev C's mean insertion and port arcs beside rev B's.
+macro after its falling edge and the capture register times that against its own clock. A gate adds 0.3
+to 0.8 ns at the slow corner against the buffer it replaces, so the tree is planned to the gate clock
+pins with the sinks behind them inside 3.5 ns of insertion and 0.6 ns of skew, gated or not, at the slow
+corner (design review RC-2). Rev C's tree script (``flow/revc/cts.tcl``) differs from rev A's in four
+steps:
+
+* Before the tree is built, each gate moves to the mean place of the clock pins that it drives and is
+  sized for their number (``sdlclkp_1`` up to 4 pins, ``sdlclkp_2`` up to 16, ``sdlclkp_4`` above), so
+  that it takes the place of the buffer that would drive them.
+* After the tree, the trunk from the clock pin to the mux and the first three levels below the mux take
+  the strongest buffer or inverter of their kind. The builder had sized the trunk with ``buf_8`` and
+  ``inv_4``, which alone cost 0.5 ns at every sink.
+* A gate whose sinks arrive more than 0.1 ns after the middle sink, by the router's estimate, is joined
+  one buffer (or two inverters) nearer the root, at most twice.
+* After routing, an ECO on the routed database takes out the padding buffers on the clock paths of the
+  sinks within 0.08 ns of the latest and sizes up the gates on those paths (``flow/revc/eco.tcl``). The
+  builder balances by its own estimate, and on the routed wires one gated bank came out some 0.1 ns
+  after the rest (run record cts_05).
+
+The integration notes give rev C's mean insertion and port arcs beside rev B's.
 
 Proof
 ~~~~~

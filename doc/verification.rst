@@ -415,6 +415,76 @@ which it gives equals ``clamp_abort`` in every cycle. The same proof fails when 
 the played pair is clamped. It takes about 10 s. The fault stays out of sign-off's ``[[fault]]`` list,
 where it could never be caught and would fail the faults check for good.
 
-Open: in the simulator's own four-state mode, rev B's ``test=overrun``, ``test=reset_mid`` and
-``test=reset_min`` end with unknown drive words, before and after the RB-4 cases alike. Sign-off runs the
-bench in two-state Verilator, where they pass. The cause was not looked for.
+In the simulator's own four-state mode, rev B's ``test=overrun``, ``test=reset_mid`` and
+``test=reset_min`` end with unknown drive words, as rev A's do. Sign-off runs the bench in two-state
+Verilator, where they pass. The cause lies in the bench's stimulus, which is locked. These runs start
+their last loop after loading only the window, twiddle and factor tables, so the reference, inverse and
+spectrum words that the spectral phase reads are unknown in the SRAM model. The gain is 0 there, and the
+drive product ``gain x c11`` is 0 x X, which four-state simulation takes as X. The X reaches the factor
+table at ``d11``, then the inverse transform, output half 1 (word 0x100, written at cycle 32,363 of
+``test=overrun``) and the first request that plays half 1 (request 737, cycle 38,264). The design plays
+the same words whatever those tables hold, since the gain is 0: the runs pass with those tables filled
+with random words under two seeds, with identical drive streams, and with a two-state SRAM model. With a
+gain other than 0 and the tables never loaded, the drive would carry the SRAMs' power-up contents, which
+the interface note leaves to the host to load first.
+
+Rev C runs
+----------
+
+Rev C's RTL is rev B's with the patch in ``eco/revc``, and rev B's testbench, model and cases run on it
+unchanged: the same twelve runs. The checks below are rev C's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it shows
+   * - gate activity
+     - ``make revc-gate-activity``
+     - over ``test=workload`` after the reset, each macro clock pin pulses only at an access (chip select
+       low at the pin), each input gate only after the port's enable, each capture gate only after the
+       read flag, and each bank gate only after its ``<bank>_load``; prints every gate's enable rate
+   * - four-state runs
+     - ``make revc-four-state``
+     - the twelve runs in four-state simulation; the three runs above fail there for the same cause and
+       stand in ``signoff/pending`` as listed misses, and a listed run that passes fails the check
+   * - wrapper proof
+     - ``make revc-wrapper-proof``
+     - rev C's SRAM wrapper equals rev B's at its read outputs in every cycle after the clear, by
+       k-induction, with both ports, full width, a memory model that tracks one free address, and
+       ``scan_en`` at 0; the same proof fails on a capture gate keyed on the chip select (RC-1)
+   * - unit proofs
+     - ``make revc-unit-proof``
+     - every changed unit but the wrapper equals rev B's unit, with ``scan_en`` at 0 (RV-4)
+   * - reset from an unknown state
+     - ``make revc-reset-x``
+     - as rev A's, on rev C's RTL
+   * - scan shift, floorplan, clock report, clock margin
+     - ``make revc-scan-shift``, ``revc-check-floorplan``, ``revc-clock-report``, ``clock-margin
+       CLOCK_MARGIN_LEVEL=revc``
+     - as rev A's, on rev C's final layout
+   * - proof from RTL to gates
+     - ``make rtl-proof-revc``
+     - the synthesized and the final netlist equal rev C's RTL
+
+Rev C's sign-off plants three faults. ``revc_macro_gate_open`` opens every wrapper's port 0 macro gate
+in every cycle; the bench passes on it and the gate activity check fails, with each of the ten macros
+pulsing in 175,830 of 211,683 cycles without an access. ``revc_capture_on_select`` keys the capture
+gates on the chip select; every bench run fails. ``revc_test_enable_low`` ties the test enable of one
+input gate low in the netlist that the scan shift check writes from the final layout, and the shift
+check fails.
+
+The gate activity check counts a bank's pulses against its own ``<bank>_load``, so for the bank gates it
+can only show a gate whose test enable or clock path is broken. A bank's registers load in every pulse,
+so a bank gate stuck open changes what the bank holds, which the bench and the unit proofs see. The four
+unit gates have no separate access signal and are held to their own enables.
+
+Mutants in rev C, all in the same draw of 30 and 20: besides rev B's survivor in the reply buffer's credit
+sum, four survive. Two change only when a gate opens (``push`` stuck at 1 in the FIFO word load of the
+response link, the reset stuck off in the drive word's load), one feeds the clock of the table access's
+readback select bank inverted, which loads the same request half a cycle early, and one drops the bad
+header check from the link receiver's payload start, which the malformed headers of ``test=tables`` did
+not catch. Why was not looked for, and it stays a listed weakness. The sign-off command could not try them for equivalence, because it cannot model the latch of
+the clock gate cell. The bars, 26 of 30 and 14 of 20, are met at 26 and 19.
+

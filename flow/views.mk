@@ -2,7 +2,7 @@
 # Each revision is handed over as the views of its own final database. The
 # rules below are written once, in VIEWS_LEVEL_RULES, and made for each level
 # with that level's variables.
-VIEWS_LEVELS := reva revb
+VIEWS_LEVELS := reva revb revc
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
 # Liberty file and library of each mode, before the corner
@@ -42,6 +42,20 @@ VIEWS_SOURCES_revb_shift := constraints/shift.sdc
 VIEWS_LIMITS_revb := signoff/psd_engine_revb.limits.toml
 VIEWS_SIGNOFF_revb ?= $(REVB_SIGNOFF_DIR)
 VIEWS_PINS_revb := --reference-lef $(VIEWS_DIR_reva)/psd_engine.lef --moved drv_strobe 'drv_data[*]'
+
+# REV C
+# Rev C's pins are held to rev B's abstract, every pin where rev B has it, since rev C is a drop-in for it.
+VIEWS_DIR_revc := build/revc/views
+VIEWS_RUN_revc := build/revc/views_run
+VIEWS_FINAL_revc := build/revc/final
+VIEWS_RTL_revc := build/revc/src/rtl/psd_engine.sv
+VIEWS_SDC_revc_func := constraints/revb/func.sdc
+VIEWS_SDC_revc_shift := constraints/shift.sdc
+VIEWS_SOURCES_revc_func := constraints/func.sdc constraints/revb/func.sdc
+VIEWS_SOURCES_revc_shift := constraints/shift.sdc
+VIEWS_LIMITS_revc := signoff/psd_engine_revc.limits.toml
+VIEWS_SIGNOFF_revc ?= build/signoff_revc
+VIEWS_PINS_revc := --reference-lef $(VIEWS_DIR_revb)/psd_engine.lef
 
 # PARASITICS
 # The slow corner takes the kit's max rules, typical nom and fast min, from
@@ -162,13 +176,15 @@ VIEWS_CHECK = python3 scripts/check_views.py --ports doc/interface.rst --rtl $(V
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL_RULES,$(level))))
 $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call VIEWS_MODEL_RULES,$(level),$(mode)))))
 
-# Rev B's port list is read from its patched copy of the sources.
+# Rev B's and rev C's port lists are read from their patched copies of the sources.
 $(VIEWS_RTL_revb): $(REVB_SOURCES)/patched
+$(VIEWS_RTL_revc): build/revc/src/patched
 
-# Both levels are checked, even where the first fails.
+# Every level is checked, even where an earlier one fails.
 .PHONY: views
 views: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_FILES_$(level)) $(VIEWS_RTL_$(level)))
 	status=0; \
 	$(call VIEWS_CHECK,reva) || status=1; \
 	$(call VIEWS_CHECK,revb) || status=1; \
+	$(call VIEWS_CHECK,revc) || status=1; \
 	exit $$status

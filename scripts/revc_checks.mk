@@ -61,6 +61,7 @@ signoff-revc: revc-final
 	$(MAKE) --no-print-directory revc-gate-activity || status=1; \
 	$(MAKE) --no-print-directory revc-four-state || status=1; \
 	$(MAKE) --no-print-directory revc-wrapper-proof || status=1; \
+	$(MAKE) --no-print-directory revc-unit-proof || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -97,6 +97,8 @@ utl::info FLW 853 [format "Clock mux moved to (%.2f, %.2f) um, the mean of %d cl
 # strong buffers and inverters that the builder picks when left alone.
 # Without a distance the builder drives the whole trunk from one cell at the
 # pin, and the mux then switches on a slow edge.
+# The skew bound is the sign-off limit of 0.6 ns less a margin for routing, since
+# the gated branches cannot all be balanced as closely as rev A's tree.
 set tree_cells {}
 foreach cell {buf_6 buf_8 buf_12 buf_16 inv_4 inv_8 inv_12 inv_16 clkinv_4 clkinv_8 clkbuf_8} {
   lappend tree_cells sky130_fd_sc_hd__$cell
