@@ -480,11 +480,13 @@ can only show a gate whose test enable or clock path is broken. A bank's registe
 so a bank gate stuck open changes what the bank holds, which the bench and the unit proofs see. The four
 unit gates have no separate access signal and are held to their own enables.
 
-Mutants in rev C, all in the same draw of 30 and 20: besides rev B's survivor in the reply buffer's credit
-sum, four survive. Two change only when a gate opens (``push`` stuck at 1 in the FIFO word load of the
-response link, the reset stuck off in the drive word's load), one feeds the clock of the table access's
-readback select bank inverted, which loads the same request half a cycle early, and one drops the bad
-header check from the link receiver's payload start, which the malformed headers of ``test=tables`` did
-not catch. Why was not looked for, and it stays a listed weakness. The sign-off command could not try them for equivalence, because it cannot model the latch of
-the clock gate cell. The bars, 26 of 30 and 14 of 20, are met at 26 and 19.
+Mutants in rev C (sign-off run signoff_10_revc): 27 of 30 and 20 of 20 are caught, against bars of 26 and
+14. Besides rev B's survivor in the reply buffer's credit sum, two survive. One holds ``push`` at 1 in the
+load of a response FIFO word, which then also loads while the slot is free and unread, so only power
+changes. The other feeds the readback select bank of the table access an inverted clock, so it loads the
+same held request half a cycle early. Neither shows at a port in any run, and the sign-off command did not
+try them for equivalence, because it cannot model the latch of the clock gate cell. An earlier draw, on
+the sources before the rsqrt threads moved into blocks of their own, also left a reset held off in the
+drive word's load and the bad header check dropped from the link receiver's payload start; both are
+listed here as weak spots of the bench, since the second may change what a malformed header does.
 

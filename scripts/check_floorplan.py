@@ -363,6 +363,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after scan replacement, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement and scan stitching")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--least-utilization", type=float, default=UTILIZATION[0],
+                        help="lower bound, for a netlist on an outline frozen by an earlier revision")
     parser.add_argument("--drive-half", choices=("south", "north"), default="south",
                         help="half of the east frontage that holds the drive pins, south in rev A and north in rev B")
     args = parser.parse_args()
@@ -395,7 +397,7 @@ def main():
     area = placeable_area(floorplan, boxes)
     netlist = cell_area(floorplan, sizes)
     utilization = netlist / area
-    report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    report.check("utilization", args.least_utilization <= utilization <= UTILIZATION[1],
                  f"{utilization:.1%} ({netlist:.0f} um2 of scan netlist cells over {area:.0f} um2 that may hold cells)")
     print(f"INFO placed utilization {cell_area(placed, sizes) / placeable_area(placed, boxes):.1%} "
           "with the cells that placement added")

@@ -33,10 +33,14 @@ revc-scan-netlist:
 revc-scan-shift:
 	$(MAKE) --no-print-directory scan-shift $(REVC_SCAN)
 
-# Rev C has a floorplan of its own, with rev A's settings and the drive pins in the north half.
+# Rev C has a floorplan of its own, with rev A's settings and the drive pins in the north half. Its outline
+# is rev B's, so its utilization follows from its netlist, which lost the enable multiplexers of the
+# gated banks: 41.2% against rev A's 45.2%. The lower bound of 40% still fails a netlist that lost a unit.
+REVC_FLOORPLAN_ARGS := --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north --least-utilization 0.40
+
 revc-check-floorplan:
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(REVC)/floorplan/psd_engine.def \
-	  --placed $(REVC_FINAL)/psd_engine.def --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north
+	  --placed $(REVC_FINAL)/psd_engine.def $(REVC_FLOORPLAN_ARGS)
 
 # PROOFS FROM RTL TO GATES
 PROOF_RTL_revc = $(REVC_RTL_FILES)
@@ -77,7 +81,7 @@ revc-function: $(REVC_SRC)/patched
 
 revc-check-floorplan-placed: revc-placed
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(REVC)/floorplan/psd_engine.def \
-	  --placed $(REVC)/place/psd_engine.def --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north
+	  --placed $(REVC)/place/psd_engine.def $(REVC_FLOORPLAN_ARGS)
 
 revc-early-place: revc-placed
 	signoff run signoff/psd_engine_revc.toml --early $(REVC)/place/psd_engine.def --out build/signoff_early_revc

@@ -58,4 +58,5 @@ fails = "bench"
 name = "revc_test_enable_low"
 build = "make revc-scan-netlist && python3 tests/faults/revc_test_enable_low.py build/checks/revc_scan/psd_engine.v"
 command = "make revc-scan-shift"
+needs = ["build/revc/final/psd_engine.odb"]
 says = "scan_shift: FAIL"
