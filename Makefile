@@ -184,9 +184,9 @@ early-place: $(BUILD)/place/psd_engine.def
 	signoff run signoff/psd_engine.toml --early $< --out build/signoff_early_place
 
 # README PICTURE
-# A picture of rev B's final routed layout, committed as doc/layout.png. Below about 1,000 pixels across
+# A picture of rev C's final routed layout, committed as doc/layout.png. Below about 1,000 pixels across
 # the viewer leaves out the standard cells.
-LAYOUT_DEF ?= build/revb/final/psd_engine.def
+LAYOUT_DEF ?= build/revc/final/psd_engine.def
 
 .PHONY: picture
 picture: $(LAYOUT_DEF) flow/picture.tcl

@@ -7,16 +7,19 @@ revisions, each signed off at its own port budgets:
 
 * rev A, without the drive-limit clamp,
 * rev B, an ECO of the rev A database that adds the clamp, moves the drive strobe and the drive word to the
-  north half of the east edge and tightens the port budgets.
+  north half of the east edge and tightens the port budgets,
+* rev C, rev B's function at about half its power, a new implementation with gated SRAM clocks and
+  register banks, as a drop-in for rev B.
 
-Both revisions have the same outline, supplies, clock tree, scan chains and every pin but the 33 drive
-pins. These notes give what the chip team needs to place either one.
+Rev A and rev B have the same outline, supplies, clock tree, scan chains and every pin but the 33 drive
+pins. Rev C has rev B's outline, pins, supplies, budgets, clocks, modes and scan ports, and its own tree
+and chains. These notes give what the chip team needs to place any of them.
 
 Views
 -----
 
 ``make views`` writes the views of each revision from its own final database, rev A's into
-``build/psd_engine/views/`` and rev B's into ``build/revb/views/``. A view is written again whenever its
+``build/psd_engine/views/``, rev B's into ``build/revb/views/`` and rev C's into ``build/revc/views/``. A view is written again whenever its
 database or its script changes.
 
 .. list-table::
@@ -157,7 +160,8 @@ south edge, 2.76 um apart. Every bus counts from bit 0 at the first place given.
 The east pins lie within the frontage of the central channel, whose middle is at y 880.26. Rev A's drive
 pins run south from the middle. Rev B moves each of them to its mirror image about the middle, into the
 slots that rev A keeps free, so the drive port's registers at the middle reach both sets over similar
-wires. One empty slot (y 949.62) then separates ``drv_data[31]`` from ``rsp_valid``. No other pin moves.
+wires. One empty slot (y 949.62) then separates ``drv_data[31]`` from ``rsp_valid``. No other pin moves. Rev C's
+pins are rev B's, shape for shape, which its sign-off holds against rev B's final layout.
 
 Supplies
 --------
@@ -215,15 +219,14 @@ power for the cells.
    * - Rail
      - Rev A
      - Rev B
-   * - ``VDD``
+     - Rev C
+   * - worse rail
      - 7.95 mV (0.44%)
-     - 7.95 mV (0.44%)
-   * - ``VSS``
-     - 7.87 mV (0.44%)
-     - 7.87 mV (0.44%)
+     - 7.96 mV (0.44%)
+     - 4.24 mV (0.24%)
 
-These come from the sign-off runs signoff_08 (rev A, 71.5 mW of workload power) and signoff_09 (rev B,
-71.6 mW).
+These come from the sign-off runs signoff_08 (rev A, 71.5 mW of workload power), signoff_09 (rev B,
+71.6 mW) and signoff_10_revc (rev C, 36.5 mW), each on the worse of ``VDD`` and ``VSS``.
 
 Power
 ~~~~~
@@ -240,31 +243,47 @@ without cell delays, so glitch power is left out, and every SRAM figure is an es
    * - Class
      - Rev A
      - Rev B
+     - Rev C
    * - SRAM, required figure (2.5 mW for each of ten)
+     - 25.00
      - 25.00
      - 25.00
    * - SRAM, Liberty (internal power of ``clk0`` and ``clk1``, leakage, pin switching)
      - 22.97
      - 22.97
+     - 2.25
    * - Sequential cells
      - 13.54
      - 13.55
-   * - Clock network, as sign-off's report classes it
+     - 3.14
+   * - Clock network (tree buffers, clock gates and the clock mux)
      - 7.93
      - 7.94
+     - 4.32
    * - Combinational cells
      - 2.10
      - 2.10
-   * - Total
+     - 1.77
+   * - Total, sign-off's figure
      - 71.55
      - 71.56
+     - 36.48
+   * - Total without the required SRAM figure
+     - 46.55
+     - 46.56
+     - 11.48
    * - Leakage, part of the classes above
      - 0.18
      - 0.18
+     - 0.18
 
-Of the SRAMs' 22.97 mW from Liberty, 22.78 mW is clock pin internal power and 0.18 mW leakage. The cells
-leak 0.16 uW at the typical corner, so the leakage is the SRAMs'. Leakage at other corners was not
-measured.
+The SRAM view's only dynamic power is its clock-pin energy, 13.8 pJ at each edge whether or not the
+macro is selected, so the required 2.5 mW and the Liberty figure both stand for the macros. We give the
+total with and without the required figure, and both are estimates. Of the SRAMs' 22.97 mW from Liberty in
+rev A and rev B, 22.78 mW is clock pin internal power and 0.18 mW leakage. Rev C clocks each macro port
+only in the cycles in which it is selected, 99.6% of one port's cycles over the eleven used ports, and
+the run record power_01_revc gives its power by unit. The cells leak 0.16 uW at the typical corner, so
+the leakage is the SRAMs'. Leakage at other corners was not measured.
 
 Clocks
 ------
@@ -280,35 +299,42 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 registers that exchange data with the block against that arrival. The timing models give the insertion
 from the ``clk`` pin at each corner (``max_clock_tree_path`` and ``min_clock_tree_path``), the shift
 models that from the ``scan_clk`` pin, and a top timed with them picks it up. Rev B keeps the rev A tree.
-Only the leaf net that takes the clamp's two new flops was routed again.
+Only the leaf net that takes the clamp's two new flops was routed again. Rev C has a tree of its own
+through 174 clock gates (``sky130_fd_sc_hd__sdlclkp``), built to the gates' clock pins with the sinks
+behind them, and its insertion is later than rev B's.
 
 .. list-table:: Clock arrival at registers and SRAM clock pins, from the clk pin
    :header-rows: 1
 
    * - Corner
-     - Rev A insertion
-     - Rev A skew
-     - Rev B insertion
-     - Rev B skew
+     - Rev A insertion, skew
+     - Rev B insertion, skew
+     - Rev C insertion, skew
+     - Mean arrival, rev B and rev C
    * - ss_100C_1v60
-     - 2.980 to 3.176 ns
-     - 0.196 ns
-     - 2.982 to 3.177 ns
-     - 0.195 ns
+     - 2.980 to 3.176 ns, 0.196 ns
+     - 2.982 to 3.177 ns, 0.195 ns
+     - 3.116 to 3.442 ns, 0.326 ns
+     - 2.949 and 3.126 ns
    * - tt_025C_1v80
-     - 1.650 to 1.776 ns
-     - 0.126 ns
-     - 1.651 to 1.776 ns
-     - 0.125 ns
+     - 1.650 to 1.776 ns, 0.126 ns
+     - 1.651 to 1.776 ns, 0.125 ns
+     - 1.721 to 1.894 ns, 0.173 ns
+     - 1.635 and 1.727 ns
    * - ff_n40C_1v95
-     - 1.089 to 1.177 ns
-     - 0.088 ns
-     - 1.089 to 1.177 ns
-     - 0.088 ns
+     - 1.089 to 1.177 ns, 0.088 ns
+     - 1.089 to 1.177 ns, 0.088 ns
+     - 1.146 to 1.257 ns, 0.111 ns
+     - 1.087 and 1.155 ns
 
-These come from ``make clock-report`` and ``make revb-clock-report`` with the extracted SPEF of the
-sign-off runs signoff_08 and signoff_09. The mean register arrival that the port budgets count from is
-2.948 ns at the slow corner in rev A and 2.949 ns in rev B (sign-off's ``clock_latency_ns``).
+These come from ``make clock-report``, ``make revb-clock-report`` and ``make revc-clock-report`` with the
+extracted SPEF of the sign-off runs signoff_08, signoff_09 and signoff_10_revc. The mean register arrival
+that the port budgets count from is sign-off's ``clock_latency_ns`` (rev A 2.948 ns at the slow corner).
+Rev C's mean arrival is 0.177 ns later than rev B's at the slow corner, 0.092 ns at the typical and
+0.068 ns at the fast corner. Its port budgets count from its own mean, so the budgets that the top sees
+are rev B's, but the port arcs of its timing models move with the mean (table below). A top whose
+registers were balanced against rev B's arrival takes rev C's arcs from its models, or moves its own
+clock by the difference.
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew at every corner.
 
@@ -318,7 +344,7 @@ Ports and budgets
 The ports are listed in the interface note (Interface specification, Ports). Every input but
 ``rsp_ready`` goes straight into a flip-flop, and every output leaves from one. ``rsp_ready`` drives the
 load enable of the response output registers, and its budget covers that path. In rev B its input buffer
-stands at the pin.
+stands at the pin. In rev C it enables the clock gate of those registers, and the path ends at the gate.
 
 An input budget is the latest time after the mean clock arrival at which the input may reach the pin. An
 output budget is the part of the period that the outside path from the pin to its register may take.
@@ -329,8 +355,8 @@ Minimum delays are 0 ns in and out, in every mode and revision.
 
    * - Ports
      - ``func``, rev A
-     - ``func``, rev B
-     - ``shift``, both
+     - ``func``, rev B and rev C
+     - ``shift``, all
    * - ``in_valid``, ``in_data``, ``drv_strobe``, ``rsp_ready``, ``scan_in``
      - 5.3 ns in
      - 6.7 ns in
@@ -385,7 +411,11 @@ Test mode and scan
 ------------------
 
 ``test_mode`` at 1 selects ``scan_clk`` and hands the reset to the tester. ``scan_en`` at 1 shifts the
-chains and also opens every clock gate through its test enable. In functional use both must be held at 0.
+chains and also opens every clock gate through its test enable. In functional use both must be held at 0. Rev C's 174 gates
+all take ``scan_en`` on their test enable, so every chain shifts through them exactly as in rev B. In
+capture, with ``scan_en`` at 0, each gate follows its functional enable, so a flop behind a closed gate
+keeps its shifted value, as the flops behind rev A's four unit gates already do. A pattern generator must
+model the gates (the kit's ``sdlclkp`` latch, open while the clock is low).
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +428,10 @@ chains and also opens every clock gate through its test enable. In functional us
      - ``scan_in[i]``
      - ``scan_out[i]``
      - 780 or 781 in rev A (chains 1 and 5 hold 781), chain 3 holds 782 in rev B
+
+Rev C's chains are stitched anew on its own placement, 780 or 781 flops each (chains 0, 2, 4 and 6 hold
+781), so rev B's chain map and patterns do not apply to it. Its chain record is written beside its final
+database (``build/revc/final/scan_chains.txt``).
 
 The eight chains are stitched by location and their lengths lie within 5% of each other. Rev B puts the
 two flops of the clamp's run count into the chain whose flop is nearest to each, both into chain 3. Shift runs at 25 MHz on
