@@ -336,6 +336,33 @@ are rev B's, but the port arcs of its timing models move with the mean (table be
 registers were balanced against rev B's arrival takes rev C's arcs from its models, or moves its own
 clock by the difference.
 
+.. list-table:: Port arcs of the func timing models, first table entry (sharpest input, least load)
+   :header-rows: 1
+
+   * - Corner
+     - ``drv_data[0]`` clock to output, rise and fall, rev B
+     - the same, rev C
+     - ``drv_strobe`` setup, rise, rev B
+     - the same, rev C
+   * - ss_100C_1v60
+     - 3.924 and 3.944 ns
+     - 3.975 and 4.021 ns
+     - 2.026 ns
+     - 2.188 ns
+   * - tt_025C_1v80
+     - 2.123 and 2.122 ns
+     - 2.159 and 2.173 ns
+     - 1.139 ns
+     - 1.210 ns
+   * - ff_n40C_1v95
+     - 1.389 and 1.394 ns
+     - 1.425 and 1.440 ns
+     - 0.813 ns
+     - 0.820 ns
+
+The arcs come from the views of ``make views`` (``build/revb/views/lib`` and ``build/revc/views/lib``),
+whose check holds each of them to sign-off's slack of its own revision.
+
 The limits are 3.5 ns of insertion and 0.6 ns of skew at every corner.
 
 Ports and budgets

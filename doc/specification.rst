@@ -654,12 +654,41 @@ port's accesses, the input and capture gates' pulses against the port's enable a
 gate's pulses against its enable. It prints each gate's enable rate and fails on a pulse without an
 access or load.
 
-Expected effect
-~~~~~~~~~~~~~~~
+Result
+~~~~~~
 
-The workload selects the eleven used macro ports in 99.6% of one port's cycles in all, so their clock
-pins fall from 22.97 mW to about 2.1 mW. The wrappers' flops fall from 2.60 mW to well under 1 mW, and the
-bank gates take most of the rest of the sequential power, so sequential falls from 13.55 mW to about
-8 mW. The 33 wrapper gates and the bank gates add their own internal power to the clock network, which
-loses the leaf buffers behind closed gates in most cycles. We expect about 46 mW on sign-off's figure,
-about 21 mW without the fixed part. Each gate adds one cell, about 1% more cells in all.
+We expected the SRAM clock pins to fall from 22.97 mW to about 2.1 mW and sequential power to about 8 mW,
+for about 46 mW on sign-off's figure. The sign-off run signoff_10_revc measured 36.48 mW, 11.48 mW
+without the fixed part (run record power_01_revc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rev B, mW
+     - Rev C, mW
+   * - SRAM, fixed figure
+     - 25.00
+     - 25.00
+   * - SRAM clock pins, Liberty
+     - 22.97
+     - 2.25
+   * - sequential cells
+     - 13.55
+     - 3.14
+   * - clock network
+     - 7.96
+     - 4.32
+   * - combinational cells
+     - 2.08
+     - 1.77
+   * - total, and without the fixed figure
+     - 71.56 and 46.56
+     - 36.48 and 11.48
+
+Sequential power fell further than planned because the bank gates hold most registers of the bin
+sequencer and the two links, and the clock network fell although it gained the gates, because the leaves
+behind closed gates no longer switch. The gated banks and input registers need no hold multiplexers, so rev C
+has 27,540 cells after synthesis against rev B's 32,517, its 174 gates included. Its utilization on
+rev B's outline is 41.2%. The tree's insertion is 3.116 to 3.442 ns at the slow corner, and the leaf with
+the latest sink can take 44 fF more before 3.5 ns (``make clock-margin CLOCK_MARGIN_LEVEL=revc``).

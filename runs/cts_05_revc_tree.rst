@@ -53,8 +53,8 @@ Fixes
 * A gate whose sinks arrive more than 0.1 ns after the middle sink by the router's estimate is joined one
   level nearer the root.
 * The ECO stage on the routed database (``flow/revc/eco.tcl``) takes out the padding buffers on the clock
-  paths of the sinks within 0.08 ns of the latest and sizes up the gates there. On this layout it took
-  out two buffers and sized the request gate to ``sdlclkp_2``.
+  paths of the sinks within 0.08 ns of the latest and sizes up the gates there. On the layout of the row
+  before last it took out two buffers and sized the request gate to ``sdlclkp_2``.
 
 Tried and dropped: a tree cell list without the small cells (4.007 ns at the tree stage, against 3.913),
 a tree that ignores the delay behind gates (gated
@@ -110,6 +110,15 @@ Slow corner, every register and SRAM clock pin (``make revc-clock-report``):
      - 2.957
      - 3.462
      - 0.505
+   * - the final netlist (rsqrt threads in blocks of their own), with the ECO
+     - SPEF
+     - 3.116
+     - 3.442
+     - 0.326
 
-The last row is the layout that sign-off judged (signoff_10_revc). Not checked here: the tree at the
+The last row is the layout that sign-off judged (signoff_10_revc). Its netlist differs from the row above
+only in how the reciprocal square root's two threads hold their registers, and the whole flow ran again:
+the ECO then took out seven padding buffers and sized up 39 gates, and the router's own extraction gave
+3.306 ns before it and 3.309 ns after, while sign-off's gives 3.442 ns. The ECO's measure and sign-off's
+differ by some 0.1 ns, so the ECO acts on the router's ranking of the sinks, and sign-off's figure decides. Not checked here: the tree at the
 fast corner before routing, which the sign-off run covers.

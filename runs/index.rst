@@ -260,6 +260,30 @@ netlist of 23:10.
      - not read
      - 0
      - 385,097 / 385,607
+   * - cts_05_revc_tree
+     - rev C clock tree through 174 gates, routed and extracted, ECO on the routed database, the layout before signoff_10_revc
+     - 0.934 :sup:`d`
+     - 0
+     - 0.118 :sup:`d`
+     - not read
+     - 0
+     - not measured
+   * - power_01_revc
+     - rev C against rev B, workload power by class and unit
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - signoff_10_revc
+     - rev C, new implementation on rev B's floorplan and pins, all checks pass but faults (fixed in release_1_1), figures recorded
+     - 0.801
+     - 0
+     - 0.096
+     - not read
+     - 0
+     - 356,232
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
