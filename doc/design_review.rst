@@ -246,8 +246,11 @@ Rev C plan
 ----------
 
 The rev C plan had two reviews. The first, of the plan before the specification carried it, found RC-1 to
-RC-5. The second was a fresh reviewer with only the requirements and the specification's rev C section,
-who recomputed its figures against the kit's SRAM and cell views (RV-1 to RV-9).
+RC-5. The second was a fresh reviewer who had only the requirements and the specification with its rev C
+section, and who recomputed its figures against the kit's SRAM and cell views (RV-1 to RV-9). That
+reviewer found sound the gate edges against the SRAM's read timing, including back-to-back and mixed
+accesses on both ports of the transform RAM, the enable timing of the macro and capture gates, the
+behaviour of the gates in shift and capture, and the power arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +327,11 @@ who recomputed its figures against the kit's SRAM and cell views (RV-1 to RV-9).
      - Only the wrapper is proved against rev B's. The bank rewrites in every other unit rest on the
        bench, since sign-off's proofs compare rev C's netlists with rev C's RTL.
      - medium
-     - Every changed unit but the wrapper is proved against rev B's unit register by register, with the
-       gates as enables.
-     - ``make revc-unit-proof``
+     - Every changed unit but the wrapper is proved against rev B's unit from a reset, with the gates as
+       enables. Seven of nine are proved. For the transform engine and the drive synthesizer the checker
+       finds no proof within its limit, and both stand in ``signoff/pending``.
+     - ``make revc-unit-proof`` (in CI); a bin sequencer whose bank ``t11_re`` loads on the wrong stage
+       fails it
    * - RV-5
      - The response output flops load on an enable driven by ``rsp_ready``. Behind a gate the enable
        ends at the gate's clock pin, which comes earlier than the flops, on a path that rev B's ECO had to
