@@ -37,8 +37,7 @@ $(STAMPS)/congestion.sha256: $(CONGESTION_INPUTS) FORCE
 $(STAMPS)/picture.sha256: $(PICTURE_INPUTS) FORCE
 $(STAMPS)/%.sha256:
 	mkdir -p $(@D)
-	sha256sum $(filter-out FORCE,$^) > $@.$$$$
-	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -51,8 +51,7 @@ $(REVC_STAMPS)/eco.sha256: $(REVC_ECO_INPUTS) FORCE
 $(REVC_STAMPS)/final.sha256: $(REVC_FINAL_INPUTS) FORCE
 $(REVC_STAMPS)/%.sha256:
 	mkdir -p $(@D)
-	sha256sum $(filter-out FORCE,$^) > $@.$$$$
-	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(REVC_RESULTS)/1_2_yosys.v: $(REVC_SYNTH)
 	mkdir -p $(@D)
