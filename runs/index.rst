@@ -277,13 +277,21 @@ netlist of 23:10.
      - not run
      - not measured
    * - signoff_10_revc
-     - rev C, new implementation on rev B's floorplan and pins, all checks pass but faults (fixed in release_1_1), figures recorded
+     - rev C, new implementation on rev B's floorplan and pins, all checks pass but faults (fixed before release_1_1), figures recorded
      - 0.801
      - 0
      - 0.096
      - not read
      - 0
      - 356,232
+   * - release_1_1
+     - make signoff --release and make views from a clean checkout at 79da014, three levels PASS with every own check
+     - 1.420 / 0.489 / 0.801
+     - 0
+     - 0.134 / 0.134 / 0.096
+     - not read
+     - 0
+     - 385,097 / 385,607 / 356,232
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
