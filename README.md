@@ -34,7 +34,9 @@ proofs of its synthesized and final netlists against its RTL, the sequential pro
 against rev B's, the gate activity check, the clock report, the clock load margin, the reset check from
 an unknown state, the scan shift, the floorplan check and the four-state bench runs.
 
-Open, and listed in `signoff/pending` with their causes:
+Open: `signoff/pending` holds five rows, `revc_four_state-overrun`, `revc_four_state-reset_mid`,
+`revc_four_state-reset_min`, `revc_unit_proof-fft_engine` and `revc_unit_proof-drive_synth`, each with its
+cause:
 
 - In four-state simulation, `test=overrun`, `test=reset_mid` and `test=reset_min` end with unknown drive
   words on all three revisions. The locked bench starts their last loop on tables that it never loads,
