@@ -45,6 +45,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_4"]
 
+# The revision code's tie cells and their nets stay as instantiated, so that a metal change sets a bit
+# by moving one wire. Synthesis adds its own tie cells later, so only the code's cells match here.
+set code_cells [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
+if {[llength $code_cells] > 0} {
+  set_dont_touch $code_cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $code_cells -filter "direction == output"]]
+}
+
 synthesize -stages $out_dir/stages
 
 # REPORTS
