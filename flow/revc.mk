@@ -5,7 +5,8 @@
 REVC := build/revc
 REVC_SRC := $(REVC)/src
 REVC_PATCHES := $(sort $(wildcard eco/revc/*.patch))
-REVC_RTL_FILES := $(addprefix $(REVC_SRC)/,$(RTL_FILES))
+# Rev C's file list is rev A's with the revision code's wrapper ahead of the top.
+REVC_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/revc/design.json"))["files"]))')
 REVC_SYNTH := $(REVC)/synth/psd_engine.v
 REVC_FINAL := $(REVC)/final
 REVC_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/revc/config.mk
@@ -34,10 +35,11 @@ revc-synth: $(REVC_SRC)/patched
 # runs again when the content of its inputs changes.
 REVC_FLOORPLAN_INPUTS := $(REVC_RESULTS)/1_2_yosys.v $(REVC_RESULTS)/1_2_yosys.sdc $(SRAM_LIB) $(SRAM_LEF) \
   flow/config.mk flow/revc/config.mk flow/macros.mk flow/floorplan.tcl flow/pins.tcl flow/revc/pins.tcl \
-  flow/pdn.tcl flow/pdn_feeds.tcl flow/scan_replace.tcl
-REVC_PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl
+  flow/pdn.tcl flow/pdn_feeds.tcl flow/scan_replace.tcl flow/revc/revision_code.tcl flow/revc/scan_replace.tcl
+REVC_PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl \
+  flow/revc/spares.tcl
 REVC_CTS_INPUTS := flow/tie_padding.tcl flow/revc/cts.tcl
-REVC_GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl
+REVC_GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl flow/revc/antennas.tcl
 REVC_ROUTE_INPUTS := flow/config.mk flow/revc/config.mk
 REVC_ECO_INPUTS := flow/revc/eco.tcl flow/tie_padding.tcl flow/global_route.tcl
 REVC_FINAL_INPUTS := flow/config.mk flow/revc/config.mk flow/gds_pins.py

@@ -18,6 +18,7 @@
     "build/revc/src/rtl/response_link.sv",
     "build/revc/src/rtl/loop_sequencer.sv",
     "build/revc/src/rtl/table_access.sv",
+    "build/revc/src/rtl/revision_code.sv",
     "build/revc/src/rtl/psd_engine.sv"
   ],
   "inc": [],

@@ -98,12 +98,14 @@ utl::info FLW 853 [format "Clock mux moved to (%.2f, %.2f) um, the mean of %d cl
 # Without a distance the builder drives the whole trunk from one cell at the
 # pin, and the mux then switches on a slow edge.
 # The skew bound is the sign-off limit of 0.6 ns less a margin for routing, since
-# the gated branches cannot all be balanced as closely as rev A's tree.
+# the gated branches cannot all be balanced as closely as rev A's tree. Cells stand
+# up to 800 um apart: at 400 um the builder put 12 to 15 levels between the mux and
+# the sinks, and the spare base's tree came 0.4 ns later than release 1.1's.
 set tree_cells {}
 foreach cell {buf_6 buf_8 buf_12 buf_16 inv_4 inv_8 inv_12 inv_16 clkinv_4 clkinv_8 clkbuf_8} {
   lappend tree_cells sky130_fd_sc_hd__$cell
 }
-clock_tree_synthesis -max_skew 0.5 -max_sink_slew 0.2 -buf_list $tree_cells -distance_between_buffers 400
+clock_tree_synthesis -max_skew 0.5 -max_sink_slew 0.2 -buf_list $tree_cells -distance_between_buffers 800
 
 # TRUNK AND UPPER LEVELS
 # Every sink waits for the trunk and the tree's first levels, and the builder sized them for skew, not for
@@ -226,8 +228,11 @@ set limit [expr {$middle + 0.1}]
 utl::info FLW 863 [format "Clock arrivals %.3f to %.3f ns, middle %.3f ns, gates pulled up above %.3f ns." \
   [lindex $arrivals 0] [lindex $arrivals end] $middle $limit]
 
+# A round that leaves the latest sink later than before is taken back, because the joined gates load the
+# upper levels that every other sink shares.
+set latest [lindex $arrivals end]
 for {set round 1} {$round <= 2} {incr round} {
-  set moved 0
+  set joins {}
   foreach inst [$block getInsts] {
     if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
       continue
@@ -250,13 +255,32 @@ for {set round 1} {$round <= 2} {incr round} {
       }
       set upper [clock_input_net $grandparent]
     }
+    lappend joins [list $clock_pin [$clock_pin getNet]]
     $clock_pin disconnect
     $clock_pin connect $upper
-    incr moved
   }
   estimate_parasitics -placement
-  utl::info FLW 864 "Round $round: $moved gates joined nearer the root."
-  if { $moved == 0 } {
+  set joined_latest -1.0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $joined_latest } {
+      set joined_latest $arrival
+    }
+  }
+  if { [llength $joins] > 0 && $joined_latest > $latest } {
+    foreach join $joins {
+      lassign $join clock_pin net
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+    utl::info FLW 866 [format "Round %d: %d gates joined nearer the root made the latest sink %.3f ns, so they were taken back." \
+      $round [llength $joins] $joined_latest]
+    break
+  }
+  utl::info FLW 864 "Round $round: [llength $joins] gates joined nearer the root."
+  set latest $joined_latest
+  if { [llength $joins] == 0 } {
     break
   }
 }
@@ -316,6 +340,112 @@ foreach pin_name {A0 A1} {
   }
   utl::info FLW 852 "Trunk from [$net getName] to [$mux getName]/$pin_name: [join $trunk {, }]."
 }
+
+# SPARE FLOPS
+# Each spare flop joins the nearest leaf net of the free clock that clocks registers alone and whose latest
+# sink arrives at least 0.1 ns before the tree's latest, a second flop on a leaf only where that saves more
+# than 200 um of wire. The tree is built without them, so their load never shapes it or lands on the latest
+# leaves, and a metal change can use a flop without rebalancing.
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set tree_latest -1.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $tree_latest } {
+    set tree_latest $arrival
+  }
+}
+
+proc free_clock { net mux } {
+  while { [set driver [$net getFirstOutput]] ne "NULL" } {
+    set inst [$driver getInst]
+    if { $inst eq $mux } {
+      return 1
+    }
+    if { ![string match clkbuf_* [$inst getName]] } {
+      return 0
+    }
+    set net [clock_input_net $inst]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isClocked] || [$master isBlock] || [string match sky130_fd_sc_hd__sdlclkp_* [$master getName]] } {
+      set registers_only 0
+      break
+    }
+    lappend sinks [[$iterm getInst] getLocation]
+  }
+  if { !$registers_only } {
+    continue
+  }
+  set latest -1.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  if { [llength $sinks] == 0 || $latest > $tree_latest - 0.1 || ![free_clock $net $mux] } {
+    continue
+  }
+  lappend leaves [list $net $sinks $latest]
+}
+
+set joined 0
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match spare_*_flop [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net sinks latest
+    set flops [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
+    if { $flops >= 2 } {
+      continue
+    }
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+      set cost [expr {$distance + $flops * 200 * $dbu}]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost $net $distance]
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 867 "Spare flop [$inst getName] finds no free leaf net."
+  }
+  lassign $best cost net distance
+  [$inst findITerm CLK] connect $net
+  dict incr taken [$net getName]
+  incr joined
+  utl::info FLW 868 [format "Spare flop %s joins leaf %s, %.1f um from its nearest sink." \
+    [$inst getName] [$net getName] [expr {$distance / double($dbu)}]]
+}
+unset_case_analysis [get_ports test_mode]
+utl::info FLW 869 [format "%d spare flops joined %d free leaf nets, latest sink %.3f ns, %d leaves eligible." \
+  $joined [dict size $taken] $tree_latest [llength $leaves]]
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again
