@@ -290,8 +290,10 @@ signoff-revb: revb-final
 # CLOCK LOAD MARGIN
 # The load that one leaf net can take before its latest sink reaches the 3.5 ns insertion limit, at the
 # slow corner with the sign-off run's SPEF: for the leaf net with the latest sink, and for the leaf net
-# that clocks the ECO's new flops.
+# that clocks the ECO's new flops. CLOCK_MARGIN_ALL_LEAVES=1 adds every leaf net, by the load it can take
+# beyond its extracted wire, with the spare flops on it.
 CLOCK_MARGIN_LEVEL ?= reva
+CLOCK_MARGIN_ALL_LEAVES ?= 0
 CLOCK_MARGIN_DEF_reva := $(BUILD)/final/psd_engine.def
 CLOCK_MARGIN_DEF_revb := $(REVB)/final/psd_engine.def
 CLOCK_MARGIN_SDC_reva := constraints/func.sdc
@@ -307,6 +309,7 @@ clock-margin: $(CLOCK_MARGIN_DEF_$(CLOCK_MARGIN_LEVEL)) scripts/clock_load_margi
 	rm -f $(CLOCK_MARGIN_OUT)
 	CLOCK_DEF=$< CLOCK_SDC=$(CLOCK_MARGIN_SDC_$(CLOCK_MARGIN_LEVEL)) CLOCK_OUT=$(CLOCK_MARGIN_OUT) \
 	  CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(CORNER_slow).spef CLOCK_CORNER=slow CLOCK_LIMIT=3.5 \
+	  CLOCK_ALL_LEAVES=$(CLOCK_MARGIN_ALL_LEAVES) \
 	  CLOCK_LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_slow).lib $(SRAM_LIB)" \
 	  CLOCK_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" CLOCK_REGISTERS=u_drive_port.request_d2 \
 	  openroad -threads 4 -exit scripts/clock_load_margin.tcl > $(CLOCK_MARGIN_OUT).log 2>&1 \

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import bisect
+import math
 import re
 import sys
 
@@ -32,7 +34,25 @@ DRIVE_PINS = re.compile(r"drv_strobe$|drv_data\[\d+\]$")
 RESPONSE_PINS = re.compile(r"rsp_valid$|rsp_ready$|rsp_data\[\d+\]$")
 SOUTH_PINS = re.compile(r"clk$|scan_clk$|rst_n$|test_mode$|scan_en$|scan_in\[\d\]$|scan_out\[\d\]$")
 
+# SPARE ISLANDS
+# A 19 x 3 grid over the central channel, and logic islands at half its pitch in the east four columns.
+# An island starts as two rows of cells around its grid point, the wider about 31 um long, and detailed
+# placement moves them up to about 10 um more, so every spare must lie within 25 um of its point. The
+# pitch is fitted over all islands, which averages out legalization, so 1 um still fails a grid of 18 or
+# 20 columns.
+SPARE_GRID = (19, 3)
+SPARE_EAST_COLUMNS = 4
+SPARE_PITCH = (120.4, 122.1)
+SPARE_PITCH_SLACK = 1.0
+SPARE_REACH = 25.0
+SPARE_KINDS = {"tie": "conb_1", "nand2": "nand2_2", "nor2": "nor2_2", "and2": "and2_2", "or2": "or2_2",
+               "inv": "inv_2", "aoi21": "a21oi_2", "oai21": "o21ai_2", "mux2": "mux2_2", "xor2": "xor2_2",
+               "buf": "buf_4", "flop": "sdfrtp_1"}
+SPARE = re.compile(r"spare_c(\d\d)r(\d)_([a-z0-9]+)$")
+SPARE_FLOP = re.compile(r"spare_\S*_flop$")
+
 TAP = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)")
+DIODE = re.compile(r"sky130_fd_sc_hd__diode")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
 PASS_CELL = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)")
 
@@ -340,14 +360,21 @@ def trace_chains(design, outputs):
     return chains, errors
 
 
-def check_chains(report, design, outputs):
+def check_chains(report, design, outputs, spares=False):
     chains, errors = trace_chains(design, outputs)
     report.check("chain tracing", not errors, "; ".join(errors[:4]) if errors else f"{CHAIN_COUNT} chains traced")
     lengths = [len(chain) for chain in chains.values()]
-    flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0])}
+    spare_flops = {n for n in design["components"] if SPARE_FLOP.match(n)} if spares else set()
+    flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0])} - spare_flops
     on_chains = [f for chain in chains.values() for f in chain]
-    report.check("chain cover", len(on_chains) == len(set(on_chains)) and set(on_chains) == flops,
-                 f"{len(set(on_chains))} of {len(flops)} scan flops on a chain, {len(on_chains) - len(set(on_chains))} twice")
+    report.check("chain cover", len(on_chains) == len(set(on_chains)) and set(on_chains) - spare_flops == flops,
+                 f"{len(set(on_chains) - spare_flops)} of {len(flops)} scan flops on a chain, "
+                 f"{len(on_chains) - len(set(on_chains))} twice")
+    if spares:
+        # A spare flop waits for a metal change, with D, SCD and SCE tied low, so it must stay off the chains.
+        stray = sorted(set(on_chains) & spare_flops)
+        report.check("spare flops", not stray, f"{len(spare_flops) - len(stray)} of {len(spare_flops)} outside the "
+                     f"chains" + (f", on a chain {stray[:3]}" if stray else ""))
     if min(lengths) > 0:
         spread = max(lengths) / min(lengths) - 1
         report.check("chain balance", spread <= CHAIN_SPREAD, f"lengths {lengths}, spread {spread:.1%}")
@@ -355,6 +382,156 @@ def check_chains(report, design, outputs):
         report.check("chain balance", False, f"lengths {lengths}")
     ends = [chain[-1] for chain in chains.values() if chain and "sync1" in chain[-1]]
     report.check("chain ends", not ends, f"chains ending on a synchronizer first stage {ends}")
+
+
+def centre(design, sizes, name):
+    master, x, y, _ = design["components"][name]
+    width, height = sizes[master]
+    return x + width / 2, y + height / 2
+
+
+def island_name(key):
+    return f"c{key[0]:02d}r{key[1]}"
+
+
+def farthest(cells, spares):
+    """The cell farthest from its nearest spare, as (distance, name)."""
+    spares = sorted(spares)
+    xs = [x for x, _ in spares]
+    worst = (0.0, None)
+    for name, (x, y) in cells:
+        best = math.inf
+        high = bisect.bisect_left(xs, x)
+        low = high - 1
+        while low >= 0 or high < len(xs):
+            west = x - xs[low] if low >= 0 else math.inf
+            east = xs[high] - x if high < len(xs) else math.inf
+            if min(west, east) >= best:
+                break
+            if west <= east:
+                best = min(best, math.hypot(west, y - spares[low][1]))
+                low -= 1
+            else:
+                best = min(best, math.hypot(east, y - spares[high][1]))
+                high += 1
+        if best > worst[0]:
+            worst = (best, name)
+    return worst
+
+
+def check_spares(report, design, sizes, boxes, core):
+    # GRID
+    # The grid spans the core's width and the channel between the macro rows, as the spare script finds them.
+    middle = (core[1] + core[3]) / 2
+    bottom = max(box[3] for box in boxes.values() if box[3] < middle)
+    top = min(box[1] for box in boxes.values() if box[1] >= middle)
+    columns, rows = SPARE_GRID
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (top - bottom) / rows
+    east_column = 2 * (columns - SPARE_EAST_COLUMNS) - 1
+    planned = {}
+    for column in range(2 * columns - 1):
+        for row in range(2 * rows - 1):
+            coarse = column % 2 == 0 and row % 2 == 0
+            if coarse or column >= east_column:
+                point = (core[0] + (0.5 + column / 2) * pitch_x, bottom + (0.5 + row / 2) * pitch_y)
+                planned[(column, row)] = (point, coarse)
+
+    # NAMES AND KINDS
+    islands, unnamed = {}, []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            unnamed.append(name)
+            continue
+        key = (int(match.group(1)), int(match.group(2)))
+        islands.setdefault(key, {})[match.group(3)] = name
+    cells = sum(len(kinds) for kinds in islands.values())
+    missing = sorted(set(planned) - set(islands))
+    extra = sorted(set(islands) - set(planned))
+    coarse_count = sum(1 for _, coarse in planned.values() if coarse)
+    report.check("spare islands", not missing and not extra and not unnamed,
+                 f"{len(islands)} islands with {cells} spare cells, planned {coarse_count} coarse and "
+                 f"{len(planned) - coarse_count} dense east of column {east_column}"
+                 + (f", missing {[island_name(key) for key in missing[:5]]}" if missing else "")
+                 + (f", off the grid {[island_name(key) for key in extra[:5]]}" if extra else "")
+                 + (f", names without an island {unnamed[:3]}" if unnamed else ""))
+
+    wrong = []
+    for key, kinds in sorted(islands.items()):
+        if key not in planned:
+            continue
+        expected = set(SPARE_KINDS) if planned[key][1] else set(SPARE_KINDS) - {"flop"}
+        if expected - set(kinds):
+            wrong.append(f"{island_name(key)} lacks {' '.join(sorted(expected - set(kinds)))}")
+        if set(kinds) - expected:
+            wrong.append(f"{island_name(key)} has {' '.join(sorted(set(kinds) - expected))} too")
+        for kind, name in kinds.items():
+            master = design["components"][name][0]
+            if kind in SPARE_KINDS and master != "sky130_fd_sc_hd__" + SPARE_KINDS[kind]:
+                wrong.append(f"{name} is {master}")
+    report.check("spare kinds", not wrong, "; ".join(wrong[:3]) if wrong else
+                 f"coarse islands hold {len(SPARE_KINDS)} kinds, dense ones all but the flop")
+
+    # PLACEMENT AND PITCH
+    unplaced, worst, centroids = [], (0.0, None), []
+    for key, kinds in islands.items():
+        if key not in planned:
+            continue
+        (x, y), _ = planned[key]
+        points = []
+        for name in kinds.values():
+            if design["components"][name][1] is None:
+                unplaced.append(name)
+                continue
+            point = centre(design, sizes, name)
+            points.append(point)
+            worst = max(worst, (math.hypot(point[0] - x, point[1] - y), name))
+        if points:
+            centroids.append((key, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    report.check("spare placement", not unplaced and worst[0] <= SPARE_REACH,
+                 f"farthest {worst[1]} at {worst[0]:.1f} um from its grid point, limit {SPARE_REACH} um"
+                 + (f", unplaced {unplaced[:3]}" if unplaced else ""))
+
+    def slope(pairs):
+        mean_index = sum(i for i, _ in pairs) / len(pairs)
+        mean_place = sum(p for _, p in pairs) / len(pairs)
+        spread = sum((i - mean_index) ** 2 for i, _ in pairs)
+        return sum((i - mean_index) * (p - mean_place) for i, p in pairs) / spread if spread else math.nan
+
+    measured = (slope([(column / 2, x) for (column, _), x, _ in centroids]),
+                slope([(row / 2, y) for (_, row), _, y in centroids])) if centroids else (math.nan, math.nan)
+    report.check("spare pitch", all(abs(m - p) <= SPARE_PITCH_SLACK for m, p in zip(measured, SPARE_PITCH)),
+                 f"{measured[0]:.2f} x {measured[1]:.2f} um between islands, planned {SPARE_PITCH[0]} x "
+                 f"{SPARE_PITCH[1]} um within {SPARE_PITCH_SLACK} um, grid from the channel {pitch_x:.2f} x "
+                 f"{pitch_y:.2f} um")
+
+    # DISTANCE TO THE NEAREST SPARE
+    # Every point of the channel lies within half a grid cell's diagonal of a coarse island's point, and
+    # every spare within its reach of its own point, so their sum bounds the distance to each coarse kind.
+    bound = math.hypot(*SPARE_PITCH) / 2 + SPARE_REACH
+    inside, outside = [], []
+    for name, (master, x, y, _) in design["components"].items():
+        if (x is None or not master.startswith("sky130_fd_sc_hd__") or TAP.match(master) or DIODE.match(master)
+                or name.startswith("spare_")):
+            continue
+        point = centre(design, sizes, name)
+        (inside if bottom <= point[1] <= top else outside).append((name, point))
+    print(f"INFO spare distance over {len(inside)} logic cells in the channel, y {bottom:.2f} to {top:.2f} um, "
+          f"and {len(outside)} outside it")
+    for kind in SPARE_KINDS:
+        spares = [centre(design, sizes, kinds[kind]) for kinds in islands.values()
+                  if kind in kinds and design["components"][kinds[kind]][1] is not None]
+        if not spares:
+            report.check(f"spare distance {kind}", False, "no spare of this kind is placed")
+            continue
+        distance, name = farthest(inside, spares)
+        far_out = farthest(outside, spares)
+        report.check(f"spare distance {kind}", distance <= bound,
+                     f"{distance:.1f} um from {name} in the channel, bound {bound:.1f} um; "
+                     f"{far_out[0]:.1f} um from {far_out[1]} outside it")
 
 
 def main():
@@ -367,6 +544,8 @@ def main():
                         help="lower bound, for a netlist on an outline frozen by an earlier revision")
     parser.add_argument("--drive-half", choices=("south", "north"), default="south",
                         help="half of the east frontage that holds the drive pins, south in rev A and north in rev B")
+    parser.add_argument("--spares", action="store_true",
+                        help="check the spare islands, and keep the spare flops off the chains (rev C)")
     args = parser.parse_args()
     report = Report()
 
@@ -404,7 +583,9 @@ def main():
 
     check_keepouts(report, placed, sizes, boxes)
     check_pins(report, placed, boxes, args.drive_half)
-    check_chains(report, placed, outputs)
+    check_chains(report, placed, outputs, args.spares)
+    if args.spares:
+        check_spares(report, placed, sizes, boxes, core)
 
     print(f"{'FAIL' if report.failures else 'PASS'} floorplan: {report.failures} checks failed")
     return 1 if report.failures else 0

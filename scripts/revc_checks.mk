@@ -36,7 +36,8 @@ revc-scan-shift:
 # Rev C has a floorplan of its own, with rev A's settings and the drive pins in the north half. Its outline
 # is rev B's, so its utilization follows from its netlist, which lost the enable multiplexers of the
 # gated banks: 41.2% against rev A's 45.2%. The lower bound of 40% still fails a netlist that lost a unit.
-REVC_FLOORPLAN_ARGS := --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north --least-utilization 0.40
+# Rev C alone has the spare islands, whose flops stay off the scan chains.
+REVC_FLOORPLAN_ARGS := --lef $(PLATFORM_LEFS) $(SRAM_LEF) --drive-half north --least-utilization 0.40 --spares
 
 revc-check-floorplan:
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(REVC)/floorplan/psd_engine.def \
@@ -58,7 +59,8 @@ signoff-revc: revc-final
 	signoff run signoff/psd_engine_revc.toml --out $(REVC_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory rtl-proof-revc || status=1; \
 	$(MAKE) --no-print-directory revc-clock-report CLOCK_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics || status=1; \
-	$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_LEVEL=revc CLOCK_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics || status=1; \
+	$(MAKE) --no-print-directory clock-margin CLOCK_MARGIN_LEVEL=revc CLOCK_MARGIN_ALL_LEAVES=1 \
+	  CLOCK_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory revc-reset-x || status=1; \
 	$(MAKE) --no-print-directory revc-scan-shift || status=1; \
 	$(MAKE) --no-print-directory revc-check-floorplan || status=1; \
