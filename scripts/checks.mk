@@ -21,6 +21,7 @@ PLACED_ODB ?= build/psd_engine/place/psd_engine.odb
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/psd_engine.v
 SCAN_RECORD ?= build/psd_engine/orfs/results/sky130hd/psd_engine/base/scan_chains.txt
+SCAN_CHAIN_ARGS ?=
 
 $(SCAN_DIR)/psd_engine.v: $(PLACED_ODB) scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -31,7 +32,7 @@ $(SCAN_DIR)/chains.args: $(SCAN_NETLIST) $(SCAN_RECORD) scripts/scan_chains.py
 	mkdir -p $(@D)
 	rm -f $@
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_RECORD),--report $(SCAN_RECORD)) \
-	  --plusargs $@.new
+	  $(SCAN_CHAIN_ARGS) --plusargs $@.new
 	mv $@.new $@
 
 .PHONY: scan-shift

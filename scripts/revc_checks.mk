@@ -23,7 +23,7 @@ revc-reset-x: $(REVC_SRC)/patched
 	tools/reset_x.sh $(CHECKS_DIR)/revc_reset_x "$(RESET_X_SEEDS)" $(CELL_MODELS) $(SRAM_MODEL) $(REVC_RTL_FILES) \
 	  $(REVC_SOURCES)/tb/reset_x_tb.sv
 
-REVC_SCAN := PLACED_ODB=$(REVC_FINAL)/psd_engine.odb SCAN_RECORD=$(REVC_FINAL)/scan_chains.txt \
+REVC_SCAN := PLACED_ODB=$(REVC_FINAL)/psd_engine.odb SCAN_RECORD=$(REVC_FINAL)/scan_chains.txt SCAN_CHAIN_ARGS=--spares \
   SCAN_DIR=$(CHECKS_DIR)/revc_scan
 
 .PHONY: revc-scan-netlist

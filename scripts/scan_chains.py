@@ -8,6 +8,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0",
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e)?df\w*_\d+$")
+SPARE_FLOP = re.compile(r"spare_c\d\dr\d_flop$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -114,7 +115,7 @@ def read_netlist(path, top):
     return ports, instances, assigns
 
 
-def trace_chains(ports, instances, assigns, count):
+def trace_chains(ports, instances, assigns, count, spares=False):
     driver = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
@@ -171,6 +172,13 @@ def trace_chains(ports, instances, assigns, count):
     if len(placed) != len(set(placed)):
         raise NetlistError("a scan flop sits in two chains")
     left = sorted(scan_flops - set(placed))
+    if spares:
+        # A spare flop serves only a later metal change, with D, SCD and SCE tied low, so it stands
+        # outside the chains and must never be on one.
+        chained = [flop for flop in placed if SPARE_FLOP.match(flop)]
+        if chained:
+            raise NetlistError(f"spare flop {chained[0]} sits in a chain")
+        left = [flop for flop in left if not SPARE_FLOP.match(flop)]
     if left:
         raise NetlistError(f"{len(left)} scan flops in no chain, first {left[0]}")
     return chains
@@ -203,10 +211,12 @@ def main():
     parser.add_argument("--report", help="stitching record to compare with")
     parser.add_argument("--plusargs", help="write the chain count and lengths as plusargs to this file")
     parser.add_argument("--flops", action="store_true", help="list the flops of each chain")
+    parser.add_argument("--spares", action="store_true", help="leave the spare flops of rev C's islands out")
     arguments = parser.parse_args()
 
     try:
-        chains = trace_chains(*read_netlist(arguments.netlist, arguments.top), arguments.chains)
+        chains = trace_chains(*read_netlist(arguments.netlist, arguments.top), arguments.chains,
+                              spares=arguments.spares)
         if arguments.report:
             recorded = read_report(arguments.report)
             if sorted(recorded) != list(range(arguments.chains)):

@@ -6,6 +6,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPARE FLOPS
+# The spare flops join the free clock below the mux here and not at placement, so that no placement or
+# repair step before the tree sees them on the clock. The builder then balances them with the other
+# sinks, and a metal change can use one without touching the tree.
+set spare_clock [[[$block findInst u_clock_mux.u_mux] findITerm X] getNet]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if { [string match spare_*_flop [$inst getName]] } {
+    [$inst findITerm CLK] connect $spare_clock
+    incr spare_flops
+  }
+}
+utl::info FLW 867 "$spare_flops spare flops joined the free clock."
+
 # CLOCK GATES
 # Each gate stands at the mean place of the clock pins that it drives, so that its subtree is short and
 # the gate takes the place of the buffer that the builder would otherwise put there. It is sized for the
@@ -340,112 +354,6 @@ foreach pin_name {A0 A1} {
   }
   utl::info FLW 852 "Trunk from [$net getName] to [$mux getName]/$pin_name: [join $trunk {, }]."
 }
-
-# SPARE FLOPS
-# Each spare flop joins the nearest leaf net of the free clock that clocks registers alone and whose latest
-# sink arrives at least 0.1 ns before the tree's latest, a second flop on a leaf only where that saves more
-# than 200 um of wire. The tree is built without them, so their load never shapes it or lands on the latest
-# leaves, and a metal change can use a flop without rebalancing.
-set_case_analysis 0 [get_ports test_mode]
-estimate_parasitics -placement
-set tree_latest -1.0
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if { [string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $tree_latest } {
-    set tree_latest $arrival
-  }
-}
-
-proc free_clock { net mux } {
-  while { [set driver [$net getFirstOutput]] ne "NULL" } {
-    set inst [$driver getInst]
-    if { $inst eq $mux } {
-      return 1
-    }
-    if { ![string match clkbuf_* [$inst getName]] } {
-      return 0
-    }
-    set net [clock_input_net $inst]
-    if { $net eq "NULL" } {
-      return 0
-    }
-  }
-  return 0
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
-    continue
-  }
-  set sinks {}
-  set registers_only 1
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if { ![$iterm isClocked] || [$master isBlock] || [string match sky130_fd_sc_hd__sdlclkp_* [$master getName]] } {
-      set registers_only 0
-      break
-    }
-    lappend sinks [[$iterm getInst] getLocation]
-  }
-  if { !$registers_only } {
-    continue
-  }
-  set latest -1.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-    if { [get_property $pin direction] ne "input" } {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if { [string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $latest } {
-      set latest $arrival
-    }
-  }
-  if { [llength $sinks] == 0 || $latest > $tree_latest - 0.1 || ![free_clock $net $mux] } {
-    continue
-  }
-  lappend leaves [list $net $sinks $latest]
-}
-
-set joined 0
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if { ![string match spare_*_flop [$inst getName]] } {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf net sinks latest
-    set flops [expr {[dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0}]
-    if { $flops >= 2 } {
-      continue
-    }
-    foreach sink $sinks {
-      set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
-      set cost [expr {$distance + $flops * 200 * $dbu}]
-      if { $best eq "" || $cost < [lindex $best 0] } {
-        set best [list $cost $net $distance]
-      }
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 867 "Spare flop [$inst getName] finds no free leaf net."
-  }
-  lassign $best cost net distance
-  [$inst findITerm CLK] connect $net
-  dict incr taken [$net getName]
-  incr joined
-  utl::info FLW 868 [format "Spare flop %s joins leaf %s, %.1f um from its nearest sink." \
-    [$inst getName] [$net getName] [expr {$distance / double($dbu)}]]
-}
-unset_case_analysis [get_ports test_mode]
-utl::info FLW 869 [format "%d spare flops joined %d free leaf nets, latest sink %.3f ns, %d leaves eligible." \
-  $joined [dict size $taken] $tree_latest [llength $leaves]]
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again

@@ -71,7 +71,8 @@ for {set column 0} {$column <= 2 * ($columns - 1)} {incr column} {
 # ISLANDS
 # Each island's tie cell drives every spare input of the island from LO, and its HI sets the flop's reset
 # inactive. Outputs stay open. Logic spares and the tie nets are dont_touch, so that repair leaves them as
-# they are. The flop stays free, because the tree step joins its clock pin to a leaf of the built tree.
+# they are. The flop stays free, because the tree builder refuses a dont_touch sink, and its clock pin
+# stays open until the tree step.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set counts [dict create]
 foreach island $islands {
