@@ -247,9 +247,10 @@ revb-eco: $(REVB)/eco/psd_engine.def
 revb-final: revb-synth $(REVB)/final/psd_engine.def
 
 # SIGN-OFF
-# From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, then the
-# whole sign-off run of each level and the project's own checks on both, which run even where an earlier
-# one failed. The synthesized and the final netlist of each level are proved equal to its RTL. The clock
+# From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, rev C's
+# own flow and rev C1's metal change on it, then the whole sign-off run of each level and the project's
+# own checks on each, which run even where an earlier one failed. Rev A and rev B make one chain and rev C
+# and rev C1 another, and the two chains run side by side. The synthesized and the final netlist of each level are proved equal to its RTL. The clock
 # reports read each sign-off run's extracted SPEF, and the scan chains are traced in the routed databases.
 # After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
@@ -258,10 +259,20 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-reva signoff-revb
 signoff:
+	mkdir -p build/signoff_logs
 	status=0; \
-	$(MAKE) --no-print-directory signoff-reva || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory signoff-revc || status=1; \
+	{ $(MAKE) --no-print-directory signoff-reva || touch build/signoff_logs/failed_ab; \
+	  $(MAKE) --no-print-directory signoff-revb || touch build/signoff_logs/failed_ab; } \
+	  > build/signoff_logs/reva_revb.log 2>&1 & \
+	ab=$$!; \
+	{ $(MAKE) --no-print-directory signoff-revc || touch build/signoff_logs/failed_c; \
+	  $(MAKE) --no-print-directory signoff-revc1 || touch build/signoff_logs/failed_c; } \
+	  > build/signoff_logs/revc_revc1.log 2>&1 & \
+	c=$$!; \
+	wait $$ab; wait $$c; \
+	cat build/signoff_logs/reva_revb.log build/signoff_logs/revc_revc1.log; \
+	for chain in ab c; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
+	rm -f build/signoff_logs/failed_*; \
 	exit $$status
 
 signoff-reva: $(BUILD)/final/psd_engine.def
@@ -383,4 +394,6 @@ ci-checks: $(CI_LIST_checks)
 
 # REV C
 include flow/revc.mk
+include flow/revc1.mk
 include scripts/revc_checks.mk
+include scripts/revc1_checks.mk
