@@ -2,7 +2,7 @@
 # Each revision is handed over as the views of its own final database. The
 # rules below are written once, in VIEWS_LEVEL_RULES, and made for each level
 # with that level's variables.
-VIEWS_LEVELS := reva revb revc
+VIEWS_LEVELS := reva revb revc revc1
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
 # Liberty file and library of each mode, before the corner
@@ -56,6 +56,20 @@ VIEWS_SOURCES_revc_shift := constraints/shift.sdc
 VIEWS_LIMITS_revc := signoff/psd_engine_revc.limits.toml
 VIEWS_SIGNOFF_revc ?= build/signoff_revc
 VIEWS_PINS_revc := --reference-lef $(VIEWS_DIR_revb)/psd_engine.lef
+
+# REV C1
+# Rev C1 changes metal from mcon to met3 only, so its pins are held to rev C's abstract.
+VIEWS_DIR_revc1 := build/revc1/views
+VIEWS_RUN_revc1 := build/revc1/views_run
+VIEWS_FINAL_revc1 := build/revc1/final
+VIEWS_RTL_revc1 := build/revc1/src/rtl/psd_engine.sv
+VIEWS_SDC_revc1_func := constraints/revb/func.sdc
+VIEWS_SDC_revc1_shift := constraints/shift.sdc
+VIEWS_SOURCES_revc1_func := constraints/func.sdc constraints/revb/func.sdc
+VIEWS_SOURCES_revc1_shift := constraints/shift.sdc
+VIEWS_LIMITS_revc1 := signoff/psd_engine_revc1.limits.toml
+VIEWS_SIGNOFF_revc1 ?= build/signoff_revc1
+VIEWS_PINS_revc1 := --reference-lef $(VIEWS_DIR_revc)/psd_engine.lef
 
 # PARASITICS
 # The slow corner takes the kit's max rules, typical nom and fast min, from
@@ -176,9 +190,10 @@ VIEWS_CHECK = python3 scripts/check_views.py --ports doc/interface.rst --rtl $(V
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL_RULES,$(level))))
 $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call VIEWS_MODEL_RULES,$(level),$(mode)))))
 
-# Rev B's and rev C's port lists are read from their patched copies of the sources.
+# Rev B's, rev C's and rev C1's port lists are read from their patched copies of the sources.
 $(VIEWS_RTL_revb): $(REVB_SOURCES)/patched
 $(VIEWS_RTL_revc): build/revc/src/patched
+$(VIEWS_RTL_revc1): build/revc1/src/patched
 
 # Every level is checked, even where an earlier one fails.
 .PHONY: views
@@ -187,4 +202,5 @@ views: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_FILES_$(level)) $(VIEWS_RTL_$(lev
 	$(call VIEWS_CHECK,reva) || status=1; \
 	$(call VIEWS_CHECK,revb) || status=1; \
 	$(call VIEWS_CHECK,revc) || status=1; \
+	$(call VIEWS_CHECK,revc1) || status=1; \
 	exit $$status
