@@ -249,8 +249,8 @@ revb-final: revb-synth $(REVB)/final/psd_engine.def
 # SIGN-OFF
 # From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, rev C's
 # own flow and rev C1's metal change on it, then the whole sign-off run of each level and the project's
-# own checks on each, which run even where an earlier one failed. Rev A and rev B make one chain and rev C
-# and rev C1 another, and the two chains run side by side. The synthesized and the final netlist of each level are proved equal to its RTL. The clock
+# own checks on each, which run even where an earlier one failed. Rev A and rev B make one chain, and rev
+# C's flow another, after which rev C's sign-off runs beside rev C1's change and sign-off. The synthesized and the final netlist of each level are proved equal to its RTL. The clock
 # reports read each sign-off run's extracted SPEF, and the scan chains are traced in the routed databases.
 # After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
@@ -258,20 +258,24 @@ REVB_SIGNOFF_DIR ?= build/signoff_revb
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-reva signoff-revb
-signoff:
+signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platform/fill.json
 	mkdir -p build/signoff_logs
 	status=0; \
 	{ $(MAKE) --no-print-directory signoff-reva || touch build/signoff_logs/failed_ab; \
 	  $(MAKE) --no-print-directory signoff-revb || touch build/signoff_logs/failed_ab; } \
 	  > build/signoff_logs/reva_revb.log 2>&1 & \
 	ab=$$!; \
-	{ $(MAKE) --no-print-directory signoff-revc || touch build/signoff_logs/failed_c; \
-	  $(MAKE) --no-print-directory signoff-revc1 || touch build/signoff_logs/failed_c; } \
-	  > build/signoff_logs/revc_revc1.log 2>&1 & \
+	{ $(MAKE) --no-print-directory revc-final || touch build/signoff_logs/failed_c; \
+	  $(MAKE) --no-print-directory signoff-revc > build/signoff_logs/revc.log 2>&1 \
+	    || touch build/signoff_logs/failed_c & \
+	  $(MAKE) --no-print-directory signoff-revc1 > build/signoff_logs/revc1.log 2>&1 \
+	    || touch build/signoff_logs/failed_c1; \
+	  wait; } > build/signoff_logs/revc_build.log 2>&1 & \
 	c=$$!; \
 	wait $$ab; wait $$c; \
-	cat build/signoff_logs/reva_revb.log build/signoff_logs/revc_revc1.log; \
-	for chain in ab c; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
+	cat build/signoff_logs/reva_revb.log build/signoff_logs/revc_build.log build/signoff_logs/revc.log \
+	  build/signoff_logs/revc1.log; \
+	for chain in ab c c1; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
 	rm -f build/signoff_logs/failed_*; \
 	exit $$status
 

@@ -71,8 +71,8 @@ signoff-revc: revc-final
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Rev C's function groups on the patched copy, its flow through placement with the floorplan check and the
-# early sign-off run, and the placed netlist proved against rev C's RTL.
+# Rev C's function groups on the patched copy, its flow through placement with the floorplan check, the
+# early sign-off run on the tree stage, and the placed netlist proved against rev C's RTL.
 .PHONY: revc-function revc-placed revc-check-floorplan-placed revc-early-place revc-equiv
 revc-placed:
 	$(MAKE) --no-print-directory revc-synth
@@ -85,8 +85,11 @@ revc-check-floorplan-placed: revc-placed
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(REVC)/floorplan/psd_engine.def \
 	  --placed $(REVC)/place/psd_engine.def $(REVC_FLOORPLAN_ARGS)
 
+# The spare flops join the clock at the start of the tree step, so the early run reads the tree stage's
+# layout, where every register has its clock.
 revc-early-place: revc-placed
-	signoff run signoff/psd_engine_revc.toml --early $(REVC)/place/psd_engine.def --out build/signoff_early_revc
+	$(MAKE) --no-print-directory revc-cts
+	signoff run signoff/psd_engine_revc.toml --early $(REVC)/cts/psd_engine.def --out build/signoff_early_revc
 
 revc-equiv: revc-placed
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(REVC)/synth RTL_FILES="$(REVC_RTL_FILES)" \
