@@ -365,3 +365,116 @@ behaviour of the gates in shift and capture, and the power arithmetic.
      - low
      - The specification gives the measured figures of the sign-off run by class.
      - rev C sign-off ``power``
+
+Rev C1 plan
+-----------
+
+The rev C1 plan, with rev C's new base, had two reviews. The first, of the plan before the specification
+carried it, found RM-1 to RM-5. The second was a fresh reviewer who had only the requirements and the
+specification with its rev C1 section (RV-1 to RV-8 below, numbered anew for this plan). That reviewer
+found sound the island pitch, counts and distances, the spare flops' clock load and power, the clamp
+arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and the output budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - Every signal pin of the spare kinds and of ``conb_1`` is on li1 (two are on met1), and a pin with no
+       wire has no mcon. The spares of the clamp change and the code's HI output each need a new mcon,
+       which a change stated as met1 to met3 leaves out, and a ``[frozen]`` table without li1 and mcon
+       would let a change there pass unseen.
+     - high
+     - The changed masks are mcon, met1, via, met2, via2 and met3. ``[frozen]`` holds li1, via3, met4, via4
+       and met5 beside the base layers, pins and outline.
+     - rev C1 sign-off ``frozen``; the change's record of the layers that carry new wiring
+   * - RM-2
+     - Rebuilding rev C with spares and a code cell changes every mask of the released rev C, and the
+       released rev C has nothing for a metal change to use.
+     - high
+     - Rev C's base gets the spares and the code before its masks are made and is signed off and released
+       again. From the start of rev C1 its RTL patch, constraints and scripts stay as they are, and
+       release 1.1's rev C stays buildable from its commit.
+     - release 1.2: rev C ``SIGNOFF PASS`` with spares and code, rev A and rev B repeat release 1.1
+   * - RM-3
+     - Rev C had 58 ps of insertion margin, 44 fF on its latest leaf, and a spare flop costs about 10 fF.
+       Four at the dense pitch would use it up, and the first pitch gave 4 to 6% of the cells.
+     - medium
+     - Spare flops one per coarse island, joined after the tree is built to early leaves of the free
+       clock, never to the latest; logic spares alone at the dense pitch; pitch derived to 3%; every
+       leaf's margin reported.
+     - ``make revc-clock-report`` and ``make clock-margin`` on rev C's sign-off SPEF
+   * - RM-4
+     - Routing the change on the routed database moves neighbouring nets and clock trunks, and lowering
+       the top layer there stops at the old guides, so met4 or via3 changes or the route stops.
+     - medium
+     - The changed nets are routed in a scratch session from rev C's final DEF with every other net held
+       as special wiring and met3 on top, and spliced into the changed DEF. The change takes no source or
+       pin on a net that uses met4 or via3.
+     - rev C1 sign-off ``frozen``, ``routing``, ``drc`` and ``lvs``
+   * - RM-5
+     - The floorplan step's tie repair gives every tie load a new ``conb_1`` and deletes the original
+       unless it is dont_touch, so a code bit would become several wires to move.
+     - medium
+     - The code cells and their nets are dont_touch from synthesis on, released only for the scan swap,
+       with the tie cells' padding.
+     - rev C's final netlist holds ``u_revision_code.u_code0`` to ``u_code3``; the change moves one wire
+       for bit 12
+   * - RV-1
+     - A change found by matching whole functions rebuilds every gate downstream of the comparators:
+       each output bit, the run count and the abort path, well over 50 gates.
+     - high
+     - The change is found as a rectification: input pins of rev C's own gates are rewired to ties,
+       existing nets or a few new gates, chosen by how many compare bits they put right, and the result
+       is proved equal to rev C1's RTL.
+     - the change's record (pins rewired, spares used); ``make rtl-proof-revc1``
+   * - RV-2
+     - Held cells and nets refuse the edit, so the first step of the change would fail.
+     - medium
+     - The change works on the DEF, which carries no dont_touch, and it edits only the spares, ties and
+       pins of its list.
+     - the change's edit log
+   * - RV-3
+     - The clamp timing table leaves out the flag's run to the loop sequencer, the longest path the change
+       touches.
+     - medium
+     - The table gives the loop sequencer's abort endpoints too, before and after.
+     - rev C1 sign-off ``slack``; the specification's clamp path table
+   * - RV-4
+     - An mcon carries a li1 square, so a table that holds li1 as DEF objects fails on every new mcon,
+       while one that counts cuts alone would miss a li1 change.
+     - medium
+     - The route step checks that each new mcon's li1 square lies inside its cell pin, and the change's
+       record compares the merged li1 of both GDS.
+     - the route step's check; the change's record
+   * - RV-5
+     - A comparison of ``>=`` in place of ``>`` plays the same words and differs only in the clamp flag,
+       which a run of four at exactly 24,576 alone shows.
+     - low
+     - The bench adds runs of four at exactly the limits (no abort) and beyond them (abort), with a
+       planted fault for ``>=``.
+     - rev C1 sign-off ``bench`` and ``faults``
+   * - RV-6
+     - The spare flops stand outside the chains, against full scan.
+     - low
+     - They serve no function: D, SCD and SCE are tied low and their outputs are open, so there is nothing
+       to test until a change uses one, which then stitches it. The floorplan check counts them apart and
+       fails if one is on a chain.
+     - ``make revc-check-floorplan``
+   * - RV-7
+     - The plan's gate count assumes rev C has a net for the OR of the lower bits, and 8 to 10 gates a
+       channel is 16 to 20, not 16 to 24.
+     - low
+     - The record gives the count that the change used.
+     - the change's record
+   * - RV-8
+     - Code 0 is read by rev A, which has no clamp, and by rev B and rev C, which clamp at 28,672.
+     - low
+     - The interface note says that bits 15:12 tell rev C's metal revisions apart, and that rev A and
+       rev B are told apart by the part that carries them.
+     - ``doc/interface.rst``

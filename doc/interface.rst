@@ -312,6 +312,12 @@ STATUS reply words:
      - 8
      - output half being played
    * - 1
+     - 11:9
+     - 0
+   * - 1
+     - 15:12
+     - revision code, 0 in rev C and every earlier revision, 1 in rev C1
+   * - 1
      - 31:16
      - committed loops since reset, wrapping (START does not clear it)
    * - 2
@@ -320,6 +326,11 @@ STATUS reply words:
    * - 2
      - 31:16
      - most cycles of any loop since START, saturating
+
+Software reads the revision code to learn which drive limit the part applies: 28,672 when the code is 0
+(rev B and rev C), 24,576 when it is 1 (rev C1). The code is set in metal and does not change at reset.
+It tells apart the metal revisions of rev C's base only: rev A, which has no clamp, also reads 0, so the
+chip's own identification must tell rev A and rev B from rev C.
 
 Frames and the loop
 -------------------
@@ -392,8 +403,10 @@ then the other half, so no pair is repeated or dropped whatever the timing of th
 
 Rev B adds a drive-limit clamp to every played pair:
 
-* Each channel of a played pair is limited to -28,672 to 28,672 (seven eighths of full scale). A pair is
-  clamped when either channel was beyond the limit before the clamp.
+* Each channel of a played pair is limited to -28,672 to 28,672 (seven eighths of full scale). Rev C1
+  limits it to -24,576 to 24,576 (three quarters of full scale), so a channel above 24,576 plays as
+  24,576 (0x6000) and one below -24,576 as -24,576 (0xA000). A pair is clamped when either channel was
+  beyond the limit before the clamp. A channel at the limit plays unchanged and is not clamped.
 * Whether a pair is clamped is decided at the request that plays it, from the same pair, so half
   switches and commits neither break nor fake a run. A zero answer is an unclamped pair.
 * The request that plays the fourth clamped pair in a row plays it clamped and raises the abort in that
@@ -493,6 +506,19 @@ Requests that meet on one resource
    * - rev B: fourth clamped request in the cycle of a frame end that overruns
      - ``abort`` 1 and ``overrun`` 1, the loop stops at its next phase boundary
 
+Rev C and rev C1
+----------------
+
+Rev C behaves as rev B at every port. Rev C1 differs from rev C at the ports in two places only:
+
+* The drive word. A channel above 24,576 or below -24,576 plays as 24,576 or -24,576 and counts as
+  clamped, where rev C clamps only above 28,672 or below -28,672. A run of four pairs with a channel
+  between the two limits therefore raises the clamp abort in rev C1, while rev C plays them unchanged.
+* STATUS word 1 bits 15:12, which read 1 in rev C1 and 0 in rev C.
+
+Everything else, timing and pins included, is rev C's. The rev B rows of the table of requests that meet
+apply to rev C and rev C1 alike.
+
 Arithmetic
 ----------
 
@@ -577,4 +603,5 @@ transform word 256+n if the tail flag is set and 0 otherwise. Each tail word is 
 writes it.
 
 Drive clamp (rev B). Each channel v of a played pair, after the scaling and saturation above, plays as
-min(max(v, -28672), 28672). The pair is clamped when v > 28672 or v < -28672 on either channel.
+min(max(v, -L), L), with L = 28672 in rev B and rev C and L = 24576 in rev C1. The pair is clamped when
+v > L or v < -L on either channel.

@@ -692,3 +692,312 @@ behind closed gates no longer switch. The gated banks and input registers need n
 has 27,540 cells after synthesis against rev B's 32,517, its 174 gates included. Its utilization on
 rev B's outline is 41.2%. The tree's insertion is 3.116 to 3.442 ns at the slow corner, and the leaf with
 the latest sink can take 44 fF more before 3.5 ns (``make clock-margin CLOCK_MARGIN_LEVEL=revc``).
+
+Rev C1
+------
+
+Rev C1 is the first metal-only change of rev C. The safety assessment approved the drive-limit clamp at
+three quarters of full scale instead of seven eighths, so rev C1 plays each channel within -24,576 to
+24,576, and a pair is clamped when either channel is beyond that. The four-in-a-row abort, the run count
+and its clearing, the 3-cycle strobe-to-word count and all other functions stay rev C's. Software has to
+know which limit a part applies, so STATUS word 1 bits 15:12 carry a revision code, 0 in rev C and 1 in
+rev C1. Both changes are made on rev C's final database in the masks from mcon to met3, and rev C1 shares
+all other masks with rev C.
+
+The RTL change is a patch in ``eco/revc1`` on rev C's patched sources (the clamp limit and bit 0 of the
+code), and the layout change is a script on rev C's final database.
+
+Spare cells and revision code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's rev C has no spare cells and no revision code, and a metal change needs both. Rev C's base
+therefore gets them before its masks are made, and is signed off and released again with them. From then
+on rev C's RTL patch, constraints and scripts stay as they are, so that ``make`` rebuilds the database
+that rev C1 starts from. Release 1.1's rev C stays buildable from its commit, ``79da014``.
+
+We size the spare islands from the central channel, which holds the logic that a late change is likely to
+touch. The channel runs over the whole core width, from x = 11.04 to 2,298.16 um (2,287.1 um), between the
+top of the south SRAM row at y = 696.70 um and the bottom of the north row at 1,063.14 um (366.4 um).
+
+* A grid of 19 columns by 3 rows gives grid cells of 120.4 by 122.1 um, with an island at the centre of
+  each. No point of the channel is then more than half the diagonal, 85.7 um, from an island.
+* Each of these 57 coarse islands holds a tie cell, ten logic spares and one spare flop, 684 cells in all,
+  or 2.1% of release 1.1's 31,914 placed cells.
+* The east four columns, from x = 1,816.6 um to the core edge, hold the drive port, its clamp and the
+  drive pins, where a change of the drive word lands. Release 1.1's rev C placed the drive port's cells at
+  a mean x of 2,018 um. These columns add logic islands at half the pitch, 60.2 by 61.1 um, which is 28
+  more islands of a tie cell and ten logic spares.
+* The 85 islands hold 992 spare cells, 57 of them flops. That is 3.1% of release 1.1's placed cells, or
+  3.0% of the total with the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Pitch
+     - Islands
+     - Cells in each island
+     - Farthest point from an island, planned
+     - Farthest logic cell, rebuilt layout
+   * - coarse, 19 x 3 over the channel
+     - 120.4 x 122.1 um
+     - 57
+     - tie, ten logic spares, flop
+     - 85.7 um
+     - measured in the run record
+   * - dense, east four columns
+     - 60.2 x 61.1 um
+     - 28
+     - tie, ten logic spares
+     - 42.9 um from a logic island
+     - measured in the run record
+
+The 42.9 um holds inside the outermost logic islands. Strips of about 61 um along the two macro rows and
+60 um along the core's east edge lie outside them, where a point can be up to 68 um from a logic island,
+and 85.7 um at the channel's two east corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name suffix
+     - Kit cell
+     - Islands
+     - Cells
+   * - ``tie``
+     - ``conb_1``
+     - all 85
+     - 85
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``aoi21``, ``oai21``, ``mux2``, ``xor2``, ``buf``
+     - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``,
+       ``xor2_2``, ``buf_4``
+     - all 85
+     - 850
+   * - ``flop``
+     - ``sdfrtp_1``, the scan flop type with reset
+     - the 57 coarse islands
+     - 57
+   * - total
+     -
+     -
+     - 992
+
+The logic kinds are those that a small change of a comparator or a multiplexer uses. They have drive
+strength 2 (the buffer 4), because a spare may drive up to about 100 um of new wire. The spares take about
+9,100 um2. They are added after synthesis, so the synthesized cell count and the 72,000-cell ceiling are
+not touched.
+
+A spare is named ``spare_cCCrR_KIND``, where CC is the half-pitch column from 00 in the west to 36 and R
+the half-pitch row from 0 in the south to 4 (for example ``spare_c34r2_nand2``). Coarse islands have even
+indices in both. An island's tie nets are ``spare_cCCrR_low`` and ``spare_cCCrR_high``.
+
+* ``flow/revc/spares.tcl`` runs after the last global placement pass (the flow's ``POST_GLOBAL_PLACE_TCL``
+  hook). It finds the channel's edges from the ten macros by query, places each island's cells in two rows
+  around its grid point, and detailed placement then makes them legal.
+* Each island's tie cell drives every spare input of the island from its LO output, and its HI output
+  holds the flop's reset inactive. Spare outputs stay open.
+* The logic spares, the tie cells and the tie nets are dont_touch, so repair leaves them as they are. The
+  flops are not, because the tree builder refuses a dont_touch sink.
+
+About 590 cells of release 1.1's rev C lie outside the channel. Nearly all are buffers, tie cells and
+antenna diodes along the SRAM pins, up to about 680 um from the channel. A change there is built from the
+nearest island in the channel.
+
+Spare flops and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the coarse islands hold a flop (design review RM-3). The flops stay outside the scan chains, which
+are stitched after the first global placement pass, before the spares exist. D, SCD and SCE are tied low
+and RESET_B high. Their outputs are open, so their state, which is unknown after reset, reaches no port.
+
+Rev C's tree in release 1.1 had 58 ps of insertion margin at the slow corner, 44 fF on its latest leaf.
+The CLK pin of ``sdfrtp_1`` is 2.34 fF (2.42 fF rising) in the kit's slow Liberty, and the flow's wire
+figures for met1 to met3 are 0.14 to 0.21 fF/um. With about 40 um of leaf wire a spare flop therefore
+costs about 10 fF, and the 57 flops add about 0.6 pF, spread one per 120 um. Four of them on the latest
+leaf would take most of its margin, so the dense east islands have none.
+
+The spare flops join the free clock below the clock mux at the start of the tree step
+(``flow/revc/cts.tcl``), so that no placement or repair step before it sees them on the clock, and the
+builder balances them with the other sinks. A metal change can then use a spare flop without touching the
+tree. They cannot land on a leaf behind a clock gate, where the latest sinks of rev C's tree are (the
+gated banks and SRAM ports of run record cts_05).
+
+With the spares and the code in place the netlist placed differently, and the tree built with release
+1.1's settings came 0.4 ns later at the tree stage (3.43 to 3.67 ns by the placement estimate, against
+3.05 to 3.29 ns), whether or not the spare flops were on it. The builder had put 12 to 15 levels between
+the mux and the sinks with its cells at most 400 um apart. At 800 um it puts 11 to 14, and the sinks
+arrive at 2.97 to 3.17 ns with the spare flops on the tree (run record spares_01). Joining the spare flops
+after the tree instead, to the nearest early leaf, left them up to 970 um from their leaf, because few
+leaves of the free clock hold registers alone, and failed the 150 ps clock slew limit at the typical
+corner.
+
+The margin of every leaf is reported before release (``make clock-margin`` with every leaf, by the load
+that each leaf can take beyond its extracted wire). The tree must meet at most 3.5 ns of insertion and
+0.6 ns of skew over every register, SRAM and spare flop clock pin at the slow corner.
+
+Revision code
+~~~~~~~~~~~~~
+
+The wrapper ``revision_code`` holds four ``conb_1`` cells, ``u_revision_code.u_code0`` to ``u_code3``.
+STATUS word 1 bits 15:12 read code[3:0], so bit 12 is ``u_code0``. Each code net has one load, the D pin
+of the response link's word1 register. Each bit takes LO in rev C, and setting a bit is one wire moved
+from LO to HI of the same cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS word 1 bit
+     - Tie cell
+     - Load
+     - Rev C
+     - Rev C1
+   * - 12
+     - ``u_revision_code.u_code0``
+     - ``u_response_link.word1[12]``, D
+     - LO
+     - HI
+   * - 13
+     - ``u_revision_code.u_code1``
+     - ``u_response_link.word1[13]``, D
+     - LO
+     - LO
+   * - 14
+     - ``u_revision_code.u_code2``
+     - ``u_response_link.word1[14]``, D
+     - LO
+     - LO
+   * - 15
+     - ``u_revision_code.u_code3``
+     - ``u_response_link.word1[15]``, D
+     - LO
+     - LO
+
+The cells must reach the layout as instantiated (design review RM-5):
+
+* Synthesis holds the four cells and their nets dont_touch, so the path to the word1 register stays
+  instead of becoming a constant register, which synthesis would remove.
+* The floorplan step holds them again before its tie repair (``flow/revc/revision_code.tcl``). The repair
+  would otherwise give each load a new tie cell of its own and delete the original.
+* The scan swap reconnects every flop pin, which a held net refuses. ``flow/revc/scan_replace.tcl``
+  releases the code nets for the swap alone and then holds them again.
+* Every ``conb_1`` has one site of placement padding on each side, because of the kit's npc.2 rule.
+
+The code enters at the top's STATUS word and not inside the response link. Rev C's bench therefore passes
+unchanged with the code at 0, and the proofs of rev C's units against rev B's are unchanged. Rev C's final
+netlist must hold the four code cells by name.
+
+Clamp limit
+~~~~~~~~~~~
+
+The limits move from 0x7000 (28,672) and 0x9000 (-28,672) to 0x6000 (24,576) and 0xA000 (-24,576). Take a
+channel value v with sign s and bits b14 to b0. The comparisons stay strict, so a channel at a limit plays
+unchanged and does not count as clamped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rev C
+     - Rev C1
+   * - above the positive limit (p)
+     - 0x7001 to 0x7FFF: s = 0, b14 = b13 = b12 = 1, b11..b0 not all zero
+     - 0x6001 to 0x7FFF: s = 0, b14 = b13 = 1, and b12 = 1 or b11..b0 not all zero
+   * - below the negative limit (n)
+     - 0x8000 to 0x8FFF: s = 1, b14 = b13 = b12 = 0
+     - 0x8000 to 0x9FFF: s = 1, b14 = b13 = 0
+   * - played when p
+     - 0x7000
+     - 0x6000
+   * - played when n
+     - 0x9000
+     - 0xA000
+
+The clamped words differ in bit 12 for the positive limit and in bits 13 and 12 for the negative one.
+Because the values beyond each limit already carry the clamped word's upper bits, the played channel is:
+
+* rev C: bits 15:13 taken from v, bit 12 = b12 OR n, bits 11:0 = v AND NOT (p OR n)
+* rev C1: bits 15:14 taken from v, bit 13 = b13 OR n, bit 12 = b12 AND NOT (p OR n), bits 11:0 as in rev C
+
+We checked both forms against min(max(v, -L), L) for all 65,536 values of v. The change touches both
+comparators of each channel and the logic of output bits 12 and 13, some 8 to 10 gates a channel and 16 to
+24 spares in all. The pair's clamp flag stays the OR of the four comparators. The four-in-a-row abort, the
+run count and the 3-cycle count are unchanged.
+
+Change method
+~~~~~~~~~~~~~
+
+The change is a script on rev C's final database that connects spare cells and moves wires only (design
+review RM-1). No cell is added, removed, moved or resized, fill and taps included.
+
+* The script (``flow/revc1/eco_cone.py``) compares rev C1's synthesized netlist with rev C's final
+  netlist. Registers, macros and ports are matched by name, and every net gets a simulation signature
+  over 4,096 patterns of the registers and ports that both share, with bus words drawn near their bounds
+  (random upper bits over all-zero or all-one lower bits). A register input, macro input or output port
+  whose signature differs is a changed point. Bit 12 of the code is a wire move, not logic.
+* The change is then found as a rectification. An input pin of one of rev C's own gates in the changed
+  cone is connected to a new source: a tie, a net of the same cone that keeps its value, or a function of
+  rev C1 built from spare kinds. The edit that puts the most compare bits right for its cost in spares is
+  taken, until every changed point matches. A net that the test inputs reach, or that uses met4 or via3,
+  is never a source or an edited pin's net.
+* Every changed point, and every point downstream of an edit, is then simulated over all values of its
+  sources where they number 24 or fewer, and otherwise over all values of each half of the drive pair with
+  the other half held at zero and at three random words. A refuted patch is searched again with the
+  refuting values added to the patterns. The proofs of rev C1's final netlist against its RTL then decide.
+* The spares are taken from the nearest islands, a tie from the island nearest the pin.
+
+The signal pins of the spare kinds and of ``conb_1`` are on li1, except the B input of ``xor2_2`` and the
+RESET_B input of ``sdfrtp_1``, which the cells bring up to met1 through mcons of their own. A pin with no
+wire in rev C has no mcon, so each spare output and the HI output of ``u_code0`` needs a new one. The
+changed masks are therefore mcon, met1, via, met2, via2 and met3. li1 and everything below it, via3, met4,
+via4 and met5 stay rev C's. Rev C1's sign-off configuration holds this in its ``[frozen]`` table, which
+starts at rev C's final DEF, keeps the base layers, pins and outline, and holds li1, via3, met4, via4 and
+met5 with the wires, vias and fill on them.
+
+Routing
+~~~~~~~
+
+On a routed database the router moves neighbouring nets and clock trunks whatever their wire type, and it
+cannot lower its top layer there, because it stops at the old guides (design review RM-4). Either would
+change a held layer or stop the route. The changed nets are therefore routed in a scratch session that
+reads rev C's final DEF, with every other net and the held layers kept as fixed special wiring and the top
+routing layer at met3. Their wiring is then spliced into the changed DEF.
+
+* A changed net that uses met4 or via3 in rev C keeps those segments and is rewired only at its ends.
+* Metal fill on met1 to met3 that the new wiring would touch or come within spacing of is removed. Fill on
+  met4 stays.
+
+Clamp path timing
+~~~~~~~~~~~~~~~~~
+
+The clamp sits between the prefetched pair and the drive word register, and its flag feeds the run count.
+These are the paths that the change rebuilds from spares. Setup slack at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before (rev C)
+     - After (rev C1)
+   * - ``u_drive_port.pair_data`` to ``u_drive_port.drv_data``
+     - to be measured
+     - to be measured
+   * - ``u_drive_port.pair_data`` to ``u_drive_port.clamp_run``
+     - to be measured
+     - to be measured
+
+The 7.3 ns output budget is met with margin, because the clamp is ahead of the holding register and
+``drv_data`` comes straight from that register over rev C's wires.
+
+Checks and goals
+~~~~~~~~~~~~~~~~
+
+Rev C1 meets every rev C target, power included (at most 50 mW on sign-off's figure for the workload run).
+The spares add well under 1 mW. By estimate the spare flops and their leaf wire switch about 0.6 pF in
+every cycle, some 0.14 mW at 1.8 V and 75 MHz, their own clock energy in the kit's typical Liberty adds
+about 0.2 mW, and the leakage of all 992 spares is a few nanowatts at the typical corner.
+
+Rev C1's bench and model take the new limit, with clamp cases between 24,576 and 28,672 of each sign on
+each channel, so that the bench fails on rev C's RTL. Rev C1 is proved equal to its RTL from both its
+synthesized and its final netlist. Two planted faults must each be caught: the clamp left at 28,672 with
+the code at 1, and the code left at 0 with the new clamp.
+
+Rev C1's own run record lists the spares used, the nets rerouted and the layers that carry new wiring.
