@@ -392,7 +392,8 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - high
      - The changed masks are mcon, met1, via, met2, via2 and met3. ``[frozen]`` holds li1, via3, met4, via4
        and met5 beside the base layers, pins and outline.
-     - rev C1 sign-off ``frozen``; the change's record of the layers that carry new wiring
+     - rev C1 sign-off ``frozen``; the change's record of the layers that carry new wiring. Open: rev C1 is not
+       routed yet (run record eco_03_revc1)
    * - RM-2
      - Rebuilding rev C with spares and a code cell changes every mask of the released rev C, and the
        released rev C has nothing for a metal change to use.
@@ -416,7 +417,8 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - The changed nets are routed in a scratch session from rev C's final DEF with every other net held
        as special wiring and met3 on top, and spliced into the changed DEF. The change takes no source or
        pin on a net that uses met4 or via3.
-     - rev C1 sign-off ``frozen``, ``routing``, ``drc`` and ``lvs``
+     - rev C1 sign-off ``frozen``, ``routing``, ``drc`` and ``lvs``. Open: tried on release 1.1's rev C with a
+       synthetic change only (run record eco_03_revc1)
    * - RM-5
      - The floorplan step's tie repair gives every tie load a new ``conb_1`` and deletes the original
        unless it is dont_touch, so a code bit would become several wires to move.
@@ -432,7 +434,8 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - The change is found as a rectification: input pins of rev C's own gates are rewired to ties,
        existing nets or a few new gates, chosen by how many compare bits they put right, and the result
        is proved equal to rev C1's RTL.
-     - the change's record (pins rewired, spares used); ``make rtl-proof-revc1``
+     - the change's record (pins rewired, spares used); ``make rtl-proof-revc1``. Open: the search found no patch
+       that its check by enumeration accepts (run record eco_03_revc1)
    * - RV-2
      - Held cells and nets refuse the edit, so the first step of the change would fail.
      - medium
@@ -451,14 +454,14 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - medium
      - The route step checks that each new mcon's li1 square lies inside its cell pin, and the change's
        record compares the merged li1 of both GDS.
-     - the route step's check; the change's record
+     - the route step's check; the change's record. Open with rev C1's route
    * - RV-5
      - A comparison of ``>=`` in place of ``>`` plays the same words and differs only in the clamp flag,
        which a run of four at exactly 24,576 alone shows.
      - low
      - The bench adds runs of four at exactly the limits (no abort) and beyond them (abort), with a
        planted fault for ``>=``.
-     - rev C1 sign-off ``bench`` and ``faults``
+     - rev C1 sign-off ``bench`` and ``faults``. Open: listed in ``signoff/pending`` as ``revc1_limit_runs``
    * - RV-6
      - The spare flops stand outside the chains, against full scan.
      - low

@@ -483,6 +483,20 @@ saturation, between the prefetched pair and ``drv_data``, so the strobe-to-word 
   by whether it sent one. START clears the abort as before, except that a clamp abort in the very cycle in
   which a waiting START takes effect wins, and START must then be sent again.
 
+Rev C's spare base and rev C1
+-----------------------------
+
+Rev C's base was rebuilt with 992 spare cells in 85 islands and a metal revision code, so that later
+changes can be made in metal alone (specification, Rev C1). For the top it is a new rev C: the outline,
+every pin and the supplies stay rev B's and release 1.1's, but every mask changes, and the timing views,
+SPEF and netlists must be taken again from ``make views``. The spares add no port, carry no function and
+are off the scan chains, and the 57 spare flops are sinks of the block's tree. STATUS word 1 bits 15:12
+read 0 (interface specification, STATUS).
+
+Rev C1 is to differ from this base only in the masks from mcon to met3: the drive clamp at 24,576 and the
+revision code 1. Its pins, outline, LEF and all other masks would stay the base's. It is not yet built
+(run record eco_03_revc1), so no rev C1 views are handed over.
+
 Estimates
 ---------
 

@@ -944,6 +944,11 @@ review RM-1). No cell is added, removed, moved or resized, fill and taps include
   refuting values added to the patterns. The proofs of rev C1's final netlist against its RTL then decide.
 * The spares are taken from the nearest islands, a tie from the island nearest the pin.
 
+The search has not yet closed this change (run record eco_03_revc1). The patch needs a function that
+exists in neither netlist (the low-bit term of the positive comparator without bit 12), and the search
+offers only ties, nets and rev C1's own functions. Its check by enumeration refuted every patch that it
+found, so none was routed.
+
 The signal pins of the spare kinds and of ``conb_1`` are on li1, except the B input of ``xor2_2`` and the
 RESET_B input of ``sdfrtp_1``, which the cells bring up to met1 through mcons of their own. A pin with no
 wire in rev C has no mcon, so each spare output and the HI output of ``u_code0`` needs a new one. The

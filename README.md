@@ -8,7 +8,9 @@ sample pair per strobe. It is one flat block in sky130hd at 75 MHz, with about 3
 SRAMs and one complex MAC lane. It comes in three revisions: rev A; rev B, an ECO of rev A's signed-off
 database that adds a drive-limit clamp, moves the drive pins to the north half of the east edge and takes
 tighter port budgets; and rev C, rev B's function at half its power, a new implementation with gated SRAM
-clocks and register banks on rev B's outline and pins, as a drop-in for rev B.
+clocks and register banks on rev B's outline and pins, as a drop-in for rev B. Rev C's base now carries
+85 islands of spare cells and a metal revision code, and rev C1, the clamp at three quarters of full scale
+made in the metal masks alone, is under way.
 
 ![Final routed layout of rev C](doc/layout.png)
 
@@ -18,33 +20,43 @@ macros carry their wiring.
 
 ## Status
 
-Release 1.1 is commit `79da014`. A clean checkout with an empty build folder ran `make signoff
-SIGNOFF_ARGS=--release` and `make views` (run record `runs/release_1_1.rst`): `SIGNOFF PASS` at all
-three levels, rev A with 30 checks passed, rev B with 32 and rev C with 32, every own check passing, and
-the views of all three revisions written and checked. Two own checks pass with the listed misses below.
-Rev A's and rev B's figures repeat those of release
-1.0.1 exactly. Later commits change only the CI's running order, the content stamps' temporary files and
-the documents.
+Release 1.1 is commit `79da014`: a clean checkout ran `make signoff SIGNOFF_ARGS=--release` and `make
+views` with `SIGNOFF PASS` at rev A, rev B and rev C and every own check passing (run record
+`runs/release_1_1.rst`). Its rev C has no spare cells, and it stays buildable from that commit.
 
-Rev C passes the whole sign-off with `SIGNOFF PASS` at 36.5 mW on the workload against the 50 mW goal
-(rev B: 71.6 mW), with every rev B target met: its sign-off holds its pins and outline to rev B's final
-layout, and its three planted faults (an SRAM macro gate stuck open, a capture gate keyed on the chip
-select, a gate with its test enable tied low) are each caught. The project's own checks pass on it: the
-proofs of its synthesized and final netlists against its RTL, the sequential proof of its SRAM wrapper
-against rev B's, the gate activity check, the clock report, the clock load margin, the reset check from
-an unknown state, the scan shift, the floorplan check and the four-state bench runs.
+Rev C's base is now rebuilt with the spares and the revision code that a metal change needs
+(specification, Rev C1; run records `runs/spares_01_base.rst` and `runs/signoff_11_revc.rst`). 992 spare
+cells in 57 coarse and 28 dense islands, 57 of them flops on the clock tree and off the chains, and four
+code cells reach the layout as planned, and the floorplan check holds the islands to their grid, kinds and
+reach (at most 87.8 um from any logic cell of the channel). REVC_STATUS Its own checks pass: the proofs of
+its synthesized and final netlists against its RTL, the clock report (3.414 ns of insertion and 0.464 ns
+of skew at the slow corner, over every register, SRAM and spare flop clock pin), the load budget of every
+clock leaf (smallest 20 fF, 45 fF on a leaf with a spare flop), the reset check, the scan shift, the
+floorplan check, the gate activity check, the wrapper and unit proofs and the four-state runs.
 
-Open: `signoff/pending` holds five rows, `revc_four_state-overrun`, `revc_four_state-reset_mid`,
-`revc_four_state-reset_min`, `revc_unit_proof-fft_engine` and `revc_unit_proof-drive_synth`, each with its
-cause:
+Rev C1 is not closed. Its RTL patch, bench and model patches, cases and two planted faults are in
+`eco/revc1`, `tests/cases/revc1` and `tests/faults`. Its function groups pass (bench 12 of 12, lines
+99.9% and branches 99.7%, mutants 27 of 30 and 20 of 20 in control), each fault fails the bench, and its
+synthesized netlist is proved equal to its RTL. The scripted metal change on rev C's final database did
+not find a patch that its own check by enumeration accepts (run record `runs/eco_03_revc1.rst`), so rev
+C1 has no layout, views or sign-off, and release 1.2 was not run.
 
-- In four-state simulation, `test=overrun`, `test=reset_mid` and `test=reset_min` end with unknown drive
-  words on all three revisions. The locked bench starts their last loop on tables that it never loads,
-  and the simulator takes the product 0 x X as X. The design plays the same words whatever those tables
-  hold, since the gain is 0 (verification plan, Rev B runs). The runs pass in sign-off's two-state bench.
-- The proofs of rev C's `fft_engine` and `drive_synth` against rev B's units are undecided within the
-  checker's time limit; the other seven changed units are proved equal (design review RV-4). Both units
-  pass the bench, and sign-off's proofs hold rev C's netlists to rev C's RTL.
+Open: `signoff/pending` holds seven rows, each with its cause:
+
+- `revc1_metal_change`: the change's search offers only ties, nets and rev C1's own functions, while the
+  patch needs a new function of bits 8 to 12. Every patch it found was refuted at a channel one step past
+  a bound.
+- `revc1_limit_runs`: the bench has no run of four pairs at exactly the limit, which alone shows a
+  comparison of `>=` (design review RV-5).
+- `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
+  simulation these runs end with unknown drive words on every revision. The locked bench starts their last
+  loop on tables that it never loads, and the simulator takes the product 0 x X as X. The design plays the
+  same words whatever those tables hold, since the gain is 0 (verification plan, Rev B runs). The runs
+  pass in sign-off's two-state bench.
+- `revc_unit_proof-fft_engine`, `revc_unit_proof-drive_synth`: the proofs of rev C's `fft_engine` and
+  `drive_synth` against rev B's units are undecided within the checker's time limit; the other seven
+  changed units are proved equal (design review RV-4). Both units pass the bench, and sign-off's proofs
+  hold rev C's netlists to rev C's RTL.
 
 The weak spots of all revisions are listed in the integration notes (Not checked) and the verification
 plan: SRAM timing rests on a typical-only view with a 10% derate, minimum fill density is not judged by
@@ -84,7 +96,7 @@ release run repeated each of them (`runs/release_1_1.rst`).
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` runs four checks at a time. For each revision it runs:
+The test command is `make ci`, which `.ci/run` runs as four lists side by side. For each revision it runs:
 
 - rev A: the model's self-checks, the credit proof of the reply buffer, the sign-off command's function
   groups (bench, coverage and mutants), the reset check from an unknown state, the flow through placement
@@ -93,8 +105,10 @@ The test command is `make ci`, which `.ci/run` runs four checks at a time. For e
 - rev B: the patched model's self-checks, the run count proof, the function groups and the reset check on
   the patched sources,
 - rev C: the function groups and the reset check on its patched sources, the gate activity check, the
-  wrapper proof and the unit proofs against rev B, and its flow through placement with the floorplan
-  check, the early sign-off run and the equivalence proof of the placed netlist.
+  wrapper proof and the unit proofs against rev B, its flow through placement with the floorplan check
+  (spare islands included) and the equivalence proof of the placed netlist, and the early sign-off run on
+  its tree stage, where the spare flops have their clock,
+- rev C1: the patched model's self-checks and the function groups on its patched sources.
 
 | Command | Result |
 |---|---|
@@ -103,19 +117,21 @@ The test command is `make ci`, which `.ci/run` runs four checks at a time. For e
 | `make route`, `make final` | rev A's routed database, and the GDS merged with the SRAM and cell layouts |
 | `make revb-final` | rev B: the patched sources in `build/revb/src`, their synthesis, the ECO on rev A's final database and its GDS |
 | `make revc-final` | rev C: the patched sources in `build/revc/src`, their synthesis, its own flow on rev B's floorplan and pins, the clock ECO on the routed database, and its GDS |
-| `make signoff` | all three levels to GDS, the sign-off of each and the project's own checks on each |
+| `make revc1-synth`, `make revc1-eco`, `make revc1-final` | rev C1: the patched sources in `build/revc1/src` and their synthesis, the metal change's edits, scratch routing and splice on rev C's final database, and its GDS |
+| `make signoff` | all four levels to GDS, the sign-off of each and the project's own checks on each, rev A and rev B beside rev C and rev C1 |
 | `make views` | LEF, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode of all revisions, checked |
 | `make check-eco` | rev B's ECO limits against rev A's final layout |
 | `make revc-gate-activity`, `make revc-wrapper-proof`, `make revc-unit-proof`, `make revc-four-state` | rev C's own checks (verification plan, Rev C runs) |
-| `make rtl-proof-reva`, `make rtl-proof-revb`, `make rtl-proof-revc` | the synthesized and the final netlist of each level proved equal to its RTL (part of `make signoff`) |
+| `make rtl-proof-reva`, `make rtl-proof-revb`, `make rtl-proof-revc`, `make rtl-proof-revc1` | the synthesized and the final netlist of each level proved equal to its RTL (part of `make signoff`) |
 | `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
 | `make picture` | `doc/layout.png` from rev C's final layout |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and a stage is
 redone when the content of its inputs changes. Rev A's RTL, constraints and flow scripts stay as they are
 since rev B began, so that `make` rebuilds the database that the ECO starts from. Rev B's RTL, bench and
-model changes are patches in `eco/`, applied to a copy, and rev C's RTL changes are a patch in `eco/revc`
-applied to a copy of rev B's.
+model changes are patches in `eco/`, applied to a copy, rev C's RTL changes are patches in `eco/revc`
+applied to a copy of rev B's, and rev C1's RTL, bench and model changes are patches in `eco/revc1` applied
+to a copy of rev C's. From rev C1 on, rev C's patches, constraints and scripts stay as they are.
 
 The machine needs the sign-off command `signoff`, OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys with
 SymbiYosys, KLayout and the sky130A PDK with its SRAM macros. Synthesis, the router, the simulator and the
@@ -123,9 +139,9 @@ equivalence checker are the team's own tools, described in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its budgets, floorplan, clocking, power grid and the rev B and rev C plans
+- `doc/specification.rst`: the design, its budgets, floorplan, clocking, power grid and the rev B, rev C and rev C1 plans
 - `doc/interface.rst`: ports, packets, memories, drive timing, the clamp and arithmetic
-- `doc/design_review.rst`: the review findings of the plan and of the rev B and rev C plans, and the tests that cover them
-- `doc/integration.rst`: notes for the chip team on all three revisions
+- `doc/design_review.rst`: the review findings of the plan and of the rev B, rev C and rev C1 plans, and the tests that cover them
+- `doc/integration.rst`: notes for the chip team on every revision
 - `doc/verification.rst`: the testbench runs of all revisions and the project's own checks
 - `runs/index.rst`: the table of flow, ECO and sign-off runs and their records
