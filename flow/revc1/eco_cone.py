@@ -369,16 +369,28 @@ def main():
     # COUNTEREXAMPLES
     # A patch that the exhaustive check refutes is searched again with the refuting values added to the
     # patterns, so that the next search sees the corner it missed.
+    # A function that spare gates cannot build over usable nets is barred from its pin in the next search.
     extra = []
+    barred = set()
     for attempt in range(1, 9):
         try:
-            solve(args, cells, extra)
+            solve(args, cells, extra, barred)
             return
+        except Unbuildable as failure:
+            barred.add((failure.key, failure.function))
+            print(f"eco_cone: attempt {attempt} cannot build {failure.function} for {'/'.join(failure.key)}; barred")
         except Counterexample as refuted:
             extra.extend(refuted.patterns)
             print(f"eco_cone: attempt {attempt} refuted at {refuted.point}; "
                   f"{len(refuted.patterns)} patterns added, {len(extra)} in all")
     raise SystemExit("eco_cone: no patch survived the exhaustive check in eight attempts")
+
+
+class Unbuildable(Exception):
+    def __init__(self, key, function, reason):
+        super().__init__(reason)
+        self.key = key
+        self.function = function
 
 
 class Counterexample(Exception):
@@ -388,7 +400,7 @@ class Counterexample(Exception):
         self.patterns = patterns
 
 
-def solve(args, cells, extra):
+def solve(args, cells, extra, barred):
     global PATTERNS, MASK
     PATTERNS = 4096 + len(extra)
     MASK = (1 << PATTERNS) - 1
@@ -404,19 +416,27 @@ def solve(args, cells, extra):
     buses = {}
 
     def bus_words(bus, width):
+        # Each 16-bit half of a bus word is drawn on its own, since a word of the drive pair holds two
+        # channels. A fifth of the halves stand one step around a random multiple of a power of two, as a
+        # clamp limit does.
         if bus not in buses:
             generator = random.Random(bus)
             words = []
             for index in range(4096):
-                kind = index % 4
-                word = generator.getrandbits(width)
-                low = generator.randrange(width + 1)
-                if kind == 1:
-                    word &= ~((1 << low) - 1)
-                elif kind == 2:
-                    word |= (1 << low) - 1
-                elif kind == 3:
-                    word &= generator.getrandbits(width) & generator.getrandbits(width)
+                word = 0
+                for half in range(width // 16):
+                    kind = generator.randrange(5)
+                    value = generator.getrandbits(16)
+                    low = generator.randrange(17)
+                    if kind == 1:
+                        value &= ~((1 << low) - 1)
+                    elif kind == 2:
+                        value |= (1 << low) - 1
+                    elif kind == 3:
+                        value &= generator.getrandbits(16) & generator.getrandbits(16)
+                    elif kind == 4:
+                        value = ((value >> low << low) + generator.choice((-1, 0, 1))) & 0xFFFF
+                    word |= value << (16 * half)
                 words.append(word)
             buses[bus] = words
         return buses[bus]
@@ -525,15 +545,25 @@ def solve(args, cells, extra):
         scope.update({"MASK": MASK, "ZERO": 0})
         return eval(info["pins"][pin]["code"], {}, scope) & MASK
 
+    reach = {}
+
+    def reached_from(net):
+        if net not in reach:
+            seen = {net}
+            stack = [net]
+            while stack:
+                for successor in fanout[stack.pop()]:
+                    if successor not in seen:
+                        seen.add(successor)
+                        stack.append(successor)
+            reach[net] = seen
+        return reach[net]
+
     def affected(nets):
-        seen = set(nets)
-        stack = list(nets)
-        while stack:
-            for successor in fanout[stack.pop()]:
-                if successor not in seen:
-                    seen.add(successor)
-                    stack.append(successor)
-        return sorted(seen, key=lambda n: level.get(n, 0))
+        seen = set()
+        for net in nets:
+            seen |= reached_from(net)
+        return sorted(seen, key=lambda n: (level.get(n, 0), n))
 
     def mismatch(forced):
         values = dict(forced)
@@ -786,6 +816,7 @@ def solve(args, cells, extra):
             values[net] = eval(info["pins"][pin]["code"], {}, scope) & MASK
         total = 0
         wrong = []
+        masks = {}
         points = set(changed)
         for net in values:
             points.update(points_of.get(net, ()))
@@ -802,7 +833,8 @@ def solve(args, cells, extra):
             if value != target_value[point]:
                 total += bin(value ^ target_value[point]).count("1")
                 wrong.append(point)
-        return total, values, wrong
+            masks[point] = value ^ target_value[point]
+        return total, values, wrong, masks
 
     def cost_of(value):
         if value in (0, MASK):
@@ -810,13 +842,17 @@ def solve(args, cells, extra):
         return 0 if value in source_values else 1 if value in cheap else 3
 
     trial_values = {}
-    current, _, wrong = simulate({})
+    current, _, wrong, current_masks = simulate({})
     print(f"eco_cone: {current} compare bits wrong at {len(wrong)} points before the edits")
     while current:
+        # Nets that earlier edits changed serve with their new values, such as a comparator already
+        # rewired, as long as the pin they would feed does not drive them.
+        _, post_now, _, _ = simulate(trial_values)
         source_values = {}
         for net in sorted(base_cone | {i for n in base_cone for i in gate_inputs.get(n, [])}):
-            if net not in changing and net not in upper and not is_constant(net) and base.values[net] not in (0, MASK):
-                source_values.setdefault(base.values[net], ("net", net))
+            value = post_now.get(net, base.values[net])
+            if net not in upper and not is_constant(net) and value not in (0, MASK):
+                source_values.setdefault(value, ("net", net))
         cheap = {}
         items = list(source_values.items())
         for value, net in functions.items():
@@ -855,25 +891,31 @@ def solve(args, cells, extra):
             else:
                 own_support = support_of(target, target_points[f"{name}/{pin}"], target_support)
             for value, handle in candidates:
+                if handle[0] == "function" and ((name, pin), handle[1]) in barred:
+                    continue
                 if handle[0] == "net" and handle[1] in downstream:
                     continue
                 if handle[0] == "net" and not support_of(base, handle[1], base_support) <= own_support:
                     continue
                 trial = {key: value_of_edit for key, value_of_edit in trial_values.items()}
                 trial[(name, pin)] = value
-                score, _, _ = simulate(trial)
+                score, _, _, masks = simulate(trial)
                 gain = current - score
                 if gain <= 0:
                     continue
                 cost = cost_of(value) if handle[0] != "net" else 0
-                rank = (gain / (1 + cost), -cost)
+                # An edit that puts no compare bit wrong that was right is preferred to any that does, since
+                # a shortcut that trades a few rare patterns for many common ones is refuted later.
+                clean = all(mask & ~current_masks.get(point, 0) == 0 for point, mask in masks.items())
+                rank = (clean, gain / (1 + cost), -cost)
                 if best is None or rank > best[0]:
                     best = (rank, name, pin, output, value, handle, score)
         if best is None:
             raise SystemExit(f"eco_cone: no edit lowers the {current} wrong compare bits further")
         rank, name, pin, output, value, handle, current = best
         edits[(name, pin)] = handle
-        _, _, wrong = simulate({**trial_values, (name, pin): value})
+        _, _, wrong, masks = simulate({**trial_values, (name, pin): value})
+        current_masks.update(masks)
         trial_values[(name, pin)] = value
         if output is not None:
             changing.update(affected([output]))
@@ -890,7 +932,7 @@ def solve(args, cells, extra):
     # Target functions are built from spare kinds over nets of the edited database: one spare gate where one
     # serves, else the target's own gate rebuilt over its rebuilt inputs. A net downstream of the pin that a
     # function feeds would close a loop, so it is never an input of that function.
-    _, post, _ = simulate(trial_values)
+    _, post, _, _ = simulate(trial_values)
     net_value = dict(base.values)
     net_value.update(post)
 
@@ -987,7 +1029,12 @@ def solve(args, cells, extra):
                     steps = search(required, relevant, care)
                     if steps:
                         cheaper = realize(steps)
-        sources[key] = cheaper if cheaper is not None else build(handle[1], pool, exact, forbidden)
+        if cheaper is None:
+            try:
+                cheaper = build(handle[1], pool, exact, forbidden)
+            except SystemExit as failure:
+                raise Unbuildable(key, handle[1], str(failure))
+        sources[key] = cheaper
         if cheaper is not None:
             trial_values[key] = value_of(cheaper)
         for index, gate in enumerate(gates):
@@ -996,7 +1043,7 @@ def solve(args, cells, extra):
     # CHECK
     # The database with every edit and the built gates is simulated once more against the target.
     final = {key: value_of(handle) for key, handle in sources.items()}
-    score, _, wrong = simulate(final)
+    score, _, wrong, _ = simulate(final)
     if score:
         raise SystemExit(f"eco_cone: the patch leaves {score} compare bits wrong at {wrong[:5]}")
 
@@ -1185,7 +1232,7 @@ def solve(args, cells, extra):
     if refuted:
         # Each refuting pattern is repeated with the other sources at random, so that it weighs in the
         # next search as much as a corner that random words reach.
-        patterns = [pattern for point, found in refuted for pattern in found for _ in range(16)]
+        patterns = [pattern for point, found in refuted for pattern in found for _ in range(64)]
         raise Counterexample(", ".join(point for point, found in refuted[:4]), patterns)
     print(f"eco_cone: {exhaustive} points checked by enumeration of their sources, "
           f"{len(sampled)} on the random words alone{': ' + ', '.join(sampled[:6]) if sampled else ''}")
