@@ -31,16 +31,16 @@ psd_engine_revb,timed_endpoints,34340
 psd_engine_revb,wire_length_um,2.36186e+06
 psd_engine_revc,bench_drive_latency_cycles,3
 psd_engine_revc,bench_loop_cycles,16742
-psd_engine_revc,cell_area_um2,356232
+psd_engine_revc,cell_area_um2,367564
 psd_engine_revc,core_area_um2,3.96276e+06
 psd_engine_revc,die_area_um2,4.06382e+06
 psd_engine_revc,excepted_endpoints,4
 psd_engine_revc,exceptions,5
-psd_engine_revc,hold_slack_ns,0.096024
+psd_engine_revc,hold_slack_ns,0.033607
 psd_engine_revc,max_delays_ns,6
 psd_engine_revc,period_ns,13.333
-psd_engine_revc,power_mw,36.4825
-psd_engine_revc,setup_slack_ns,0.800888
-psd_engine_revc,synth_cells,27540
+psd_engine_revc,power_mw,36.8499
+psd_engine_revc,setup_slack_ns,1.02351
+psd_engine_revc,synth_cells,27325
 psd_engine_revc,timed_endpoints,34833
-psd_engine_revc,wire_length_um,2.24981e+06
+psd_engine_revc,wire_length_um,2.25446e+06

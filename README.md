@@ -27,12 +27,14 @@ views` with `SIGNOFF PASS` at rev A, rev B and rev C and every own check passing
 Rev C's base is now rebuilt with the spares and the revision code that a metal change needs
 (specification, Rev C1; run records `runs/spares_01_base.rst` and `runs/signoff_11_revc.rst`). 992 spare
 cells in 57 coarse and 28 dense islands, 57 of them flops on the clock tree and off the chains, and four
-code cells reach the layout as planned, and the floorplan check holds the islands to their grid, kinds and
-reach (at most 87.8 um from any logic cell of the channel). REVC_STATUS Its own checks pass: the proofs of
-its synthesized and final netlists against its RTL, the clock report (3.414 ns of insertion and 0.464 ns
-of skew at the slow corner, over every register, SRAM and spare flop clock pin), the load budget of every
-clock leaf (smallest 20 fF, 45 fF on a leaf with a spare flop), the reset check, the scan shift, the
-floorplan check, the gate activity check, the wrapper and unit proofs and the four-state runs.
+code cells reach the layout as planned, and the floorplan check holds the islands to their grid, kinds
+and reach (at most 87.8 um from any logic cell of the channel). It passes the whole sign-off with
+`SIGNOFF PASS` (31 checks, its three planted faults caught): setup +1.024 ns, hold +0.034 ns, 36.85 mW on
+the workload against the 50 mW goal, 0.24% of IR drop. Its own checks pass: the proofs of its synthesized
+and final netlists against its RTL, the clock report (3.414 ns of insertion and 0.464 ns of skew at the
+slow corner, over every register, SRAM and spare flop clock pin), the load budget of every clock leaf
+(smallest 20 fF, 45 fF on a leaf with a spare flop), the reset check, the scan shift, the floorplan
+check, the gate activity check, the wrapper and unit proofs and the four-state runs.
 
 Rev C1 is not closed. Its RTL patch, bench and model patches, cases and two planted faults are in
 `eco/revc1`, `tests/cases/revc1` and `tests/faults`. Its function groups pass (bench 12 of 12, lines
@@ -62,37 +64,39 @@ The weak spots of all revisions are listed in the integration notes (Not checked
 plan: SRAM timing rests on a typical-only view with a 10% derate, minimum fill density is not judged by
 the kit's deck, and two mutants survive in rev C that change only when a gate opens.
 
-| Target | Limit (rev A / rev B and rev C) | Rev A | Rev B | Rev C |
-|---|---|---|---|---|
-| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +0.801 ns |
-| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.096 ns |
-| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +0.801 ns (`rsp_ready`), out +2.930 ns (`rsp_data[20]`) |
-| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.185 ns (`in_data[15]`), out +0.274 ns (`drv_data[17]`) |
-| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.442 ns |
-| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.326 ns |
-| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.126 ns |
-| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean |
-| drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request |
-| loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles | 16,742 cycles |
-| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's |
-| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.2% (rev B's outline) |
-| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,540 synthesized, 31,914 placed |
-| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged | | 62 of 36,306 changed (0.17%), every limit met | |
-| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.5 mW |
-| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.5 mW |
-| clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, shift passes |
-| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
+| Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 |
+| --- | --- | --- | --- | --- | --- |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | not built |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | not built |
+| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | release 1.1's arcs: in +0.801 ns, out +2.930 ns; views of the spare base not written | not built |
+| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | release 1.1's arcs: in +0.185 ns, out +0.274 ns | not built |
+| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | not built |
+| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | not built |
+| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | not measured | not built |
+| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | not built |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | not built |
+| drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request | 3 at every request |
+| loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles |
+| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's | not built |
+| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | not built |
+| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,799 synthesized by synthesis's own count (27,335 for rev C by that count) |
+| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  |  |
+| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | not built |
+| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | not built |
+| clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | not built |
+| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized netlist EQUIVALENT, final not built |
 
 Each figure comes from the sign-off command's report (`build/signoff_full` for rev A, `build/signoff_revb`
 for rev B, `build/signoff_revc` for rev C) or from the project's own checks in the same run (`make
 clock-report`, `make revb-clock-report`, `make revc-clock-report`, `make check-eco`, `make
 check-floorplan`, `make revc-check-floorplan`, `make scan-shift`).
-The rev C figures are those of its first whole sign-off run (`runs/signoff_10_revc.rst`), and the
-release run repeated each of them (`runs/release_1_1.rst`).
+Rev A's and rev B's figures are those of release 1.1 (`runs/release_1_1.rst`). The spare base's are
+those of its whole sign-off run at commit `8343b6a` (`runs/signoff_11_revc.rst`, `build/signoff_revc`),
+with its own checks on the same layout. Rev C1's come from its function groups and its synthesized netlist
+(`runs/eco_03_revc1.rst`); it has no layout yet.
 
 ## Using the repository
 
