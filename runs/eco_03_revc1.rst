@@ -30,6 +30,9 @@ bits that each edit puts right over 4,096 patterns. Its results on the bases of 
      - the same 10 pins as above each time
      - refuted or unbuildable in every attempt
        (``cannot build _22404_ for _43696_/A1``)
+   * - the same, one spare gate in front of a pin offered as well
+     - stopped 2 compare bits short (``no edit lowers the 2 wrong compare bits further``)
+     - not reached
 
 Cause. The correct patch needs, for each channel, the nand4 of the positive comparator to lose bit 12
 (a tie), and the a31oi after it to see the low-bit term without bit 12, a new function (the NOR of bits 8

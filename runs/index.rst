@@ -292,6 +292,30 @@ netlist of 23:10.
      - not read
      - 0
      - 385,097 / 385,607 / 356,232
+   * - spares_01
+     - rev C's base with 992 spares and the revision code, tree cells up to 800 um apart, spare flops joined at the tree step
+     - 1.024
+     - 0
+     - 0.034
+     - not read
+     - 0
+     - 367,560
+   * - signoff_11_revc
+     - rev C's spare base, whole sign-off with --record, SIGNOFF PASS, every own check passing
+     - 1.024
+     - 0
+     - 0.034
+     - not read
+     - 0
+     - 367,560
+   * - eco_03_revc1
+     - rev C1's metal change on the spare base: no patch passed the change's check by enumeration, not routed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

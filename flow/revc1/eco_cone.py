@@ -890,7 +890,20 @@ def solve(args, cells, extra, barred):
                 own_support = support_of(base, output, base_support)
             else:
                 own_support = support_of(target, target_points[f"{name}/{pin}"], target_support)
-            for value, handle in candidates:
+            # One spare gate in front of the pin, joining its own net with another net of its fan-in,
+            # such as bit 12 ORed into a comparator's term.
+            own_net = base.resolve(base_netlist.instances[name][1][pin])
+            own_value = post_now.get(own_net, base.values[own_net])
+            inserted = []
+            if own_net not in upper:
+                for other_value, other in items:
+                    if other[1] == own_net or other[1] in downstream:
+                        continue
+                    if not support_of(base, other[1], base_support) <= own_support:
+                        continue
+                    for kind, function in two_input.items():
+                        inserted.append((function(own_value, other_value), ("gate2", kind, own_net, other[1])))
+            for value, handle in candidates + inserted:
                 if handle[0] == "function" and ((name, pin), handle[1]) in barred:
                     continue
                 if handle[0] == "net" and handle[1] in downstream:
@@ -903,7 +916,7 @@ def solve(args, cells, extra, barred):
                 gain = current - score
                 if gain <= 0:
                     continue
-                cost = cost_of(value) if handle[0] != "net" else 0
+                cost = 1 if handle[0] == "gate2" else cost_of(value) if handle[0] != "net" else 0
                 # An edit that puts no compare bit wrong that was right is preferred to any that does, since
                 # a shortcut that trades a few rare patterns for many common ones is refuted later.
                 clean = all(mask & ~current_masks.get(point, 0) == 0 for point, mask in masks.items())
@@ -919,14 +932,14 @@ def solve(args, cells, extra, barred):
         trial_values[(name, pin)] = value
         if output is not None:
             changing.update(affected([output]))
-        if handle[0] == "net":
-            stack = [handle[1]]
+        if handle[0] in ("net", "gate2"):
+            stack = [handle[1]] if handle[0] == "net" else [handle[2], handle[3]]
             while stack:
                 net = stack.pop()
                 if net not in frozen:
                     frozen.add(net)
                     stack.extend(gate_inputs.get(net, []))
-        print(f"eco_cone: {name}/{pin} takes {handle[0]} {handle[1]}, {current} compare bits still wrong")
+        print(f"eco_cone: {name}/{pin} takes {' '.join(str(part) for part in handle)}, {current} compare bits still wrong")
 
     # PATCH LOGIC
     # Target functions are built from spare kinds over nets of the edited database: one spare gate where one
@@ -978,6 +991,9 @@ def solve(args, cells, extra, barred):
     built = {}
     sources = {}
     for key, handle in sorted(edits.items()):
+        if handle[0] == "gate2":
+            sources[key] = realize([(handle[1], [("net", handle[2]), ("net", handle[3])])])
+            continue
         if handle[0] != "function":
             sources[key] = handle
             continue
