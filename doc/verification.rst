@@ -490,3 +490,42 @@ the sources before the rsqrt threads moved into blocks of their own, also left a
 drive word's load and the bad header check dropped from the link receiver's payload start; both are
 listed here as weak spots of the bench, since the second may change what a malformed header does.
 
+
+Rev C1 runs
+-----------
+
+Rev C1's bench and model are patches on rev C's (``eco/revc1``), and its cases are written by the patched
+model's generator into ``tests/cases/revc1``. The bench keeps its twelve runs:
+
+* every STATUS read, in every run and in test mode, checks bits 15:12 for the code 1 and bits 11:9 for 0,
+* the limits epoch plays single pairs at exactly 24,576 and -24,576 (not clamped) and one step beyond
+  (clamped) on each channel, and pairs between the two limits of each sign on each channel,
+* the clamp run plays the model's clamp case at a drive scale of 100.0, whose run of four is clamped only
+  under the new limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench on rev C1's RTL (sign-off ``bench``)
+     - 12 of 12 runs pass, loop 16,742 cycles, drive latency 3
+   * - ``make revc1-model-check``
+     - model checks pass, cases up to date
+   * - coverage, mutants
+     - 99.898% of lines, 99.731% of branches, 27 of 30 and 20 of 20 in control
+   * - planted fault, clamp left at 28,672
+     - the clamp run fails (``expected 6000e250, seen 6018e250``)
+   * - planted fault, code left at 0
+     - all twelve runs fail on the STATUS code
+   * - rev C's RTL under rev C1's bench (four runs)
+     - all fail, on the code and on the clamp word
+   * - proof of the synthesized netlist against the RTL (``make rtl-proof-revc1-synth``)
+     - EQUIVALENT
+   * - reset check from an unknown state (``make revc1-reset-x``)
+     - pass, 17 runs
+
+Not met: the runs together take about 50 s on one core, over the 40 s that the bench aims at, most of it
+in rev B's clamp scenarios. The bench has no run of four pairs at exactly the limit, which alone tells a
+comparison of ``>=`` from ``>`` (design review RV-5, ``signoff/pending``). The netlist runs of the bench
+on rev C1's final netlist wait for its layout.
