@@ -14,9 +14,9 @@ made in the metal masks alone, is under way.
 
 ![Final routed layout of rev C](doc/layout.png)
 
-The picture is rev C's final routed layout (`make picture`): the SRAMs stand in two rows against the north
-and south edges, the logic fills the central channel between them, and the data channels between the
-macros carry their wiring.
+The picture is the final routed layout of rev C's spare base (`make picture`, run signoff_11_revc): the
+SRAMs stand in two rows against the north and south edges, the logic and the spare islands fill the
+central channel between them, and the data channels between the macros carry their wiring.
 
 ## Status
 
