@@ -118,3 +118,9 @@ rtl-proof-$(1)-final: $(SRAM_LIB)
 endef
 
 $(foreach level,$(PROOF_LEVELS),$(eval $(call PROOF_RULES,$(level))))
+
+# METAL CHANGE
+# The router cures antennas with diodes and load gates unless told to use metal bridges alone, and a
+# metal-only change may add no cell.
+METAL_ROUTE_ARGS ?= -bridge_antennas
+export METAL_ROUTE_ARGS
