@@ -45,7 +45,7 @@ REVC1_LEFS := $(abspath $(PLATFORM_LEFS) $(SRAM_LEF))
 
 $(STAMPS)/revc1_cone.sha256: flow/revc1/eco_cone.py $(REVC1_SYNTH) $(REVC_FINAL)/psd_engine.def FORCE
 $(STAMPS)/revc1_edit.sha256: flow/revc1/metal_edit.tcl FORCE
-$(STAMPS)/revc1_route.sha256: flow/revc1/metal_route.tcl flow/revc1/metal_splice.py FORCE
+$(STAMPS)/revc1_route.sha256: flow/revc1/metal_route.tcl flow/revc1/metal_splice.py tools/tools.mk FORCE
 $(STAMPS)/revc1_final.sha256: flow/gds_pins.py FORCE
 
 $(REVC1_ECO)/edits.txt: $(STAMPS)/revc1_cone.sha256

@@ -273,8 +273,12 @@ def write_edits(plan, netlist, model, layout, path):
     gates = plan["gates"]
     consumers = defaultdict(list)
     for edit in plan["edits"]:
-        if edit["instance"] in places:
+        if edit["instance"] in places and edit["new_net"]:
             consumers[edit["new_net"]].append(places[edit["instance"]][:2])
+    for gate in plan["gates"]:
+        for name, pin in model.loads.get(gate["name"], []):
+            if name in places:
+                consumers[gate["name"]].append(places[name][:2])
     assigned = {}
     taken = set()
     for _ in range(2):
@@ -329,6 +333,10 @@ def write_edits(plan, netlist, model, layout, path):
         connect(spare, output, gate["name"], None)
     for edit in plan["edits"]:
         net = edit["new_net"]
+        if net is None:
+            lines.append(f"disconnect {edit['instance']} {edit['pin']}")
+            changed_nets.add(edit["old_net"])
+            continue
         if net in ("tie_low", "tie_high"):
             x, y = places[edit["instance"]][:2]
             island = min((s for s in spares["tie"]), key=lambda s: (s[2] - x) ** 2 + (s[3] - y) ** 2)[1]
@@ -347,13 +355,133 @@ def write_edits(plan, netlist, model, layout, path):
     return used
 
 
+
+
+# EXACT MAPPING
+# A gate of the target is rebuilt from spare kinds by its truth table over its own inputs, so the mapping
+# holds for every input value and not only for the random words.
+KIND_FUNCTIONS = {
+    "inv": lambda a: ~a, "nand2": lambda a, b: ~(a & b), "nor2": lambda a, b: ~(a | b),
+    "and2": lambda a, b: a & b, "or2": lambda a, b: a | b, "xor2": lambda a, b: a ^ b,
+    "aoi21": lambda a, b, c: ~((a & b) | c), "oai21": lambda a, b, c: ~((a | b) & c),
+    "mux2": lambda a, b, c: (a & ~c) | (b & c),
+}
+TWO_INPUT = ("nand2", "nor2", "and2", "or2", "xor2")
+THREE_INPUT = ("aoi21", "oai21", "mux2")
+
+
+MAPPED = {}
+
+
+def exact_map(table, width):
+    """The cheapest tree of spare kinds found for a truth table over width inputs, or None."""
+    if (table, width) not in MAPPED:
+        MAPPED[(table, width)] = search_map(table, width) or split_map(table, width)
+    return MAPPED[(table, width)]
+
+
+def split_map(table, width):
+    """A table that the search does not reach is split on one input, which joins the two halves."""
+    choices = []
+    for index in range(width):
+        halves = []
+        for bit in (0, 1):
+            half = 0
+            for position, minterm in enumerate(m for m in range(1 << width) if (m >> index & 1) == bit):
+                if table >> minterm & 1:
+                    half |= 1 << position
+            halves.append(half)
+        low, high = (exact_map(half, width - 1) for half in halves)
+        if low is None or high is None:
+            continue
+
+        def lift(recipe):
+            if recipe[0] == "in":
+                return ("in", recipe[1] + (recipe[1] >= index))
+            if recipe[0] == "tie":
+                return recipe
+            return (recipe[0], [lift(r) for r in recipe[1]])
+        full = (1 << (1 << (width - 1))) - 1
+        if halves[0] == 0:
+            choices.append((high[0] + 1, ("and2", [("in", index), lift(high[1])])))
+        elif halves[1] == full:
+            choices.append((low[0] + 1, ("or2", [("in", index), lift(low[1])])))
+        else:
+            choices.append((low[0] + high[0] + 1, ("mux2", [lift(low[1]), lift(high[1]), ("in", index)])))
+    return min(choices, key=lambda choice: choice[0]) if choices else None
+
+
+def search_map(table, width):
+    full = (1 << (1 << width)) - 1
+    best = {0: (0, ("tie", 0)), full: (0, ("tie", 1))}
+    for index in range(width):
+        best.setdefault(sum(1 << m for m in range(1 << width) if m >> index & 1), (0, ("in", index)))
+    leaves = list(best.items())
+    for depth in range(3):
+        if table in best:
+            break
+        items = list(best.items())
+        found = {}
+
+        def offer(value, cost, recipe):
+            value &= full
+            if value not in best or best[value][0] > cost:
+                if value not in found or found[value][0] > cost:
+                    found[value] = (cost, recipe)
+                    if value == table and cost <= depth + 1:
+                        raise Found()
+
+        try:
+            expand(items, leaves, offer, depth)
+        except Found:
+            pass
+        best.update(found)
+    if table not in best:
+        return None
+
+    def unfold(value):
+        cost, recipe = best[value]
+        if recipe[0] in ("tie", "in"):
+            return recipe
+        return (recipe[0], [unfold(v) for v in recipe[1]])
+    return best[table][0], unfold(table)
+
+
+class Found(Exception):
+    pass
+
+
+def expand(items, leaves, offer, depth):
+    # The third round joins what the first two made with the gate's own inputs only.
+    for a, (cost_a, _) in items:
+        offer(~a, cost_a + 1, ("inv", [a]))
+    for i, (a, (cost_a, _)) in enumerate(items):
+        for b, (cost_b, _) in (items[i:] if depth < 2 else leaves):
+            for kind in TWO_INPUT:
+                offer(KIND_FUNCTIONS[kind](a, b), cost_a + cost_b + 1, (kind, [a, b]))
+    small = items if depth == 0 else leaves
+    for a, (cost_a, _) in items:
+        for b, (cost_b, _) in small:
+            for c, (cost_c, _) in small:
+                for kind in THREE_INPUT:
+                    for order in ((a, b, c), (b, a, c), (b, c, a)):
+                        offer(KIND_FUNCTIONS[kind](*order), cost_a + cost_b + cost_c + 1, (kind, list(order)))
+
+
+class Counterexample(Exception):
+    def __init__(self, point, patterns):
+        super().__init__(point)
+        self.point = point
+        self.patterns = patterns
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--base", required=True, help="the database's netlist (rev C's final)")
     parser.add_argument("--target", required=True, help="the changed RTL's synthesized netlist")
     parser.add_argument("--code-cells", default="u_revision_code.u_code")
-    parser.add_argument("--def", dest="layout", help="the database's DEF, to keep away from nets on met4 or via3")
+    parser.add_argument("--def", dest="layout", required=True, help="the database's DEF")
     parser.add_argument("--out", required=True)
     parser.add_argument("--edits", help="the database edits, one a line, for the layout script")
     args = parser.parse_args()
@@ -367,58 +495,33 @@ def main():
                 pin["code"] = compile_function(pin["function"])
 
     # COUNTEREXAMPLES
-    # A patch that the exhaustive check refutes is searched again with the refuting values added to the
-    # patterns, so that the next search sees the corner it missed.
-    # A function that spare gates cannot build over usable nets is barred from its pin in the next search.
+    # A cut that the enumeration refutes is found again with the refuting values added to the patterns,
+    # so that the nets which only agreed on the random words no longer match.
     extra = []
-    barred = set()
     for attempt in range(1, 9):
         try:
-            solve(args, cells, extra, barred)
+            solve(args, cells, extra)
             return
-        except Unbuildable as failure:
-            barred.add((failure.key, failure.function))
-            print(f"eco_cone: attempt {attempt} cannot build {failure.function} for {'/'.join(failure.key)}; barred")
         except Counterexample as refuted:
             extra.extend(refuted.patterns)
             print(f"eco_cone: attempt {attempt} refuted at {refuted.point}; "
                   f"{len(refuted.patterns)} patterns added, {len(extra)} in all")
-    raise SystemExit("eco_cone: no patch survived the exhaustive check in eight attempts")
+    raise SystemExit("eco_cone: no patch survived the enumeration in eight attempts")
 
 
-class Unbuildable(Exception):
-    def __init__(self, key, function, reason):
-        super().__init__(reason)
-        self.key = key
-        self.function = function
-
-
-class Counterexample(Exception):
-    def __init__(self, point, patterns):
-        super().__init__(point)
-        self.point = point
-        self.patterns = patterns
-
-
-def solve(args, cells, extra, barred):
+def solve(args, cells, extra):
     global PATTERNS, MASK
     PATTERNS = 4096 + len(extra)
     MASK = (1 << PATTERNS) - 1
 
     # SOURCES
-    # Ports and the outputs of registers, latches and macros take the same random words in both netlists.
-    # A quarter of the patterns are sparse and a quarter dense, so that wide gates switch too. Patterns
-    # from counterexamples follow, each source at its refuting value or else at random.
+    # Ports and the outputs of registers, latches and macros take the same words in both netlists. The
+    # registers of a bus take their bits from words drawn per 16-bit half, a fifth of which stand one step
+    # around a multiple of a power of two, as a clamp limit does. Patterns from counterexamples follow.
     cache = {}
-
-    # A register of a bus takes its bit of a word drawn for the whole bus, so that words near a bound
-    # (random upper bits over all-zero or all-one lower bits, as at a clamp limit) occur often.
     buses = {}
 
     def bus_words(bus, width):
-        # Each 16-bit half of a bus word is drawn on its own, since a word of the drive pair holds two
-        # channels. A fifth of the halves stand one step around a random multiple of a power of two, as a
-        # clamp limit does.
         if bus not in buses:
             generator = random.Random(bus)
             words = []
@@ -491,6 +594,8 @@ def solve(args, cells, extra, barred):
     base.values.clear()
 
     # CHANGED POINTS
+    # Every changed point must be the data input of a register, since a new driver there changes no value
+    # that the database's own nets carry in the same cycle.
     base_points = sinks(base_netlist, cells)
     target_points = sinks(target_netlist, cells)
     shared = sorted(set(base_points) & set(target_points))
@@ -501,576 +606,422 @@ def solve(args, cells, extra, barred):
     changed = [point for point in shared
                if base.value(base_points[point]) != target.value(target_points[point])]
     print(f"eco_cone: {len(shared)} compare points, {len(changed)} changed, {len(code_moves)} code bits moved")
+    for point in changed:
+        if "/" not in point:
+            raise SystemExit(f"eco_cone: changed point {point} is a port, which the change cannot redrive")
 
-    # FANOUT
-    # Combinational fanout of every database net, in topological order, for the trial replacements below.
-    for net in list(base.driver) + [p for p, d in base_netlist.ports.items() if d == "input"]:
-        base.value(net)
+    # HELD NETS
+    # A net that uses met4 or via3 can take no new load, since those layers stay as they are. A net that
+    # the test inputs reach can equal a needed function only because they are held at 0.
+    text = open(args.layout).read()
+    nets_text = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    upper = set()
+    for entry in nets_text.split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0]
+        if " met4 " in entry or "M3M4_PR" in entry or "via3_" in entry:
+            upper.add(base.resolve(name.replace("\\", "")))
     fanout = defaultdict(list)
+    for net, (name, pin) in base.driver.items():
+        cell, pins = base_netlist.instances[name]
+        if cells[cell]["sequential"]:
+            continue
+        for p in pins:
+            if cells[cell]["pins"][p]["direction"] == "input":
+                fanout[base.resolve(pins[p])].append(net)
+    test_nets = set()
+    stack = [base.resolve(port) for port in FUNCTIONAL if port in base_netlist.ports]
+    while stack:
+        net = stack.pop()
+        if net not in test_nets:
+            test_nets.add(net)
+            stack.extend(fanout[net])
+    print(f"eco_cone: {len(upper)} nets of the database use met4 or via3, {len(test_nets)} nets see the test inputs")
+
+    # SIGNATURES
+    # Each value that a usable database net carries, and its complement, keyed to the net that carries it.
+    # A tie cell's own net and a spare's are not offered.
+    usable = {}
+    for net in list(base.driver) + [p for p, d in base_netlist.ports.items() if d == "input"]:
+        net = base.resolve(net)
+        if net in upper or net in test_nets or net.startswith("spare_") or is_constant(net):
+            continue
+        driver = base.driver.get(net)
+        if driver and (driver[0].startswith("spare_") or cells[base_netlist.instances[driver[0]][0]]["pins"][driver[1]]["function"] in ("0", "1")):
+            continue
+        value = base.value(net)
+        if value in (0, MASK):
+            continue
+        usable.setdefault(value, []).append(net)
+    print(f"eco_cone: {len(usable)} values carried by usable database nets")
+
+    # CUT
+    # The target's changed cones are walked back from each changed point. A net whose value a usable
+    # database net carries ends the walk there, and one whose complement is carried ends it with an
+    # inverter. Every other gate is rebuilt.
+    handles = {}      # target net -> handle
+    rebuilt = []      # target nets whose gates are rebuilt, inputs first
+    gates = []        # spare gates: {"kind", "inputs"}
+    gate_index = {}
+
+    def new_gate(kind, inputs):
+        key = (kind, tuple(inputs))
+        if key not in gate_index:
+            gates.append({"kind": kind, "inputs": list(inputs)})
+            gate_index[key] = ("gate", len(gates) - 1)
+        return gate_index[key]
+
+    disturbed = set()   # database nets whose values a redrive changes
+
+    def ending(net):
+        value = target.value(net)
+        if is_constant(net) or value in (0, MASK):
+            return ("tie", 1 if value == MASK else 0)
+        for kind, key in (("net", value), ("inv", ~value & MASK)):
+            for candidate in usable.get(key, ()):
+                if candidate not in disturbed:
+                    return (kind, candidate)
+        return None
+
+    def ending_nets(net, seen=None):
+        """The database nets that a rebuilt target net would read."""
+        seen = set() if seen is None else seen
+        net = target.resolve(net)
+        if net in seen:
+            return set()
+        seen.add(net)
+        if net in handles:
+            return used_nets(handles[net])
+        end = ending(net)
+        if end:
+            return {end[1]} if end[0] != "tie" else set()
+        found = target_inputs(net)
+        if found is None:
+            return set()
+        return set().union(*[ending_nets(found[3][p], seen) for p in found[4]])
+
+    def target_inputs(net):
+        """The gate that drives a target net and its input pins, or None at a source."""
+        driver = target.driver.get(net)
+        if driver is None:
+            return None
+        name, pin = driver
+        cell, pins = target_netlist.instances[name]
+        info = cells[cell]
+        if info["sequential"] or info["pins"][pin]["function"] is None:
+            return None
+        return name, pin, cell, pins, [p for p in sorted(pins) if info["pins"][p]["direction"] == "input"]
+
+    def cost(net, seen=None):
+        """Gates to rebuild behind a target net, or None where a source has no usable net."""
+        seen = set() if seen is None else seen
+        net = target.resolve(net)
+        if net in seen or net in handles:
+            return 0
+        seen.add(net)
+        if ending(net):
+            return 0
+        found = target_inputs(net)
+        if found is None:
+            return None
+        total = 1
+        for p in found[4]:
+            below = cost(found[3][p], seen)
+            if below is None:
+                return None
+            total += below
+        return total
+
+    def cut(net):
+        net = target.resolve(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in handles:
+                stack.pop()
+                continue
+            end = ending(current)
+            if end:
+                handles[current] = new_gate("inv", [("net", end[1])]) if end[0] == "inv" else end
+                stack.pop()
+                continue
+            found = target_inputs(current)
+            if found is None:
+                raise SystemExit(f"eco_cone: target source {current} has no usable net in the database")
+            name, pin, cell, pins, inputs = found
+            pending = [target.resolve(pins[p]) for p in inputs if target.resolve(pins[p]) not in handles]
+            if pending:
+                stack.extend(pending)
+                continue
+            width = len(inputs)
+            scope = {"MASK": (1 << (1 << width)) - 1, "ZERO": 0}
+            for index, p in enumerate(inputs):
+                scope[p] = sum(1 << m for m in range(1 << width) if m >> index & 1)
+            table = eval(cells[cell]["pins"][pin]["code"], {}, scope) & scope["MASK"]
+            mapped = exact_map(table, width)
+
+            def build(recipe):
+                if recipe[0] == "tie":
+                    return ("tie", recipe[1])
+                if recipe[0] == "in":
+                    return handles[target.resolve(pins[inputs[recipe[1]]])]
+                return new_gate(recipe[0], [build(r) for r in recipe[1]])
+            handles[current] = build(mapped[1])
+            rebuilt.append((current, cell, mapped[0]))
+            stack.pop()
+        return handles[net]
+
+    def used_nets(handle):
+        if handle[0] == "net":
+            return {handle[1]}
+        if handle[0] == "gate":
+            return set().union(*[used_nets(h) for h in gates[handle[1]]["inputs"]])
+        return set()
+
+    # DATABASE CONES
     gate_inputs = {}
     for net, (name, pin) in base.driver.items():
         cell, pins = base_netlist.instances[name]
         info = cells[cell]
         if info["sequential"] or info["pins"][pin]["function"] is None:
             continue
-        inputs = [base.resolve(pins[p]) for p in pins if info["pins"][p]["direction"] == "input"]
-        gate_inputs[net] = inputs
-        for input_net in inputs:
-            fanout[input_net].append(net)
+        gate_inputs[net] = (name, [p for p in sorted(pins) if info["pins"][p]["direction"] == "input"])
     level = {}
-    for net in base.values:
+
+    def level_of(net):
         stack = [net]
         while stack:
             current = stack[-1]
             if current in level:
                 stack.pop()
                 continue
-            pending = [i for i in gate_inputs.get(current, []) if i not in level]
+            found = gate_inputs.get(current)
+            inputs = [base.resolve(base_netlist.instances[found[0]][1][p]) for p in found[1]] if found else []
+            pending = [i for i in inputs if i not in level]
             if pending:
                 stack.extend(pending)
                 continue
-            level[current] = 1 + max((level[i] for i in gate_inputs.get(current, [])), default=0)
+            level[current] = 1 + max((level[i] for i in inputs), default=0)
             stack.pop()
-    points_of = defaultdict(list)
-    for point in base_points:
-        points_of[base.resolve(base_points[point])].append(point)
-    target_value = {point: target.value(target_points[point]) for point in shared}
-
-    def evaluate(net, values):
-        name, pin = base.driver[net]
-        cell, pins = base_netlist.instances[name]
-        info = cells[cell]
-        scope = {p: values.get(base.resolve(pins[p]), base.values[base.resolve(pins[p])])
-                 for p in pins if info["pins"][p]["direction"] == "input"}
-        scope.update({"MASK": MASK, "ZERO": 0})
-        return eval(info["pins"][pin]["code"], {}, scope) & MASK
-
-    reach = {}
+        return level[net]
 
     def reached_from(net):
-        if net not in reach:
-            seen = {net}
-            stack = [net]
-            while stack:
-                for successor in fanout[stack.pop()]:
-                    if successor not in seen:
-                        seen.add(successor)
-                        stack.append(successor)
-            reach[net] = seen
-        return reach[net]
+        seen = {net}
+        stack = [net]
+        while stack:
+            for successor in fanout[stack.pop()]:
+                if successor not in seen:
+                    seen.add(successor)
+                    stack.append(successor)
+        return seen
 
-    def affected(nets):
-        seen = set()
-        for net in nets:
-            seen |= reached_from(net)
-        return sorted(seen, key=lambda n: (level.get(n, 0), n))
+    points_of = defaultdict(list)
+    for point in shared:
+        points_of[base.resolve(base_points[point])].append(point)
+    target_value = {}
 
-    def mismatch(forced):
+    def want(point):
+        if point not in target_value:
+            target_value[point] = target.value(target_points[point])
+        return target_value[point]
+
+    def gate_value(net, values, override):
+        name, inputs = gate_inputs[net]
+        cell, pins = base_netlist.instances[name]
+        info = cells[cell]
+        scope = {"MASK": MASK, "ZERO": 0}
+        for p in inputs:
+            if (name, p) in override:
+                scope[p] = override[(name, p)]
+            else:
+                source = base.resolve(pins[p])
+                scope[p] = values[source] if source in values else current[source] if source in current \
+                    else base.value(source)
+        return eval(info["pins"][base.driver[net][1]]["code"], {}, scope) & MASK
+
+    current = {}        # database nets that a redrive changes, with their new values
+
+    def propagate(forced):
         values = dict(forced)
-        for net in affected(list(forced)):
-            if net not in forced:
-                values[net] = evaluate(net, values)
-        points = set(changed)
-        for net in values:
-            points.update(point for point in points_of.get(net, []) if point in target_value)
-        total = 0
+        reached = set()
+        for net in forced:
+            reached |= reached_from(net)
+        for net in sorted(reached - set(forced), key=lambda n: (level_of(n), n)):
+            if net in gate_inputs and net not in current:
+                values[net] = gate_value(net, values, {})
+        return values
+
+    def wrong_points(values, points):
+        wrong = set()
         for point in points:
             net = base.resolve(base_points[point])
-            total += bin(values.get(net, base.values[net]) ^ target_value[point]).count("1")
-        return total
-
-    def errors(forced):
-        values = dict(forced)
-        for net in affected(list(forced)):
-            if net not in forced:
-                values[net] = evaluate(net, values)
-        wrong = set()
-        for point in shared:
-            net = base.resolve(base_points[point])
-            if values.get(net, base.values[net]) != target_value[point]:
+            value = values[net] if net in values else current[net] if net in current else base.value(net)
+            if value != want(point):
                 wrong.add(point)
         return wrong
 
-    # UPPER WIRING
-    # A net that uses met4 or via3 can take no new load and lose none, since those layers stay as they are.
-    upper = set()
-    if args.layout:
-        text = open(args.layout).read()
-        nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
-        for entry in nets.split("\n    - ")[1:]:
-            name = entry.split(None, 1)[0]
-            if " met4 " in entry or "M3M4_PR" in entry or "via3_" in entry:
-                upper.add(base.resolve(name.replace("\\", "")))
-        print(f"eco_cone: {len(upper)} nets of the database use met4 or via3")
+    def trial(instance, pin, value):
+        """Compare points that a value at one gate pin puts right and wrong."""
+        cell, pins = base_netlist.instances[instance]
+        out = next(base.resolve(n) for p, n in pins.items() if cells[cell]["pins"][p]["direction"] == "output")
+        values = {}
+        for net in sorted(reached_from(out), key=lambda n: (level_of(n), n)):
+            if net in gate_inputs and net not in current:
+                values[net] = gate_value(net, values, {(instance, pin): value} if net == out else {})
+        right, wrong = set(), set()
+        for net, value in values.items():
+            for point in points_of.get(net, ()):
+                (right if value == want(point) else wrong).add(point)
+        return right, wrong, out
 
-    # TEST LOGIC
-    # A net that the test inputs reach can equal a needed function only because they are held at 0, so it
-    # never serves as a source.
-    test_nets = set(affected([base.resolve(port) for port in FUNCTIONAL if port in base_netlist.ports]))
-    upper |= test_nets
-
-    # CONES
-    base_cone = set()
-    stack = [base.resolve(base_points[point]) for point in changed]
-    while stack:
-        net = stack.pop()
-        if net in base_cone:
-            continue
-        base_cone.add(net)
-        stack.extend(gate_inputs.get(net, []))
-    target_cone = set()
-    stack = [target.resolve(target_points[point]) for point in changed]
-    while stack:
-        net = stack.pop()
-        if net in target_cone or net not in target.driver:
-            continue
-        target_cone.add(net)
-        name, pin = target.driver[net]
-        cell, pins = target_netlist.instances[name]
-        if cells[cell]["sequential"]:
-            continue
-        stack.extend(target.resolve(pins[p]) for p in pins if cells[cell]["pins"][p]["direction"] == "input")
-    functions = {}
-    for net in sorted(target_cone):
-        functions.setdefault(target.value(net), net)
-    print(f"eco_cone: {len(base_cone)} database nets and {len(functions)} target functions in the changed cones")
-
-    # SPARE GATES
-    two_input = {
-        "nand2": lambda a, b: ~(a & b) & MASK, "nor2": lambda a, b: ~(a | b) & MASK,
-        "and2": lambda a, b: a & b, "or2": lambda a, b: a | b, "xor2": lambda a, b: a ^ b,
-    }
-    three_input = {
-        "aoi21": lambda a, b, c: ~((a & b) | c) & MASK, "oai21": lambda a, b, c: ~((a | b) & c) & MASK,
-        "mux2": lambda a, b, c: (a & ~c | b & c) & MASK,
-    }
-    gates = []
-
-    def value_of(handle):
-        if handle[0] == "net":
-            return base.values[handle[1]]
-        if handle[0] == "tie":
-            return MASK if handle[1] else 0
-        return gates[handle[1]]["value"]
-
-    def one_gate(goal, items, care=MASK):
-        goal &= care
-        for value, handle in items:
-            if goal == ~value & care:
-                return ("inv", [handle])
-        for i, (a, ha) in enumerate(items):
-            for b, hb in items[i + 1:]:
-                for kind, function in two_input.items():
-                    if function(a, b) & care == goal:
-                        return (kind, [ha, hb])
-        return None
-
-    def search(goal, handles, care=MASK):
-        # Up to three spare gates over the given nets.
-        items = {}
-        for handle in handles:
-            items.setdefault(value_of(handle), handle)
-        listed = list(items.items())
-        found = one_gate(goal, listed, care)
-        goal &= care
-        if found:
-            return [found]
-        if len(listed) <= 24:
-            for a, ha in listed:
-                for b, hb in listed:
-                    for c, hc in listed:
-                        for kind, function in three_input.items():
-                            if function(a, b, c) & care == goal:
-                                return [(kind, [ha, hb, hc])]
-        middle = {}
-        for i, (a, ha) in enumerate(listed):
-            middle.setdefault(~a & MASK, ("inv", [ha]))
-            for b, hb in listed[i + 1:]:
-                for kind, function in two_input.items():
-                    middle.setdefault(function(a, b), (kind, [ha, hb]))
-        for value, recipe in middle.items():
-            for other, handle in listed:
-                for kind, function in two_input.items():
-                    if function(value, other) & care == goal:
-                        return [recipe, (kind, ["first", handle])]
-        if len(listed) <= 10:
-            for value, recipe in middle.items():
-                for b, hb in listed:
-                    for c, hc in listed:
-                        for kind, function in three_input.items():
-                            for position, order in enumerate(((value, b, c), (b, value, c), (b, c, value))):
-                                if function(*order) & care == goal:
-                                    inputs = [hb, hc]
-                                    inputs.insert(position, "first")
-                                    return [recipe, (kind, inputs)]
-            middles = list(middle.items())
-            for i, (value, recipe) in enumerate(middles):
-                for other, other_recipe in middles[i + 1:]:
-                    for kind, function in two_input.items():
-                        if function(value, other) & care == goal:
-                            return [recipe, other_recipe, (kind, ["first", "second"])]
-                    for third, handle in listed:
-                        for kind, function in three_input.items():
-                            if function(value, other, third) & care == goal:
-                                return [recipe, other_recipe, (kind, ["first", "second", handle])]
-        return None
-
-    def realize(steps):
-        made = []
-        for kind, inputs in steps:
-            handles = [made[0] if h == "first" else made[1] if h == "second" else h for h in inputs]
-            values = [value_of(h) for h in handles]
-            if kind == "inv":
-                value = ~values[0] & MASK
-            elif kind in two_input:
-                value = two_input[kind](*values)
-            else:
-                value = three_input[kind](*values)
-            used = set()
-            for h in handles:
-                if h[0] == "net":
-                    used.add(h[1])
-                elif h[0] == "gate":
-                    used |= gates[h[1]]["nets"]
-            gates.append({"kind": kind, "inputs": handles, "value": value, "nets": used})
-            made.append(("gate", len(gates) - 1))
-        return made[-1]
-
-    def support_of(model, net, memo):
-        net = model.resolve(net)
-        stack = [net]
+    # REDRIVES
+    # A database net in the changed cones that, driven with the value of a target net, puts compare points
+    # right and none wrong, is driven anew from spares and keeps its loads. The net that puts the most points
+    # right for the fewest rebuilt gates is taken first, until no net helps.
+    offers = {}
+    for point in changed:
+        stack = [target.resolve(target_points[point])]
         while stack:
-            current = stack[-1]
-            if current in memo:
-                stack.pop()
+            net = target.resolve(stack.pop())
+            value = target.value(net)
+            if net in offers.values() or value in (0, MASK):
                 continue
-            driver = model.driver.get(current)
-            if driver is None:
-                memo[current] = frozenset([current])
-                stack.pop()
+            count = cost(net)
+            if count is None:
+                found = target_inputs(net)
+                if found:
+                    stack.extend(found[3][p] for p in found[4])
                 continue
-            name, pin = driver
-            cell, pins = model.netlist.instances[name]
-            if cells[cell]["sequential"] or cells[cell]["pins"][pin]["function"] is None:
-                memo[current] = frozenset([f"{name}/{pin}"])
-                stack.pop()
+            if value not in offers or cost(offers[value]) > count:
+                offers[value] = net
+            found = target_inputs(net)
+            if found:
+                stack.extend(found[3][p] for p in found[4])
+    candidates = set()
+    for point in changed:
+        stack = [(base.resolve(base_points[point]), 0)]
+        while stack:
+            net, depth = stack.pop()
+            if net in candidates or net not in gate_inputs or depth > 10:
                 continue
-            inputs = [model.resolve(pins[p]) for p in pins if cells[cell]["pins"][p]["direction"] == "input"]
-            pending = [i for i in inputs if i not in memo]
-            if pending:
-                stack.extend(pending)
+            if net not in upper and net not in test_nets and not gate_inputs[net][0].startswith("spare_"):
+                candidates.add(net)
+            instance, inputs = gate_inputs[net]
+            stack.extend((base.resolve(base_netlist.instances[instance][1][p]), depth + 1) for p in inputs)
+    print(f"eco_cone: {len(candidates)} database nets may be driven anew, {len(offers)} target values offered")
+    redrives = {}
+    in_use = set()
+    wrong_now = wrong_points({}, changed)
+    while wrong_now:
+        best = None
+        for net in sorted(candidates - set(redrives), key=lambda n: (level_of(n), n)):
+            points = set(changed)
+            for reached in reached_from(net):
+                points.update(points_of.get(reached, ()))
+            before = wrong_points({}, points)
+            if not before:
                 continue
-            memo[current] = frozenset().union(*[memo[i] for i in inputs]) if inputs else frozenset()
-            stack.pop()
-        return memo[net]
-
-    base_support = {}
-    target_support = {}
+            for value, offer in offers.items():
+                if value == current.get(net, base.value(net)):
+                    continue
+                after = wrong_points(propagate({net: value}), points)
+                if not after < before:
+                    continue
+                downstream = reached_from(net)
+                if ending_nets(offer) & downstream or in_use & downstream:
+                    continue
+                key = (len(before) - len(after), -cost(offer), -level_of(net))
+                if best is None or key > best[0]:
+                    best = (key, net, offer, value)
+        if best is None:
+            break
+        key, net, offer, value = best
+        handle = cut(offer)
+        if used_nets(handle) & reached_from(net):
+            raise SystemExit(f"eco_cone: the target net for {net} depends on {net} itself")
+        redrives[net] = handle
+        in_use |= used_nets(handle)
+        disturbed.update(reached_from(net))
+        current.update(propagate({net: value}))
+        wrong_now = wrong_points({}, changed)
+        print(f"eco_cone: {net} driven as target net {offer}: {key[0]} compare points put right, "
+              f"{key[1] * -1} gates rebuilt, {len(wrong_now)} changed points still wrong")
 
     # EDITS
-    # A edit connects one input pin of a gate or register in the changed cone to another source: a net that
-    # keeps its value, a tie, or a target function built from spares. The edit that puts the most compare
-    # bits right for its cost in spare gates is taken, until every compare point matches. A net whose value
-    # an edit changes is never a source, and a source's fan-in is never edited later.
-    pins_in_cone = []
-    for net in sorted(base_cone):
-        if net in gate_inputs:
-            name, pin = base.driver[net]
-            cell, pins = base_netlist.instances[name]
-            for input_pin in sorted(pins):
-                if cells[cell]["pins"][input_pin]["direction"] == "input":
-                    pins_in_cone.append((name, input_pin, net))
-    for point in changed:
+    # A changed point whose whole target cone can be rebuilt takes the rebuilt net at its own pin. One whose
+    # cone reaches a register that only a held net carries keeps its database gates, and the input of one of
+    # them, nearest the point first, takes the target net that puts every compare point it reaches right.
+    edits = {}          # (instance, pin) -> handle
+    for point in sorted(wrong_points({}, changed)):
         name, pin = point.split("/")
-        pins_in_cone.append((name, pin, None))
-
-    point_keys = {point: tuple(point.split("/")) for point in shared if "/" in point}
-    edits = {}          # (instance, pin) -> source handle
-    changing = set()
-    frozen = set()
-
-    def gate_output(name):
-        cell, pins = base_netlist.instances[name]
-        for pin, net in pins.items():
-            if cells[cell]["pins"][pin]["direction"] == "output":
-                return base.resolve(net)
-        return None
-
-    def simulate(trial):
+        tnet = target.resolve(target_points[point])
+        if cost(tnet) is not None:
+            edits[(name, pin)] = cut(tnet)
+            continue
         values = {}
-        starts = [gate_output(name) for (name, pin) in trial if gate_output(name) in gate_inputs]
-        for net in affected(starts):
-            name, pin = base.driver[net]
-            cell, pins = base_netlist.instances[name]
-            info = cells[cell]
-            scope = {}
-            for p in pins:
-                if info["pins"][p]["direction"] != "input":
-                    continue
-                if (name, p) in trial:
-                    scope[p] = trial[(name, p)]
-                else:
-                    source = base.resolve(pins[p])
-                    scope[p] = values.get(source, base.values[source])
-            scope.update({"MASK": MASK, "ZERO": 0})
-            values[net] = eval(info["pins"][pin]["code"], {}, scope) & MASK
-        total = 0
-        wrong = []
-        masks = {}
-        points = set(changed)
-        for net in values:
-            points.update(points_of.get(net, ()))
-        points.update(point for point in point_keys if point_keys[point] in trial)
-        for point in sorted(points):
-            if point not in target_value:
-                continue
-            key = point_keys.get(point)
-            if key in trial:
-                value = trial[key]
-            else:
-                net = base.resolve(base_points[point])
-                value = values.get(net, base.values[net])
-            if value != target_value[point]:
-                total += bin(value ^ target_value[point]).count("1")
-                wrong.append(point)
-            masks[point] = value ^ target_value[point]
-        return total, values, wrong, masks
-
-    def cost_of(value):
-        if value in (0, MASK):
-            return 0
-        return 0 if value in source_values else 1 if value in cheap else 3
-
-    trial_values = {}
-    current, _, wrong, current_masks = simulate({})
-    print(f"eco_cone: {current} compare bits wrong at {len(wrong)} points before the edits")
-    while current:
-        # Nets that earlier edits changed serve with their new values, such as a comparator already
-        # rewired, as long as the pin they would feed does not drive them.
-        _, post_now, _, _ = simulate(trial_values)
-        source_values = {}
-        for net in sorted(base_cone | {i for n in base_cone for i in gate_inputs.get(n, [])}):
-            value = post_now.get(net, base.values[net])
-            if net not in upper and not is_constant(net) and value not in (0, MASK):
-                source_values.setdefault(value, ("net", net))
-        cheap = {}
-        items = list(source_values.items())
-        for value, net in functions.items():
-            if value in source_values:
-                continue
-            support = support_of(target, net, target_support)
-            local = [(v, h) for v, h in items if support_of(base, h[1], base_support) <= support]
-            if len(local) <= 40 and one_gate(value, local):
-                cheap[value] = net
-        # Ties come first and nets from outside the pin's own fan-in last, so that of two sources with the
-        # same gain the simpler and nearer one is taken.
-        candidates = [(0, ("tie", 0)), (MASK, ("tie", 1))] + [(v, h) for v, h in items] + \
-            [(v, ("function", n)) for v, n in functions.items() if v not in source_values]
-        best = None
-        wrong_cone = set()
-        stack = [base.resolve(base_points[point]) for point in wrong]
+        stack = [tnet]
         while stack:
-            net = stack.pop()
-            if net not in wrong_cone:
-                wrong_cone.add(net)
-                stack.extend(gate_inputs.get(net, []))
-        for name, pin, output in pins_in_cone:
-            if (name, pin) in edits or (output is not None and output in frozen):
+            net = target.resolve(stack.pop())
+            if net in values:
                 continue
-            if output is not None and output not in wrong_cone:
+            values[net] = target.value(net)
+            found = target_inputs(net)
+            if found:
+                stack.extend(found[3][p] for p in found[4])
+        offers = {}
+        for net in sorted(values, key=lambda n: (cost(n) is None, cost(n) or 0, n)):
+            if cost(net) is not None:
+                offers.setdefault(values[net], net)
+        sink = base.resolve(base_points[point])
+        queue = [(sink, 0)]
+        seen = set()
+        done = None
+        while queue and not done:
+            net, depth = queue.pop(0)
+            if net in seen or net not in gate_inputs or depth > 6:
                 continue
-            if output is None and f"{name}/{pin}" not in wrong:
-                continue
-            if base.resolve(base_netlist.instances[name][1][pin]) in upper:
-                continue
-            downstream = set(affected([output])) if output is not None else set()
-            # A net is a source only inside the pin's own fan-in: one from elsewhere can agree with the
-            # needed function on every pattern that matters here and still join unrelated logic.
-            if output is not None:
-                own_support = support_of(base, output, base_support)
-            else:
-                own_support = support_of(target, target_points[f"{name}/{pin}"], target_support)
-            # One spare gate in front of the pin, joining its own net with another net of its fan-in,
-            # such as bit 12 ORed into a comparator's term.
-            own_net = base.resolve(base_netlist.instances[name][1][pin])
-            own_value = post_now.get(own_net, base.values[own_net])
-            inserted = []
-            if own_net not in upper:
-                for other_value, other in items:
-                    if other[1] == own_net or other[1] in downstream:
+            seen.add(net)
+            instance, inputs = gate_inputs[net]
+            for p in inputs:
+                source = base.resolve(base_netlist.instances[instance][1][p])
+                queue.append((source, depth + 1))
+                if source in upper or (instance, p) in edits:
+                    continue
+                for value, offer in offers.items():
+                    right, wrong, out = trial(instance, p, value)
+                    if wrong or point not in right:
                         continue
-                    if not support_of(base, other[1], base_support) <= own_support:
+                    if ending_nets(offer) & reached_from(out) or reached_from(out) & in_use:
                         continue
-                    for kind, function in two_input.items():
-                        inserted.append((function(own_value, other_value), ("gate2", kind, own_net, other[1])))
-            for value, handle in candidates + inserted:
-                if handle[0] == "function" and ((name, pin), handle[1]) in barred:
-                    continue
-                if handle[0] == "net" and handle[1] in downstream:
-                    continue
-                if handle[0] == "net" and not support_of(base, handle[1], base_support) <= own_support:
-                    continue
-                trial = {key: value_of_edit for key, value_of_edit in trial_values.items()}
-                trial[(name, pin)] = value
-                score, _, _, masks = simulate(trial)
-                gain = current - score
-                if gain <= 0:
-                    continue
-                cost = 1 if handle[0] == "gate2" else cost_of(value) if handle[0] != "net" else 0
-                # An edit that puts no compare bit wrong that was right is preferred to any that does, since
-                # a shortcut that trades a few rare patterns for many common ones is refuted later.
-                clean = all(mask & ~current_masks.get(point, 0) == 0 for point, mask in masks.items())
-                rank = (clean, gain / (1 + cost), -cost)
-                if best is None or rank > best[0]:
-                    best = (rank, name, pin, output, value, handle, score)
-        if best is None:
-            raise SystemExit(f"eco_cone: no edit lowers the {current} wrong compare bits further")
-        rank, name, pin, output, value, handle, current = best
-        edits[(name, pin)] = handle
-        _, _, wrong, masks = simulate({**trial_values, (name, pin): value})
-        current_masks.update(masks)
-        trial_values[(name, pin)] = value
-        if output is not None:
-            changing.update(affected([output]))
-        if handle[0] in ("net", "gate2"):
-            stack = [handle[1]] if handle[0] == "net" else [handle[2], handle[3]]
-            while stack:
-                net = stack.pop()
-                if net not in frozen:
-                    frozen.add(net)
-                    stack.extend(gate_inputs.get(net, []))
-        print(f"eco_cone: {name}/{pin} takes {' '.join(str(part) for part in handle)}, {current} compare bits still wrong")
-
-    # PATCH LOGIC
-    # Target functions are built from spare kinds over nets of the edited database: one spare gate where one
-    # serves, else the target's own gate rebuilt over its rebuilt inputs. A net downstream of the pin that a
-    # function feeds would close a loop, so it is never an input of that function.
-    _, post, _, _ = simulate(trial_values)
-    net_value = dict(base.values)
-    net_value.update(post)
-
-    def value_of(handle):
-        if handle[0] == "net":
-            return net_value[handle[1]]
-        if handle[0] == "tie":
-            return MASK if handle[1] else 0
-        return gates[handle[1]]["value"]
-
-    def build(net, pool, exact, forbidden):
-        goal = target.value(net)
-        if goal in pool:
-            return pool[goal]
-        if goal in exact:
-            return exact[goal]
-        if goal in (0, MASK):
-            return ("tie", 1 if goal else 0)
-        support = support_of(target, net, target_support)
-        relevant = [h for v, h in pool.items() if h[0] == "net" and support_of(base, h[1], base_support) <= support]
-        relevant += [h for v, h in pool.items() if h[0] == "gate"]
-        if len(relevant) <= 40:
-            steps = search(goal, relevant)
-            if steps:
-                handle = realize(steps)
-                pool[goal] = handle
-                return handle
-        name, pin = target.driver[net]
-        cell, pins = target_netlist.instances[name]
-        if cells[cell]["sequential"]:
-            raise SystemExit(f"eco_cone: the patch reaches register output {name}/{pin}, which the edited "
-                             "database has on no usable net")
-        inputs = [build(target.resolve(pins[p]), pool, exact, forbidden) for p in sorted(pins)
-                  if cells[cell]["pins"][p]["direction"] == "input"]
-        steps = search(goal, inputs)
-        if steps is None:
-            raise SystemExit(f"eco_cone: no spare gates of three or fewer give {cell} {name}")
-        handle = realize(steps)
-        pool[goal] = handle
-        return handle
-
-    local_nets = sorted(base_cone | {i for n in base_cone for i in gate_inputs.get(n, [])})
-    built = {}
-    sources = {}
-    for key, handle in sorted(edits.items()):
-        if handle[0] == "gate2":
-            sources[key] = realize([(handle[1], [("net", handle[2]), ("net", handle[3])])])
-            continue
-        if handle[0] != "function":
-            sources[key] = handle
-            continue
-        name, pin = key
-        output = gate_output(name) if name in base_netlist.instances and gate_output(name) in gate_inputs else None
-        forbidden = set(affected([output])) if output else set()
-        pool = {}
-        for net in local_nets:
-            if net not in forbidden and net not in upper and not is_constant(net) and net_value[net] not in (0, MASK):
-                pool.setdefault(net_value[net], ("net", net))
-        for value, gate_handle in built.items():
-            if not gates[gate_handle[1]]["nets"] & forbidden:
-                pool.setdefault(value, gate_handle)
-        exact = {}
-        for net, value in sorted(net_value.items()):
-            if net not in forbidden and net not in upper and not is_constant(net) and value not in (0, MASK):
-                exact.setdefault(value, ("net", net))
-        # Where only part of the pin's patterns reach the output, a cheaper source that agrees on those
-        # patterns serves as well as the target function.
-        cheaper = None
-        if name in base_netlist.instances and output:
-            cell, pins = base_netlist.instances[name]
-            info = cells[cell]
-            output_pin = base.driver[output][1]
-            scope = {}
-            for input_pin in pins:
-                if info["pins"][input_pin]["direction"] == "input" and input_pin != pin:
-                    source = (name, input_pin)
-                    scope[input_pin] = trial_values.get(source, net_value[base.resolve(pins[input_pin])])
-            scope.update({"MASK": MASK, "ZERO": 0})
-            low = eval(info["pins"][output_pin]["code"], {}, {**scope, pin: 0}) & MASK
-            high = eval(info["pins"][output_pin]["code"], {}, {**scope, pin: MASK}) & MASK
-            care = low ^ high
-            required = trial_values[key] & care
-            support = support_of(target, handle[1], target_support)
-            candidates = [(v, h) for v, h in pool.items()
-                          if h[0] != "net" or support_of(base, h[1], base_support) <= support]
-            for value, candidate in candidates:
-                if value & care == required:
-                    cheaper = candidate
+                    done = (instance, p, offer, cost(offer))
                     break
-            if cheaper is None:
-                found = one_gate(required, candidates, care)
-                if found:
-                    cheaper = realize([found])
-            if cheaper is None:
-                relevant = [h for v, h in candidates if h[0] == "net" and support_of(base, h[1], base_support) <= support]
-                if len(relevant) <= 40:
-                    steps = search(required, relevant, care)
-                    if steps:
-                        cheaper = realize(steps)
-        if cheaper is None:
-            try:
-                cheaper = build(handle[1], pool, exact, forbidden)
-            except SystemExit as failure:
-                raise Unbuildable(key, handle[1], str(failure))
-        sources[key] = cheaper
-        if cheaper is not None:
-            trial_values[key] = value_of(cheaper)
-        for index, gate in enumerate(gates):
-            built.setdefault(gate["value"], ("gate", index))
+                if done:
+                    break
+        if not done:
+            raise SystemExit(f"eco_cone: no gate input in the database cone of {point} takes a target net "
+                             "that puts it right")
+        instance, p, offer, gate_count = done
+        edits[(instance, p)] = cut(offer)
+        print(f"eco_cone: {point} keeps its database gates; {instance}/{p} takes target net {offer} "
+              f"({gate_count} gates rebuilt)")
+    print(f"eco_cone: {len(rebuilt)} target gates rebuilt as {len(gates)} spare gates")
+    for net, cell, count in rebuilt:
+        print(f"  rebuilt {net} ({cell}) with {count} spare gates")
 
     # CHECK
-    # The database with every edit and the built gates is simulated once more against the target.
-    final = {key: value_of(handle) for key, handle in sources.items()}
-    score, _, wrong, _ = simulate(final)
-    if score:
-        raise SystemExit(f"eco_cone: the patch leaves {score} compare bits wrong at {wrong[:5]}")
+    # The edited database is simulated from its sources with every redrive and pin edit in place, at each
+    # changed point and at every compare point that an edit reaches.
+    def handle_value(handle, memo, values, model):
+        if handle[0] == "tie":
+            return values["MASK"] if handle[1] else 0
+        if handle[0] == "net":
+            return structural(model, handle[1], values, memo, edits)
+        gate = gates[handle[1]]
+        inputs = [handle_value(h, memo, values, model) for h in gate["inputs"]]
+        return KIND_FUNCTIONS[gate["kind"]](*inputs) & values["MASK"]
 
-    # EXHAUSTIVE CHECK
-    # Random words seldom reach a corner such as a channel exactly one step past a bound, so every changed
-    # point whose sources number 24 or fewer is also simulated over all their values, with the edits made
-    # in the structure. A point with more sources rests on the random words, and the log says so.
-    def structural(model, net, values, memo, overrides):
+    def structural(model, net, values, memo, overrides=None):
+        overrides = overrides or {}
         net = model.resolve(net)
-        if net in memo:
-            return memo[net]
         stack = [net]
         while stack:
             current = stack[-1]
@@ -1078,76 +1029,41 @@ def solve(args, cells, extra, barred):
                 stack.pop()
                 continue
             driver = model.driver.get(current)
-            if driver is None or is_constant(current):
-                if is_constant(current):
-                    memo[current] = values["MASK"] if current.endswith("1") else 0
-                elif current in FUNCTIONAL:
+            if model is base and current in redrives:
+                handle = redrives[current]
+                pending = [n for n in used_nets(handle) if n not in memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                memo[current] = handle_value(handle, memo, values, model)
+            elif is_constant(current):
+                memo[current] = values["MASK"] if current.endswith("1") else 0
+            elif driver is None:
+                if current in FUNCTIONAL:
                     memo[current] = values["MASK"] if FUNCTIONAL[current] else 0
                 else:
                     memo[current] = values.get(current, 0)
-                stack.pop()
-                continue
-            name, pin = driver
-            cell, pins = model.netlist.instances[name]
-            info = cells[cell]
-            if info["sequential"] or info["pins"][pin]["function"] is None:
-                memo[current] = values.get(f"{name}/{pin}", 0)
-                stack.pop()
-                continue
-            needed = []
-            for input_pin in pins:
-                if info["pins"][input_pin]["direction"] != "input":
-                    continue
-                handle = overrides.get((name, input_pin))
-                if handle is None:
-                    needed.append(model.resolve(pins[input_pin]))
-                elif handle[0] == "net":
-                    needed.append(handle[1])
-                elif handle[0] == "gate":
-                    needed.extend(gate_nets(handle[1]))
-            pending = [n for n in needed if n not in memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            scope = {"MASK": values["MASK"], "ZERO": 0}
-            for input_pin in pins:
-                if info["pins"][input_pin]["direction"] != "input":
-                    continue
-                handle = overrides.get((name, input_pin))
-                scope[input_pin] = memo[model.resolve(pins[input_pin])] if handle is None else \
-                    handle_value(handle, memo, values["MASK"])
-            memo[current] = eval(info["pins"][pin]["code"], {}, scope) & values["MASK"]
+            else:
+                name, pin = driver
+                cell, pins = model.netlist.instances[name]
+                info = cells[cell]
+                if info["sequential"] or info["pins"][pin]["function"] is None:
+                    memo[current] = values.get(f"{name}/{pin}", 0)
+                else:
+                    inputs = [p for p in pins if info["pins"][p]["direction"] == "input"]
+                    pending = [model.resolve(pins[p]) for p in inputs
+                               if model.resolve(pins[p]) not in memo and (name, p) not in overrides]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    scope = {p: handle_value(overrides[(name, p)], memo, values, model) if (name, p) in overrides
+                             else memo[model.resolve(pins[p])] for p in inputs}
+                    scope.update({"MASK": values["MASK"], "ZERO": 0})
+                    memo[current] = eval(info["pins"][pin]["code"], {}, scope) & values["MASK"]
             stack.pop()
         return memo[net]
 
-    def gate_nets(index):
-        nets = []
-        for handle in gates[index]["inputs"]:
-            if handle[0] == "net":
-                nets.append(handle[1])
-            elif handle[0] == "gate":
-                nets.extend(gate_nets(handle[1]))
-        return nets
-
-    kind_functions = {
-        "nand2": lambda a, b: ~(a & b), "nor2": lambda a, b: ~(a | b), "and2": lambda a, b: a & b,
-        "or2": lambda a, b: a | b, "xor2": lambda a, b: a ^ b, "inv": lambda a: ~a,
-        "aoi21": lambda a, b, c: ~((a & b) | c), "oai21": lambda a, b, c: ~((a | b) & c),
-        "mux2": lambda a, b, c: (a & ~c) | (b & c),
-    }
-
-    def handle_value(handle, memo, mask):
-        if handle[0] == "net":
-            return memo[handle[1]]
-        if handle[0] == "tie":
-            return mask if handle[1] else 0
-        gate = gates[handle[1]]
-        inputs = [handle_value(h, memo, mask) for h in gate["inputs"]]
-        return kind_functions[gate["kind"]](*inputs) & mask
-
     class Recorder(dict):
-        """Source values that notes which sources a structure reads."""
-
         def __init__(self, **entries):
             super().__init__(**entries)
             self.read = set()
@@ -1156,33 +1072,49 @@ def solve(args, cells, extra, barred):
             self.read.add(key)
             return super().get(key, default)
 
+    def edited_value(point, values, memo):
+        key = tuple(point.split("/"))
+        if key in edits:
+            return handle_value(edits[key], memo, values, base)
+        return structural(base, base_points[point], values, memo, edits)
+
+    class Sources(dict):
+        def get(self, key, default=None):
+            return MASK if key == "MASK" else source_value(key)
+
+    reached = set()
+    for net in redrives:
+        reached |= reached_from(net)
+    for instance, pin in edits:
+        cell, pins = base_netlist.instances[instance]
+        if cells[cell]["sequential"]:
+            continue
+        out = next(base.resolve(n) for p, n in pins.items() if cells[cell]["pins"][p]["direction"] == "output")
+        if used_nets(edits[(instance, pin)]) & reached_from(out):
+            raise SystemExit(f"eco_cone: the net given to {instance}/{pin} depends on its own output")
+        reached |= reached_from(out)
+    checked = set(changed)
+    for net in reached:
+        checked.update(points_of.get(net, ()))
+    memo = {}
+    sources = Sources(MASK=MASK)
+    for point in sorted(checked):
+        if edited_value(point, sources, memo) != want(point):
+            raise SystemExit(f"eco_cone: the edited database differs from the target at {point} on the random words")
+    print(f"eco_cone: {len(checked)} compare points match the target on the random words")
+
+    # ENUMERATION
+    # Random words seldom reach a corner such as a channel exactly one step past a bound, so every checked
+    # point is also simulated over all values of its sources, grouped by bus half when there are more
+    # than 24. A point that no grouping brings to 24 sources rests on the random words, and the log says so.
     exhaustive = 0
     sampled = []
     refuted = []
-    edited_outputs = [gate_output(key[0]) for key in sources
-                      if key[0] in base_netlist.instances and gate_output(key[0]) in gate_inputs]
-    reached = set()
-    for net in affected(edited_outputs):
-        reached.update(points_of.get(net, ()))
-    for point in changed + sorted(reached - set(changed)):
-        if point not in target_points:
-            continue
+    for point in sorted(checked):
         probe = Recorder(MASK=1)
-        key = point_keys.get(point)
-        memo = {}
-        if key in sources:
-            handle = sources[key]
-            for net in ([handle[1]] if handle[0] == "net" else gate_nets(handle[1]) if handle[0] == "gate" else []):
-                structural(base, net, probe, memo, sources)
-        else:
-            structural(base, base_points[point], probe, memo, sources)
-        structural(target, target_points[point], probe, {}, {})
-        support = set(probe.read)
-        support -= set(FUNCTIONAL)
-
-        # Sources group by bus half, since a word of the drive pair holds two channels. A point with more
-        # than 24 sources is enumerated once for each bus half with the other halves held at zero and
-        # at three random words, so that each channel's comparators still see all of their values.
+        edited_value(point, probe, {})
+        structural(target, target_points[point], probe, {})
+        support = set(probe.read) - set(FUNCTIONAL)
         groups = defaultdict(list)
         for source in sorted(support):
             match = re.match(r"(.+)\[(\d+)\]", source)
@@ -1193,14 +1125,14 @@ def solve(args, cells, extra, barred):
         if len(support) <= 24:
             runs.append((sorted(support), {}))
         else:
-            fixed_generator = random.Random(point)
+            generator = random.Random(point)
             for group in wide:
                 free = sorted(set(groups[group]) | {m for g in single for m in groups[g]})
                 if len(free) > 24:
                     continue
                 held = [m for g in wide if g != group for m in groups[g]]
                 for trial in range(4):
-                    runs.append((free, {m: (0 if trial == 0 else fixed_generator.getrandbits(1)) for m in held}))
+                    runs.append((free, {m: (0 if trial == 0 else generator.getrandbits(1)) for m in held}))
         if not runs:
             sampled.append(point)
             continue
@@ -1220,67 +1152,78 @@ def solve(args, cells, extra, barred):
                 values[source] = word
             for source, bit in held.items():
                 values[source] = mask if bit else 0
-            key = point_keys.get(point)
-            base_memo = {}
-            if key in sources:
-                handle = sources[key]
-                for net in ([handle[1]] if handle[0] == "net" else gate_nets(handle[1]) if handle[0] == "gate" else []):
-                    structural(base, net, values, base_memo, sources)
-                got = handle_value(handle, base_memo, mask)
-            else:
-                got = structural(base, base_points[point], values, base_memo, sources)
-            want = structural(target, target_points[point], values, {}, {})
-            if got != want:
-                wrong_values = got ^ want
+            got = edited_value(point, values, {})
+            expected = structural(target, target_points[point], values, {})
+            if got != expected:
+                wrong = got ^ expected
                 patterns = []
-                while wrong_values and len(patterns) < 8:
-                    index = (wrong_values & -wrong_values).bit_length() - 1
-                    wrong_values &= wrong_values - 1
+                while wrong and len(patterns) < 8:
+                    index = (wrong & -wrong).bit_length() - 1
+                    wrong &= wrong - 1
                     pattern = {name: (index >> position) & 1 for position, name in enumerate(free)}
                     pattern.update(held)
                     patterns.append(pattern)
                 refuted.append((point, patterns))
                 failed = True
                 break
-        if failed:
-            continue
-        exhaustive += 1
+        if not failed:
+            exhaustive += 1
     if refuted:
-        # Each refuting pattern is repeated with the other sources at random, so that it weighs in the
-        # next search as much as a corner that random words reach.
         patterns = [pattern for point, found in refuted for pattern in found for _ in range(64)]
         raise Counterexample(", ".join(point for point, found in refuted[:4]), patterns)
     print(f"eco_cone: {exhaustive} points checked by enumeration of their sources, "
           f"{len(sampled)} on the random words alone{': ' + ', '.join(sampled[:6]) if sampled else ''}")
+
+    # PLAN
+    # A redriven net keeps its name and loads: its old driver's output is left open and the top spare gate
+    # of its rebuilt cone drives it. Where that gate already drives another net, or the new source is a net
+    # or a tie, the loads move instead.
+    names = {}
+    moves = []
+    for net, handle in sorted(redrives.items()):
+        if handle[0] == "gate" and handle[1] not in names:
+            names[handle[1]] = net
+        else:
+            moves.append((net, handle))
 
     def name_of(handle):
         if handle[0] == "net":
             return handle[1]
         if handle[0] == "tie":
             return "tie_high" if handle[1] else "tie_low"
-        return f"eco_net_{handle[1]}"
+        return names.get(handle[1], f"eco_net_{handle[1]}")
 
+    edit_list = []
+    for net in sorted(redrives):
+        name, pin = base.driver[net]
+        edit_list.append({"instance": name, "pin": pin, "old_net": net, "new_net": None})
+    for net, handle in moves:
+        for name, pin in sorted(base.loads[net]):
+            edit_list.append({"instance": name, "pin": pin, "old_net": net, "new_net": name_of(handle)})
+    for (name, pin), handle in sorted(edits.items()):
+        old = base.resolve(base_netlist.instances[name][1][pin])
+        if name_of(handle) != old:
+            edit_list.append({"instance": name, "pin": pin, "old_net": old, "new_net": name_of(handle)})
     plan = {
         "code_moves": code_moves,
         "changed_points": changed,
-        "edits": [{"instance": name, "pin": pin, "old_net": base.resolve(base_netlist.instances[name][1][pin]),
-                   "new_net": name_of(handle)} for (name, pin), handle in sorted(sources.items())],
-        "gates": [{"name": f"eco_net_{index}", "kind": gate["kind"], "inputs": [name_of(h) for h in gate["inputs"]]}
-                  for index, gate in enumerate(gates)],
+        "redriven": sorted(redrives),
+        "rebuilt": [{"net": net, "cell": cell, "spare_gates": count} for net, cell, count in rebuilt],
+        "edits": edit_list,
+        "gates": [{"name": name_of(("gate", index)), "kind": gate["kind"],
+                   "inputs": [name_of(h) for h in gate["inputs"]]} for index, gate in enumerate(gates)],
     }
     if args.edits:
-        if not args.layout:
-            raise SystemExit("eco_cone: --edits needs --def for the spares' places")
         plan["spares"] = write_edits(plan, base_netlist, base, args.layout, args.edits)
     json.dump(plan, open(args.out, "w"), indent=1)
     kinds = defaultdict(int)
     for gate in gates:
         kinds[gate["kind"]] += 1
-    print(f"eco_cone: {len(edits)} pins rewired, {len(gates)} spare gates ({dict(kinds)}); plan in {args.out}")
+    print(f"eco_cone: {len(edit_list)} pins rewired, {len(gates)} spare gates ({dict(kinds)}); plan in {args.out}")
     for gate in plan["gates"]:
         print(f"  {gate['name']:12s} {gate['kind']:6s} {' '.join(gate['inputs'])}")
     for edit in plan["edits"]:
-        print(f"  {edit['instance']}/{edit['pin']}: {edit['old_net']} -> {edit['new_net']}")
+        print(f"  {edit['instance']}/{edit['pin']}: {edit['old_net']} -> {edit['new_net'] or 'open'}")
 
 
 if __name__ == "__main__":

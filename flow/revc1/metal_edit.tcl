@@ -66,9 +66,8 @@ foreach name $changed {
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
-    puts $out $name
-  } else {
+  puts $out [$net getName]
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
     incr unrouted
   }
 }

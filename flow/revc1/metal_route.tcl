@@ -121,7 +121,7 @@ foreach name [split [read $list_file] \n] {
   if { [$net getWire] ne "NULL" } {
     utl::error FLW 941 "Metal change: net $name still has wiring, which the changed DEF must leave out."
   }
-  dict set changed $name $net
+  dict set changed [$net getName] $net
 }
 close $list_file
 if { [dict size $changed] == 0 } {
@@ -185,9 +185,16 @@ set signature [held_signature $block]
 
 # ROUTING
 # Via3 and every layer above it stay as they are, so the changed nets route on met1 to met3 alone.
+# A metal-only change may add no cell, so antennas are cured with metal alone: METAL_ROUTE_ARGS carries the
+# router's option for that.
+set cell_count [llength [$block getInsts]]
 set_routing_layers -signal met1-met3 -clock met1-met3
 global_route -verbose
-detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -output_drc $out_dir/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -output_drc $out_dir/route_drc.rpt -verbose 1 \
+  {*}$::env(METAL_ROUTE_ARGS)
+if { [llength [$block getInsts]] != $cell_count } {
+  utl::error FLW 944 "Metal change: routing took the cell count from $cell_count to [llength [$block getInsts]]."
+}
 
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
