@@ -51,3 +51,8 @@ fails = "bench"
 patch = "tests/faults/revc1_code_zero.patch"
 build = "make revc1-src"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revc1_clamp_at_limit.patch"
+build = "make revc1-src"
+fails = "bench"
