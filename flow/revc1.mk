@@ -46,7 +46,7 @@ REVC1_LEFS := $(abspath $(PLATFORM_LEFS) $(SRAM_LEF))
 $(STAMPS)/revc1_cone.sha256: flow/revc1/eco_cone.py $(REVC1_SYNTH) $(REVC_FINAL)/psd_engine.def FORCE
 $(STAMPS)/revc1_edit.sha256: flow/revc1/metal_edit.tcl FORCE
 $(STAMPS)/revc1_route.sha256: flow/revc1/metal_route.tcl flow/revc1/metal_splice.py tools/tools.mk FORCE
-$(STAMPS)/revc1_final.sha256: flow/gds_pins.py FORCE
+$(STAMPS)/revc1_final.sha256: flow/gds_pins.py flow/revc1/change_report.py FORCE
 
 $(REVC1_ECO)/edits.txt: $(STAMPS)/revc1_cone.sha256
 	mkdir -p $(@D)
@@ -81,6 +81,8 @@ $(REVC1_FINAL)/psd_engine.def: $(REVC1_ECO)/psd_engine.def $(STAMPS)/revc1_final
 	cp $(REVC1_ECO)/psd_engine.v $(REVC_FINAL)/scan_chains.txt $(@D)/
 	DEF_FILE=$< ODB_FILE=$(@D)/psd_engine.odb METAL_LEFS="$(REVC1_LEFS)" $(OPENROAD_EXE) -exit flow/revc1/write_db.tcl \
 	  > $(@D)/write_db.log 2>&1 || (tail -20 $(@D)/write_db.log; exit 1)
+	python3 flow/revc1/change_report.py --plan $(REVC1_ECO)/plan.json --nets $(REVC1_ECO)/nets.txt \
+	  --start $(REVC_FINAL)/psd_engine.def --final $< > $(@D)/change_report.txt
 	cp $< $@
 
 .PHONY: revc1-eco revc1-final

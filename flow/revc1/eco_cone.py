@@ -1,8 +1,12 @@
 import argparse
 import json
+import os
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 PATTERNS = 4096
@@ -238,8 +242,10 @@ def sinks(netlist, cells):
 SPARE_PINS = {
     "nand2": (["A", "B"], "Y"), "nor2": (["A", "B"], "Y"), "and2": (["A", "B"], "X"), "or2": (["A", "B"], "X"),
     "xor2": (["A", "B"], "X"), "inv": (["A"], "Y"), "aoi21": (["A1", "A2", "B1"], "Y"),
-    "oai21": (["A1", "A2", "B1"], "Y"), "mux2": (["A0", "A1", "S"], "X"),
+    "oai21": (["A1", "A2", "B1"], "Y"), "mux2": (["A0", "A1", "S"], "X"), "buf": (["A"], "X"),
 }
+REACH = 150000      # DEF units: new loads beyond this from their driver go through a spare buffer
+SPAN = 300000       # ... where the net's half perimeter exceeds this
 
 
 def placements(layout):
@@ -279,25 +285,88 @@ def write_edits(plan, netlist, model, layout, path):
         for name, pin in model.loads.get(gate["name"], []):
             if name in places:
                 consumers[gate["name"]].append(places[name][:2])
+    # PLACEMENT
+    # Gates are taken inputs first, each at the free spare of its kind nearest its inputs, so that a chain
+    # of spares stays together and the long wires, if any, are left to the buffers below.
     assigned = {}
     taken = set()
-    for _ in range(2):
-        taken.clear()
-        for gate in reversed(gates):
-            points = [p for p in (place_of_net(n) for n in gate["inputs"]) if p]
-            points += consumers.get(gate["name"], [])
-            points += [assigned[n][2:4] for n in gate["inputs"] if n in assigned]
-            points += [assigned[g["name"]][2:4] for g in gates if gate["name"] in g["inputs"] and g["name"] in assigned]
-            if not points:
-                raise SystemExit(f"eco_cone: {gate['name']} has no placed neighbour")
-            x = sum(p[0] for p in points) / len(points)
-            y = sum(p[1] for p in points) / len(points)
-            free = [s for s in spares[gate["kind"]] if s[0] not in taken]
-            if not free:
-                raise SystemExit(f"eco_cone: no free spare of kind {gate['kind']}")
-            best = min(free, key=lambda s: (s[2] - x) ** 2 + (s[3] - y) ** 2)
-            taken.add(best[0])
-            assigned[gate["name"]] = best
+    for gate in gates:
+        points = [p for p in (place_of_net(n) for n in gate["inputs"] if n not in assigned) if p]
+        points += [assigned[n][2:4] for n in gate["inputs"] if n in assigned]
+        if not points:
+            points = consumers.get(gate["name"], [])
+        if not points:
+            raise SystemExit(f"eco_cone: {gate['name']} has no placed neighbour")
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        free = [s for s in spares[gate["kind"]] if s[0] not in taken]
+        if not free:
+            raise SystemExit(f"eco_cone: no free spare of kind {gate['kind']}")
+        best = min(free, key=lambda s: abs(s[2] - x) + abs(s[3] - y))
+        taken.add(best[0])
+        assigned[gate["name"]] = best
+
+    # BUFFERS
+    # A net that the change stretches far from its driver gets a spare buffer near the driver, which takes
+    # the new loads beyond reach, so that neither a small driver of rev C nor a spare drives the long wire.
+    new_loads = defaultdict(list)
+    for gate in gates:
+        for index, net in enumerate(gate["inputs"]):
+            if net not in ("tie_low", "tie_high"):
+                new_loads[net].append((gate, index, assigned[gate["name"]][2:4]))
+    for edit in plan["edits"]:
+        if edit["new_net"] not in (None, "tie_low", "tie_high") and edit["instance"] in places:
+            new_loads[edit["new_net"]].append((edit, None, places[edit["instance"]][:2]))
+    buffers = 0
+    for net, loads in sorted(new_loads.items()):
+        origin = assigned[net][2:4] if net in assigned else place_of_net(net)
+        if origin is None:
+            continue
+        points = [origin] + [place[:2] for place in (places.get(name) for name, pin in model.loads.get(net, [])) if place]
+        points += [place for _, _, place in loads]
+        span = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+        far = [load for load in loads if abs(load[2][0] - origin[0]) + abs(load[2][1] - origin[1]) > REACH]
+        if span <= SPAN or not far:
+            continue
+        free = [s for s in spares["buf"] if s[0] not in taken]
+        if not free:
+            raise SystemExit("eco_cone: no free spare buffer")
+        best = min(free, key=lambda s: (s[2] - origin[0]) ** 2 + (s[3] - origin[1]) ** 2)
+        taken.add(best[0])
+        name = f"eco_buffer_{buffers}"
+        buffers += 1
+        gates.append({"name": name, "kind": "buf", "inputs": [net]})
+        assigned[name] = best
+        for owner, index, place in far:
+            if index is None:
+                owner["new_net"] = name
+            else:
+                owner["inputs"][index] = name
+        print(f"eco_cone: {net} spans {span / 1000:.0f} um; {len(far)} new loads go through {best[0]}")
+
+    # A redriven net whose loads lie far from the spare that now drives it is driven through a spare buffer
+    # next to that spare.
+    for gate in list(gates):
+        net = gate["name"]
+        if gate["kind"] == "buf" or not consumers.get(net):
+            continue
+        origin = assigned[net][2:4]
+        points = [origin] + consumers[net]
+        span = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+        if span <= SPAN or max(abs(p[0] - origin[0]) + abs(p[1] - origin[1]) for p in consumers[net]) <= REACH:
+            continue
+        free = [s for s in spares["buf"] if s[0] not in taken]
+        if not free:
+            raise SystemExit("eco_cone: no free spare buffer")
+        best = min(free, key=lambda s: abs(s[2] - origin[0]) + abs(s[3] - origin[1]))
+        taken.add(best[0])
+        inner = f"eco_buffer_{buffers}"
+        buffers += 1
+        gate["name"] = inner
+        assigned[inner] = assigned.pop(net)
+        gates.append({"name": net, "kind": "buf", "inputs": [inner]})
+        assigned[net] = best
+        print(f"eco_cone: {net} spans {span / 1000:.0f} um from its new driver; it is driven through {best[0]}")
 
     lines = []
     changed_nets = set()
@@ -319,10 +388,10 @@ def write_edits(plan, netlist, model, layout, path):
         high_nets.add(net)
         return net
 
+    lines += [f"net {gate['name']}" for gate in gates]
     for gate in gates:
         spare, island = assigned[gate["name"]][:2]
         inputs, output = SPARE_PINS[gate["kind"]]
-        lines.append(f"net {gate['name']}")
         lines.append(f"release {spare}")
         for pin, net in zip(inputs, gate["inputs"]):
             if net == "tie_low":
@@ -1103,76 +1172,153 @@ def solve(args, cells, extra):
             raise SystemExit(f"eco_cone: the edited database differs from the target at {point} on the random words")
     print(f"eco_cone: {len(checked)} compare points match the target on the random words")
 
-    # ENUMERATION
-    # Random words seldom reach a corner such as a channel exactly one step past a bound, so every checked
-    # point is also simulated over all values of its sources, grouped by bus half when there are more
-    # than 24. A point that no grouping brings to 24 sources rests on the random words, and the log says so.
-    exhaustive = 0
-    sampled = []
+    # PROOF
+    # Random words seldom reach a corner such as a channel exactly at a bound, so each checked point is
+    # proved by SAT: its cone in the edited database and its cone in the target become two modules over
+    # the same sources, and the miter of the two must have no satisfying input. The points checked are the
+    # changed ones, those that an edit reaches, and those that a rebuilt function of the target reaches.
+    rebuilt_nets = {net for net, cell, count in rebuilt}
+    stack = list(rebuilt_nets)
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        for name, pin in target.loads.get(net, []):
+            cell, pins = target_netlist.instances[name]
+            if cells[cell]["sequential"]:
+                point = f"{name}/{pin}"
+                if point in base_points and point in target_points:
+                    checked.add(point)
+                continue
+            for output, out_net in pins.items():
+                if cells[cell]["pins"][output]["direction"] == "output":
+                    out_net = target.resolve(out_net)
+                    if out_net not in seen:
+                        seen.add(out_net)
+                        stack.append(out_net)
+    for net in seen:
+        for port, direction in target_netlist.ports.items():
+            if direction == "output" and target.resolve(port) == net and port in base_points:
+                checked.add(port)
+
+    def expression(function, signal):
+        return re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", lambda m: m.group(1) if m.group(1) in ("ZERO", "MASK") else signal(m.group(1)),
+                      function).replace("!", "~").replace("*", "&").replace("+", "|") \
+            .replace("ZERO", "1'b0").replace("MASK", "1'b1")
+
+    kind_expressions = {
+        "inv": "~{0}", "buf": "{0}", "nand2": "~({0} & {1})", "nor2": "~({0} | {1})", "and2": "({0} & {1})",
+        "or2": "({0} | {1})", "xor2": "({0} ^ {1})", "aoi21": "~(({0} & {1}) | {2})",
+        "oai21": "~(({0} | {1}) & {2})", "mux2": "(({0} & ~{2}) | ({1} & {2}))",
+    }
+
+    def cone_module(model, start, edited, inputs):
+        """Assignments of one cone, with sources named through inputs; returns (lines, output signal)."""
+        lines = []
+        names = {}
+
+        def source(key):
+            if key not in inputs:
+                inputs[key] = f"i{len(inputs)}"
+            return inputs[key]
+
+        def handle_signal(handle):
+            if handle[0] == "tie":
+                return "1'b1" if handle[1] else "1'b0"
+            if handle[0] == "net":
+                return net_signal(handle[1])
+            key = ("gate", handle[1])
+            if key not in names:
+                gate = gates[handle[1]]
+                names[key] = f"g{handle[1]}"
+                arguments = [handle_signal(h) for h in gate["inputs"]]
+                lines.append(f"assign {names[key]} = {kind_expressions[gate['kind']].format(*arguments)};")
+            return names[key]
+
+        def net_signal(net):
+            net = model.resolve(net)
+            if net in names:
+                return names[net]
+            signal = f"n{len(names)}"
+            names[net] = signal
+            if is_constant(net):
+                lines.append(f"assign {signal} = 1'b{net[-1]};")
+                return signal
+            if edited and net in redrives:
+                lines.append(f"assign {signal} = {handle_signal(redrives[net])};")
+                return signal
+            driver = model.driver.get(net)
+            if driver is None:
+                if net in FUNCTIONAL:
+                    lines.append(f"assign {signal} = 1'b{FUNCTIONAL[net]};")
+                else:
+                    lines.append(f"assign {signal} = {source(net)};")
+                return signal
+            name, pin = driver
+            cell, pins = model.netlist.instances[name]
+            info = cells[cell]
+            if info["sequential"] or info["pins"][pin]["function"] is None:
+                lines.append(f"assign {signal} = {source(f'{name}/{pin}')};")
+                return signal
+
+            def pin_signal(input_pin):
+                if edited and (name, input_pin) in edits:
+                    return handle_signal(edits[(name, input_pin)])
+                return net_signal(pins[input_pin])
+            lines.append(f"assign {signal} = {expression(info['pins'][pin]['function'], pin_signal)};")
+            return signal
+
+        key = tuple(start.split("/")) if "/" in start else None
+        if edited and key in edits:
+            return lines, handle_signal(edits[key]), names
+        points = base_points if model is base else target_points
+        return lines, net_signal(points[start]), names
+
+    def prove(point):
+        inputs = {}
+        modules = []
+        for model, edited, module in ((base, True, "edited"), (target, False, "target")):
+            lines, output, names = cone_module(model, point, edited, inputs)
+            modules.append((module, lines, output, names))
+        text = []
+        ports = sorted(inputs.values(), key=lambda name: int(name[1:]))
+        for module, lines, output, names in modules:
+            text.append(f"module {module}({', '.join(ports + ['y'])});")
+            text += [f"input {port};" for port in ports] + ["output y;"]
+            text += [f"wire {signal};" for signal in sorted(set(names.values()))]
+            text += lines + [f"assign y = {output};", "endmodule"]
+        folder = tempfile.mkdtemp(prefix="eco_cone_")
+        with open(os.path.join(folder, "cones.v"), "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        result = subprocess.run(
+            ["yosys", "-p", "read_verilog cones.v; proc; miter -equiv -flatten -make_outputs edited target miter; "
+             "hierarchy -top miter; sat -prove trigger 0 -show-inputs miter"],
+            cwd=folder, capture_output=True, text=True, timeout=600)
+        log = result.stdout
+        shutil.rmtree(folder)
+        if "SAT proof finished - no model found: SUCCESS" in log:
+            return None
+        if "SAT proof finished - model found: FAIL" not in log:
+            raise SystemExit(f"eco_cone: the proof of {point} ended without a verdict:\n{log[-2000:]}")
+        by_port = {name: key for key, name in inputs.items()}
+        pattern = {}
+        for match in re.finditer(r"\\in_(i\d+)\s+(-?\d+)\s+\S+\s+([01]+)", log):
+            pattern[by_port[match.group(1)]] = int(match.group(3))
+        if len(pattern) != len(inputs):
+            raise SystemExit(f"eco_cone: the counterexample of {point} names {len(pattern)} of {len(inputs)} sources")
+        return pattern
+
     refuted = []
     for point in sorted(checked):
-        probe = Recorder(MASK=1)
-        edited_value(point, probe, {})
-        structural(target, target_points[point], probe, {})
-        support = set(probe.read) - set(FUNCTIONAL)
-        groups = defaultdict(list)
-        for source in sorted(support):
-            match = re.match(r"(.+)\[(\d+)\]", source)
-            groups[(match.group(1), int(match.group(2)) // 16) if match else source].append(source)
-        single = [group for group, members in groups.items() if len(members) == 1]
-        wide = [group for group, members in groups.items() if len(members) > 1]
-        runs = []
-        if len(support) <= 24:
-            runs.append((sorted(support), {}))
-        else:
-            generator = random.Random(point)
-            for group in wide:
-                free = sorted(set(groups[group]) | {m for g in single for m in groups[g]})
-                if len(free) > 24:
-                    continue
-                held = [m for g in wide if g != group for m in groups[g]]
-                for trial in range(4):
-                    runs.append((free, {m: (0 if trial == 0 else generator.getrandbits(1)) for m in held}))
-        if not runs:
-            sampled.append(point)
-            continue
-        failed = False
-        for free, held in runs:
-            size = 1 << len(free)
-            mask = (1 << size) - 1
-            values = {"MASK": mask}
-            for index, source in enumerate(free):
-                if size < 8:
-                    word = sum(1 << position for position in range(size) if position >> index & 1)
-                elif index < 3:
-                    word = int.from_bytes(bytes([(0xAA, 0xCC, 0xF0)[index]]) * (size // 8), "little")
-                else:
-                    run = 1 << (index - 3)
-                    word = int.from_bytes((b"\x00" * run + b"\xff" * run) * (size // 8 // (2 * run)), "little")
-                values[source] = word
-            for source, bit in held.items():
-                values[source] = mask if bit else 0
-            got = edited_value(point, values, {})
-            expected = structural(target, target_points[point], values, {})
-            if got != expected:
-                wrong = got ^ expected
-                patterns = []
-                while wrong and len(patterns) < 8:
-                    index = (wrong & -wrong).bit_length() - 1
-                    wrong &= wrong - 1
-                    pattern = {name: (index >> position) & 1 for position, name in enumerate(free)}
-                    pattern.update(held)
-                    patterns.append(pattern)
-                refuted.append((point, patterns))
-                failed = True
-                break
-        if not failed:
-            exhaustive += 1
+        pattern = prove(point)
+        if pattern is not None:
+            refuted.append((point, pattern))
+            print(f"eco_cone: {point} refuted: " + ", ".join(k for k, v in sorted(pattern.items()) if v))
     if refuted:
-        patterns = [pattern for point, found in refuted for pattern in found for _ in range(64)]
-        raise Counterexample(", ".join(point for point, found in refuted[:4]), patterns)
-    print(f"eco_cone: {exhaustive} points checked by enumeration of their sources, "
-          f"{len(sampled)} on the random words alone{': ' + ', '.join(sampled[:6]) if sampled else ''}")
+        # Each refuting pattern is repeated with the other sources at random, so that it weighs in the next
+        # search as much as a corner that random words reach.
+        patterns = [pattern for point, pattern in refuted for _ in range(64)]
+        raise Counterexample(", ".join(point for point, pattern in refuted[:4]), patterns)
+    print(f"eco_cone: {len(checked)} compare points proved equal to the target by SAT")
 
     # PLAN
     # A redriven net keeps its name and loads: its old driver's output is left open and the top spare gate
@@ -1217,9 +1363,9 @@ def solve(args, cells, extra):
         plan["spares"] = write_edits(plan, base_netlist, base, args.layout, args.edits)
     json.dump(plan, open(args.out, "w"), indent=1)
     kinds = defaultdict(int)
-    for gate in gates:
+    for gate in plan["gates"]:
         kinds[gate["kind"]] += 1
-    print(f"eco_cone: {len(edit_list)} pins rewired, {len(gates)} spare gates ({dict(kinds)}); plan in {args.out}")
+    print(f"eco_cone: {len(edit_list)} pins rewired, {len(plan['gates'])} spare gates ({dict(kinds)}); plan in {args.out}")
     for gate in plan["gates"]:
         print(f"  {gate['name']:12s} {gate['kind']:6s} {' '.join(gate['inputs'])}")
     for edit in plan["edits"]:

@@ -54,25 +54,31 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
-set changed [lsort -unique $changed]
-set out [open $::env(METAL_NETS) w]
-set unrouted 0
+# An edit may name a net with or without the escapes of its bus index, so nets are listed by their database
+# names.
+set nets [dict create]
 foreach name $changed {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
     utl::error FLW 945 "Metal edit: changed net $name is missing."
   }
+  dict set nets [$net getName] $net
+}
+set out [open $::env(METAL_NETS) w]
+set unrouted 0
+foreach name [lsort [dict keys $nets]] {
+  set net [dict get $nets $name]
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
-  puts $out [$net getName]
+  puts $out $name
   if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
     incr unrouted
   }
 }
 close $out
-utl::info FLW 946 "Metal edit: $edits pin edits, [llength $changed] nets changed, $unrouted of them left with one pin and no wire."
+utl::info FLW 946 "Metal edit: $edits pin edits, [dict size $nets] nets changed, $unrouted of them left with one pin and no wire."
 
 write_def $::env(METAL_CHANGED_DEF)
 write_verilog $::env(METAL_NETLIST)
