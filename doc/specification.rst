@@ -933,21 +933,34 @@ review RM-1). No cell is added, removed, moved or resized, fill and taps include
   over 4,096 patterns of the registers and ports that both share, with bus words drawn near their bounds
   (random upper bits over all-zero or all-one lower bits). A register input, macro input or output port
   whose signature differs is a changed point. Bit 12 of the code is a wire move, not logic.
-* The change is then found as a rectification. An input pin of one of rev C's own gates in the changed
-  cone is connected to a new source: a tie, a net of the same cone that keeps its value, or a function of
-  rev C1 built from spare kinds. The edit that puts the most compare bits right for its cost in spares is
-  taken, until every changed point matches. A net that the test inputs reach, or that uses met4 or via3,
-  is never a source or an edited pin's net.
-* Every changed point, and every point downstream of an edit, is then simulated over all values of its
-  sources where they number 24 or fewer, and otherwise over all values of each half of the drive pair with
-  the other half held at zero and at three random words. A refuted patch is searched again with the
-  refuting values added to the patterns. The proofs of rev C1's final netlist against its RTL then decide.
-* The spares are taken from the nearest islands, a tie from the island nearest the pin.
+* A net of rev C1's changed cones whose signature a net of rev C carries is taken from rev C as it is,
+  and one whose complement is carried is taken through a spare inverter. Every other gate of rev C1 in the
+  cones is rebuilt from spare kinds by its truth table, so each rebuilt gate is exact for all of its input
+  values.
+* Rev C nets in the changed cones are then driven anew, one at a time. A net is taken where driving it
+  with one of rev C1's values puts compare points right and none wrong, the most points for the fewest
+  rebuilt gates first. Its old driver's output is left open, and the top spare of the rebuilt cone drives
+  the net, which keeps its loads. A changed point that no such net puts right takes the rebuilt net at its
+  own pin.
+* A net that the test inputs reach, or that uses met4 or via3, is never a source and is never driven
+  anew, so every held net keeps its pins.
+* Every changed point, every compare point that an edit reaches and every compare point that a rebuilt
+  function of rev C1 reaches is then proved by SAT: its cone in the edited database and its cone in rev
+  C1's netlist are written as two modules over the same sources, and their miter must have no satisfying
+  input. A refuted change is found again with the counterexample added to the patterns. The proofs of
+  rev C1's final netlist against its RTL and sign-off's equivalence then decide.
+* Each spare is taken from the nearest island with a free spare of its kind, weighted towards the pins it
+  drives. A net that the change stretches over more than 300 um, with new loads more than 150 um from its
+  driver, gets a spare ``buf_4`` near its driver that takes those loads, so that no small driver of rev C
+  and no spare drives the long wire.
 
-The search has not yet closed this change (run record eco_03_revc1). The patch needs a function that
-exists in neither netlist (the low-bit term of the positive comparator without bit 12), and the search
-offers only ties, nets and rev C1's own functions. Its check by enumeration refuted every patch that it
-found, so none was routed.
+On rev C's spare base the random words alone missed the corner of a channel at exactly 0x7000. A first
+change passed them and a check by enumeration of bus halves, and sign-off's equivalence refuted it at the
+loop sequencer's abort (run record eco_03_revc1). With the SAT proof the script finds 53 changed points on
+its second attempt. It drives 17 nets anew (the in-range terms of both channels and the drive word bits
+whose clamp term changes), moves one pin (drive word bit 13) and uses 58 logic spares and 8 buffers, 66
+spares in 21 islands. That is more than the 16 to 24 spares estimated above, because the comparators' OR
+trees are rebuilt from two-input spares and 14 drive word bits each take a new AND gate.
 
 The signal pins of the spare kinds and of ``conb_1`` are on li1, except the B input of ``xor2_2`` and the
 RESET_B input of ``sdfrtp_1``, which the cells bring up to met1 through mcons of their own. A pin with no
@@ -966,7 +979,7 @@ change a held layer or stop the route. The changed nets are therefore routed in 
 reads rev C's final DEF, with every other net and the held layers kept as fixed special wiring and the top
 routing layer at met3. Their wiring is then spliced into the changed DEF.
 
-* A changed net that uses met4 or via3 in rev C keeps those segments and is rewired only at its ends.
+* No net that uses met4 or via3 in rev C changes, so those layers keep every wire.
 * Metal fill on met1 to met3 that the new wiring would touch or come within spacing of is removed. Fill on
   met4 stays.
 

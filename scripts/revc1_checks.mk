@@ -25,15 +25,31 @@ PROOF_FINAL_revc1 := $(REVC1_FINAL)/psd_engine.odb
 PROOF_DIR_revc1 := $(REVC1)/proof
 $(eval $(call PROOF_RULES,revc1))
 
+# MASKS
+# Every GDS layer of rev C1 but mcon, met1 to met3 and their fill must equal rev C's. The comparison runs
+# beside the sign-off run, since it takes about half an hour.
+PYTHON_EXE ?= python3
+REVC1_CHANGED_LAYERS := 67/44 68/20 68/16 68/5 68/44 69/20 69/16 69/5 69/44 70/20 70/16 70/5 36/28 41/28 34/28
+
+.PHONY: revc1-mask-compare
+revc1-mask-compare:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/mask_compare.py --before $(REVC_FINAL)/psd_engine.gds --after $(REVC1_FINAL)/psd_engine.gds \
+	  --may-change $(REVC1_CHANGED_LAYERS) > $(CHECKS_DIR)/revc1_masks.txt 2>&1; status=$$?; \
+	  grep -v " 0 shapes" $(CHECKS_DIR)/revc1_masks.txt; exit $$status
+
 # SIGN-OFF
 REVC1_SIGNOFF_DIR ?= build/signoff_revc1
 
 .PHONY: signoff-revc1
 signoff-revc1: revc1-final
 	status=0; \
+	$(MAKE) --no-print-directory revc1-mask-compare > build/revc1_masks.log 2>&1 & masks=$$!; \
 	signoff run signoff/psd_engine_revc1.toml --out $(REVC1_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory rtl-proof-revc1 || status=1; \
 	$(MAKE) --no-print-directory revc1-clock-report CLOCK_SPEF_DIR=$(REVC1_SIGNOFF_DIR)/parasitics || status=1; \
 	$(MAKE) --no-print-directory revc1-reset-x || status=1; \
 	$(MAKE) --no-print-directory revc1-scan-shift || status=1; \
+	wait $$masks || status=1; \
+	cat build/revc1_masks.log; \
 	exit $$status

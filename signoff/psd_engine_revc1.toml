@@ -38,7 +38,11 @@ reason = "The reset pin is asynchronous and passes the two flops of u_reset_sync
 start = "build/revc/final/psd_engine.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["li1", "via3", "met4", "via4", "met5"]
-reason = "Rev C1 changes the metal masks from mcon to met3 only: every cell, fill and tap stays in place, and li1 and every layer from via3 up stay rev C's."
+except = ["eco_*", "spare_c*_low", "u_drive_port.pair_data*", "metal_revision*", "_01580_", "_01584_",
+  "_01588_", "_01589_", "_01594_", "_22767_", "_22768_", "_22769_", "_22770_", "_22771_", "_22772_",
+  "_22773_", "_22774_", "_22775_", "_22776_", "_22777_", "_22778_", "_22779_", "_22780_", "_22796_",
+  "_22797_", "net1064", "net2543"]
+reason = "Rev C1 changes the metal masks from mcon to met3 only: every cell, fill and tap stays in place, and li1 and every layer from via3 up stay rev C's. The nets under except are those that the metal change routes again. Each of them gains mcon vias whose li1 enclosure lies inside the li1 pin of its cell, which the routing script checks, so the li1 mask does not change although the check counts the via's li1 square as a change. None of them uses via3 or above, and the splice compares every held layer of the whole DEF with rev C's."
 
 # The rev C1 sources are a copy made from the patches in eco/, eco/revc and eco/revc1, so each RTL fault
 # patches eco/revc1/rtl.patch and the copy is made again from it.
