@@ -392,8 +392,9 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - high
      - The changed masks are mcon, met1, via, met2, via2 and met3. ``[frozen]`` holds li1, via3, met4, via4
        and met5 beside the base layers, pins and outline.
-     - rev C1 sign-off ``frozen``; the change's record of the layers that carry new wiring. Open: rev C1 is not
-       routed yet (run record eco_03_revc1)
+     - rev C1 sign-off ``frozen``, with the rerouted nets under ``except`` because the check counts each new
+       mcon's li1 square; ``make revc1-mask-compare`` on both GDS; the change's record of the layers that carry
+       new wiring (run record eco_03_revc1)
    * - RM-2
      - Rebuilding rev C with spares and a code cell changes every mask of the released rev C, and the
        released rev C has nothing for a metal change to use.
@@ -417,8 +418,8 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - The changed nets are routed in a scratch session from rev C's final DEF with every other net held
        as special wiring and met3 on top, and spliced into the changed DEF. The change takes no source or
        pin on a net that uses met4 or via3.
-     - rev C1 sign-off ``frozen``, ``routing``, ``drc`` and ``lvs``. Open: tried on release 1.1's rev C with a
-       synthetic change only (run record eco_03_revc1)
+     - rev C1 sign-off ``frozen``, ``routing``, ``drc`` and ``lvs``; the route step's own checks (no violation,
+       no antenna fault, held wiring unchanged, cell count unchanged) (run record eco_03_revc1)
    * - RM-5
      - The floorplan step's tie repair gives every tie load a new ``conb_1`` and deletes the original
        unless it is dont_touch, so a code bit would become several wires to move.
@@ -431,11 +432,12 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - A change found by matching whole functions rebuilds every gate downstream of the comparators:
        each output bit, the run count and the abort path, well over 50 gates.
      - high
-     - The change is found as a rectification: input pins of rev C's own gates are rewired to ties,
-       existing nets or a few new gates, chosen by how many compare bits they put right, and the result
-       is proved equal to rev C1's RTL.
-     - the change's record (pins rewired, spares used); ``make rtl-proof-revc1``. Open: the search found no patch
-       that its check by enumeration accepts (run record eco_03_revc1)
+     - Rev C1's gates are rebuilt only where no rev C net carries their value, and rev C nets are driven
+       anew where that puts compare points right and none wrong, so the gates downstream of them stay.
+       Each checked cone is proved by SAT, and the result is proved equal to rev C1's RTL.
+     - the change's record (17 nets driven anew, one pin moved, 70 spares); ``make rtl-proof-revc1`` and
+       sign-off's ``equiv`` and ``rtl``. A pin rewiring search tried first found no change (run record
+       eco_03_revc1)
    * - RV-2
      - Held cells and nets refuse the edit, so the first step of the change would fail.
      - medium
@@ -454,14 +456,15 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - medium
      - The route step checks that each new mcon's li1 square lies inside its cell pin, and the change's
        record compares the merged li1 of both GDS.
-     - the route step's check; the change's record. Open with rev C1's route
+     - the route step's check; ``make revc1-mask-compare``, which compares every held layer of both GDS, li1
+       included
    * - RV-5
      - A comparison of ``>=`` in place of ``>`` plays the same words and differs only in the clamp flag,
        which a run of four at exactly 24,576 alone shows.
      - low
      - The bench adds runs of four at exactly the limits (no abort) and beyond them (abort), with a
        planted fault for ``>=``.
-     - rev C1 sign-off ``bench`` and ``faults``. Open: listed in ``signoff/pending`` as ``revc1_limit_runs``
+     - rev C1 sign-off ``bench`` and ``faults`` (fault ``revc1_clamp_at_limit``, caught by the clamp run)
    * - RV-6
      - The spare flops stand outside the chains, against full scan.
      - low
@@ -473,7 +476,8 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - The plan's gate count assumes rev C has a net for the OR of the lower bits, and 8 to 10 gates a
        channel is 16 to 20, not 16 to 24.
      - low
-     - The record gives the count that the change used.
+     - The record gives the count that the change used: 58 logic spares and 12 buffers, because the
+       comparators' OR trees are rebuilt from two-input spares.
      - the change's record
    * - RV-8
      - Code 0 is read by rev A, which has no clamp, and by rev B and rev C, which clamp at 28,672.

@@ -493,9 +493,13 @@ SPEF and netlists must be taken again from ``make views``. The spares add no por
 are off the scan chains, and the 57 spare flops are sinks of the block's tree. STATUS word 1 bits 15:12
 read 0 (interface specification, STATUS).
 
-Rev C1 is to differ from this base only in the masks from mcon to met3: the drive clamp at 24,576 and the
-revision code 1. Its pins, outline, LEF and all other masks would stay the base's. It is not yet built
-(run record eco_03_revc1), so no rev C1 views are handed over.
+Rev C1 differs from this base only in the masks mcon, met1, via, met2, via2 and met3, with their fill:
+the drive clamp at 24,576 and the revision code 1, which STATUS word 1 bits 15:12 read. Its pins, outline,
+LEF abstract and every other mask are the base's, which ``make revc1-mask-compare`` checks on the two GDS
+files. Its timing views, SPEF and netlists differ from the base's and come from ``make views`` beside the
+others (``build/revc1/views``). The clamp paths inside the block lose about 2.5 ns of setup slack (run
+record eco_03_revc1), and no port arc moves by more than the routing of the change. A top that takes rev
+C1 keeps the base's floorplan, grid and pin wiring, and needs only the new metal masks and views.
 
 Estimates
 ---------

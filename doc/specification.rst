@@ -958,8 +958,8 @@ On rev C's spare base the random words alone missed the corner of a channel at e
 change passed them and a check by enumeration of bus halves, and sign-off's equivalence refuted it at the
 loop sequencer's abort (run record eco_03_revc1). With the SAT proof the script finds 53 changed points on
 its second attempt. It drives 17 nets anew (the in-range terms of both channels and the drive word bits
-whose clamp term changes), moves one pin (drive word bit 13) and uses 58 logic spares and 8 buffers, 66
-spares in 21 islands. That is more than the 16 to 24 spares estimated above, because the comparators' OR
+whose clamp term changes), moves one pin (drive word bit 13) and uses 58 logic spares and 12 buffers, 70
+spares in 24 islands. That is more than the 16 to 24 spares estimated above, because the comparators' OR
 trees are rebuilt from two-input spares and 14 drive word bits each take a new AND gate.
 
 The signal pins of the spare kinds and of ``conb_1`` are on li1, except the B input of ``xor2_2`` and the
@@ -996,11 +996,21 @@ These are the paths that the change rebuilds from spares. Setup slack at the slo
      - Before (rev C)
      - After (rev C1)
    * - ``u_drive_port.pair_data`` to ``u_drive_port.drv_data``
-     - to be measured
-     - to be measured
+     - +7.172 ns
+     - +4.527 ns
    * - ``u_drive_port.pair_data`` to ``u_drive_port.clamp_run``
-     - to be measured
-     - to be measured
+     - +7.107 ns
+     - +4.646 ns
+   * - ``u_drive_port.pair_data`` to ``u_loop_sequencer.abort_latched``
+     - +5.822 ns
+     - +3.361 ns
+   * - ``u_drive_port.pair_data`` to the loop sequencer's phase and start flops
+     - +4.208 ns
+     - +1.747 ns
+
+The rebuilt comparators are chains of about ten two-input spares over several islands, so the clamp
+paths lose about 2.5 ns. The figures are from rev C's sign-off run and a sign-off run of rev C1's timing
+(run record eco_03_revc1).
 
 The 7.3 ns output budget is met with margin, because the clamp is ahead of the holding register and
 ``drv_data`` comes straight from that register over rev C's wires.

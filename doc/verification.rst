@@ -503,6 +503,12 @@ model's generator into ``tests/cases/revc1``. The bench keeps its twelve runs:
 * the clamp run plays the model's clamp case at a drive scale of 100.0, whose run of four is clamped only
   under the new limit.
 
+The limits epoch also plays four runs of four pairs at pairs 24 to 39, each with one channel at exactly
+24,576 or -24,576 and the other small, one run for each channel and sign. None of these pairs is clamped,
+so STATUS is read after each run and must show no abort. A clamp that compares with ``>=`` plays the same
+words there and differs only in its flag, which the planted fault ``revc1_clamp_at_limit`` does. Every
+pair of the commit epoch's run of four is one step beyond the limit on one channel.
+
 .. list-table::
    :header-rows: 1
 
@@ -518,14 +524,16 @@ model's generator into ``tests/cases/revc1``. The bench keeps its twelve runs:
      - the clamp run fails (``expected 6000e250, seen 6018e250``)
    * - planted fault, code left at 0
      - all twelve runs fail on the STATUS code
-   * - rev C's RTL under rev C1's bench (four runs)
-     - all fail, on the code and on the clamp word
+   * - planted fault, clamp compared with ``>=``
+     - the clamp run fails (``a run of four at the limit ending at pair 27``, STATUS shows the abort)
+   * - rev C's RTL under rev C1's bench
+     - all twelve runs fail on the code, and the clamp run on the clamp word too
    * - proof of the synthesized netlist against the RTL (``make rtl-proof-revc1-synth``)
      - EQUIVALENT
    * - reset check from an unknown state (``make revc1-reset-x``)
      - pass, 17 runs
 
-Not met: the runs together take about 50 s on one core, over the 40 s that the bench aims at, most of it
-in rev B's clamp scenarios. The bench has no run of four pairs at exactly the limit, which alone tells a
-comparison of ``>=`` from ``>`` (design review RV-5, ``signoff/pending``). The netlist runs of the bench
-on rev C1's final netlist wait for its layout.
+Not met: the runs together take about 56 s on one core, over the 40 s that the bench aims at, most of it
+in rev B's clamp scenarios. With the ``>=`` fault, pair 23 (exactly at the limit on both channels) joins
+the first run of four, so the abort comes one pair early; the fault is still caught. Rev C1's final
+netlist is held to its RTL by proof and by sign-off's gate-level runs (release 1.2).

@@ -309,13 +309,13 @@ netlist of 23:10.
      - 0
      - 367,560
    * - eco_03_revc1
-     - rev C1's metal change on the spare base: no patch passed the change's check by enumeration, not routed
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - rev C1's metal change on the spare base: 17 nets driven anew, 70 spares, 131 nets routed on met1 to met3, every cone proved by SAT; logic, timing and layout groups :sup:`g`
+     - 0.997
+     - 0
+     - not read
+     - not read
+     - 0
+     - 367,560
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 
@@ -328,3 +328,5 @@ netlist of 23:10.
 :sup:`e` Functional mode, from the session that writes the mode SDCs on the views' own SPEF.
 
 :sup:`f` The router's count after the ECO's incremental detailed route.
+
+:sup:`g` From a sign-off run of the logic, timing and layout groups alone (``build/dev_revc1_quick``).
