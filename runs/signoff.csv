@@ -44,3 +44,18 @@ psd_engine_revc,setup_slack_ns,1.02351
 psd_engine_revc,synth_cells,27325
 psd_engine_revc,timed_endpoints,34833
 psd_engine_revc,wire_length_um,2.25446e+06
+psd_engine_revc1,bench_drive_latency_cycles,3
+psd_engine_revc1,bench_loop_cycles,16742
+psd_engine_revc1,cell_area_um2,367564
+psd_engine_revc1,core_area_um2,3.96276e+06
+psd_engine_revc1,die_area_um2,4.06382e+06
+psd_engine_revc1,excepted_endpoints,4
+psd_engine_revc1,exceptions,5
+psd_engine_revc1,hold_slack_ns,0.037322
+psd_engine_revc1,max_delays_ns,6
+psd_engine_revc1,period_ns,13.333
+psd_engine_revc1,power_mw,36.8683
+psd_engine_revc1,setup_slack_ns,0.997013
+psd_engine_revc1,synth_cells,27789
+psd_engine_revc1,timed_endpoints,34833
+psd_engine_revc1,wire_length_um,2.27293e+06

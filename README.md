@@ -36,20 +36,19 @@ slow corner, over every register, SRAM and spare flop clock pin), the load budge
 (smallest 20 fF, 45 fF on a leaf with a spare flop), the reset check, the scan shift, the floorplan
 check, the gate activity check, the wrapper and unit proofs and the four-state runs.
 
-Rev C1 is not closed. Its RTL patch, bench and model patches, cases and two planted faults are in
-`eco/revc1`, `tests/cases/revc1` and `tests/faults`. Its function groups pass (bench 12 of 12, lines
-99.9% and branches 99.7%, mutants 27 of 30 and 20 of 20 in control), each fault fails the bench, and its
-synthesized netlist is proved equal to its RTL. The scripted metal change on rev C's final database did
-not find a patch that its own check by enumeration accepts (run record `runs/eco_03_revc1.rst`), so rev
-C1 has no layout, views or sign-off, and release 1.2 was not run.
+Rev C1 is built and signed off on its own: the scripted metal change on rev C's final database drives 17
+nets anew from 70 spares, proves every changed cone by SAT and routes 131 nets on met1 to met3 (run record
+`runs/eco_03_revc1.rst`). Its whole sign-off run with `--record` at commit `624e9ef` gave `SIGNOFF PASS
+psd_engine_revc1` (31 passed), with its proofs, clock report, reset and scan checks and the GDS comparison
+of every held layer passing.
 
-Open: `signoff/pending` holds seven rows, each with its cause:
+Release 1.2 is not closed. A clean checkout of commit `347967a` ran `make signoff SIGNOFF_ARGS=--release`
+and `make views`: rev A and rev B gave `SIGNOFF PASS`, the views of all four levels passed, rev C1 failed
+only `record` (no row for rev C1 was committed yet; it is now), and rev C failed `frozen`, whose cause was
+not read in this session. The release must run again from the current commit.
 
-- `revc1_metal_change`: the change's search offers only ties, nets and rev C1's own functions, while the
-  patch needs a new function of bits 8 to 12. Every patch it found was refuted at a channel one step past
-  a bound.
-- `revc1_limit_runs`: the bench has no run of four pairs at exactly the limit, which alone shows a
-  comparison of `>=` (design review RV-5).
+Open: release 1.2 as above, and `signoff/pending` holds five rows, each with its cause:
+
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
   loop on tables that it never loads, and the simulator takes the product 0 x X as X. The design plays the
