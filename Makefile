@@ -250,7 +250,10 @@ revb-final: revb-synth $(REVB)/final/psd_engine.def
 # From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, rev C's
 # own flow and rev C1's metal change on it, then the whole sign-off run of each level and the project's
 # own checks on each, which run even where an earlier one failed. Rev A and rev B make one chain, and rev
-# C's flow another, after which rev C's sign-off runs beside rev C1's change and sign-off. The synthesized and the final netlist of each level are proved equal to its RTL. The clock
+# C's flow another, after which rev C's sign-off runs beside rev C1's change and sign-off. Rev C's
+# [frozen] check starts from rev B's final DEF, so the first chain builds rev B's GDS before rev A's
+# sign-off, and rev C's sign-off waits for it. The synthesized and the final netlist of each level are
+# proved equal to its RTL. The clock
 # reports read each sign-off run's extracted SPEF, and the scan chains are traced in the routed databases.
 # After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
@@ -260,12 +263,16 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-reva signoff-revb
 signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platform/fill.json
 	mkdir -p build/signoff_logs
+	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done
 	status=0; \
-	{ $(MAKE) --no-print-directory signoff-reva || touch build/signoff_logs/failed_ab; \
+	{ $(MAKE) --no-print-directory revb-final || touch build/signoff_logs/failed_ab; \
+	  touch build/signoff_logs/revb_final_done; \
+	  $(MAKE) --no-print-directory signoff-reva || touch build/signoff_logs/failed_ab; \
 	  $(MAKE) --no-print-directory signoff-revb || touch build/signoff_logs/failed_ab; } \
 	  > build/signoff_logs/reva_revb.log 2>&1 & \
 	ab=$$!; \
 	{ $(MAKE) --no-print-directory revc-final || touch build/signoff_logs/failed_c; \
+	  while test ! -e build/signoff_logs/revb_final_done; do sleep 20; done; \
 	  $(MAKE) --no-print-directory signoff-revc > build/signoff_logs/revc.log 2>&1 \
 	    || touch build/signoff_logs/failed_c & \
 	  $(MAKE) --no-print-directory signoff-revc1 > build/signoff_logs/revc1.log 2>&1 \
@@ -276,7 +283,7 @@ signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platfor
 	cat build/signoff_logs/reva_revb.log build/signoff_logs/revc_build.log build/signoff_logs/revc.log \
 	  build/signoff_logs/revc1.log; \
 	for chain in ab c c1; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
-	rm -f build/signoff_logs/failed_*; \
+	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done; \
 	exit $$status
 
 signoff-reva: $(BUILD)/final/psd_engine.def
