@@ -6,7 +6,8 @@ only, on the final database of rev C's spare base (run signoff_11_revc). The cha
 ``make revc1-final``: the cone script (``flow/revc1/eco_cone.py``) writes the edits, the layout script makes
 them, a scratch session routes the changed nets on met1 to met3 with every other net held, and the wiring
 is spliced into the changed DEF before the GDS merge. The figures below are from that flow at commit
-``347967a`` (``build/revc1/eco`` and ``build/revc1/final/change_report.txt``) and from a sign-off run of
+``347967a`` (``build/revc1/eco`` and ``build/revc1/final/change_report.txt``, which release 1.2 rebuilt
+unchanged at commit ``338ff0c``) and from a sign-off run of
 the groups logic, timing and layout on its result (``build/dev_revc1_quick``).
 
 What failed on the way, and what changed each time:
@@ -34,7 +35,8 @@ What failed on the way, and what changed each time:
      - ``equiv``, ``rtl``, ``electrical`` and ``frozen`` (with the rerouted nets under ``except``) pass;
        setup -0.545 ns on the path from ``pair_data`` through ten spares to the loop sequencer
    * - spares placed inputs first, long nets through spare buffers
-     - 70 spares, 131 nets routed, no violations
+     - 70 spares, 132 nets changed and 131 of them routed (one keeps a single pin and no wire), no
+       violations
      - every check of logic, timing and layout passes; worst setup +0.997 ns
 
 Change report of the last attempt (``build/revc1/final/change_report.txt``, excerpt)::
@@ -42,9 +44,9 @@ Change report of the last attempt (``build/revc1/final/change_report.txt``, exce
    spares used: 70 in 24 islands
      by kind: and2 17, aoi21 5, buf 12, inv 3, nand2 8, nor2 19, oai21 1, or2 5
    nets driven anew: 17; pins moved: 1; drivers left open: 17; code bits moved: 1
-   nets rerouted: 131, 49 of them new
+   nets rerouted: 132, 53 of them new
    wire length of those nets: 2538 um before, 21001 um after, +18462 um
-     after, by layer: li1 0 um, met1 1900 um, met2 8770 um, met3 10626 um
+     after, by layer: li1 0 um, met1 2650 um, met2 8854 um, met3 9496 um
 
 The seventeen nets driven anew are the in-range terms of both channels (``_01584_``, ``_01589_``) and the
 drive word bits whose clamp term changes; drive word bit 13 moves to a new net, and bit 12 of the code
@@ -67,8 +69,8 @@ The GDS comparison (``make revc1-mask-compare``) first failed on layers 34/28 an
 met3 and met2 fill of this flow's layer map, and passed once those were listed with the other changed
 layers; every other layer of rev C1's GDS equals rev C's.
 
-Not in this record: the whole sign-off run of rev C1 with its function groups, faults and decks, its
-own checks and its views, which release 1.2 runs from a clean checkout (``runs/release_1_2.rst``).
+The whole sign-off run of rev C1 with its function groups, faults and decks, its own checks and its
+views are in the record of release 1.2 (``runs/release_1_2.rst``).
 
 Earlier search
 --------------

@@ -309,13 +309,21 @@ netlist of 23:10.
      - 0
      - 367,560
    * - eco_03_revc1
-     - rev C1's metal change on the spare base: 17 nets driven anew, 70 spares, 131 nets routed on met1 to met3, every cone proved by SAT; logic, timing and layout groups :sup:`g`
+     - rev C1's metal change on the spare base: 17 nets driven anew, 70 spares, 132 nets changed and 131 routed on met1 to met3, every cone proved by SAT; logic, timing and layout groups :sup:`g`
      - 0.997
      - 0
      - not read
      - not read
      - 0
      - 367,560
+   * - release_1_2
+     - make signoff --release and make views from a clean checkout at 338ff0c, four levels PASS with every own check
+     - 1.420 / 0.489 / 1.024 / 0.997
+     - 0
+     - 0.134 / 0.134 / 0.034 / 0.037
+     - not read
+     - 0
+     - 385,097 / 385,607 / 367,564 / 367,564
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

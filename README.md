@@ -9,8 +9,8 @@ SRAMs and one complex MAC lane. It comes in three revisions: rev A; rev B, an EC
 database that adds a drive-limit clamp, moves the drive pins to the north half of the east edge and takes
 tighter port budgets; and rev C, rev B's function at half its power, a new implementation with gated SRAM
 clocks and register banks on rev B's outline and pins, as a drop-in for rev B. Rev C's base now carries
-85 islands of spare cells and a metal revision code, and rev C1, the clamp at three quarters of full scale
-made in the metal masks alone, is under way.
+85 islands of spare cells and a metal revision code, and rev C1 is a metal-only change of it that moves the
+drive clamp to three quarters of full scale and sets the revision code to 1.
 
 ![Final routed layout of rev C](doc/layout.png)
 
@@ -20,9 +20,14 @@ central channel between them, and the data channels between the macros carry the
 
 ## Status
 
-Release 1.1 is commit `79da014`: a clean checkout ran `make signoff SIGNOFF_ARGS=--release` and `make
-views` with `SIGNOFF PASS` at rev A, rev B and rev C and every own check passing (run record
-`runs/release_1_1.rst`). Its rev C has no spare cells, and it stays buildable from that commit.
+Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
+SIGNOFF_ARGS=--release` and `make views` with `SIGNOFF PASS` at all four levels (rev A 30 checks, rev B 32,
+rev C 32, rev C1 32) and every own check passing, and the views of all four levels passed their check (run
+record `runs/release_1_2.rst`). Rev A's and rev B's figures repeat release 1.1's, and rev C's and rev C1's
+repeat those of their own sign-off runs. The figures in the table below come from this release.
+
+Release 1.1 is commit `79da014`, with rev A, rev B and rev C signed off (`runs/release_1_1.rst`). Its rev C
+has no spare cells, and it stays buildable from that commit.
 
 Rev C's base is now rebuilt with the spares and the revision code that a metal change needs
 (specification, Rev C1; run records `runs/spares_01_base.rst` and `runs/signoff_11_revc.rst`). 992 spare
@@ -36,18 +41,14 @@ slow corner, over every register, SRAM and spare flop clock pin), the load budge
 (smallest 20 fF, 45 fF on a leaf with a spare flop), the reset check, the scan shift, the floorplan
 check, the gate activity check, the wrapper and unit proofs and the four-state runs.
 
-Rev C1 is built and signed off on its own: the scripted metal change on rev C's final database drives 17
-nets anew from 70 spares, proves every changed cone by SAT and routes 131 nets on met1 to met3 (run record
-`runs/eco_03_revc1.rst`). Its whole sign-off run with `--record` at commit `624e9ef` gave `SIGNOFF PASS
-psd_engine_revc1` (31 passed), with its proofs, clock report, reset and scan checks and the GDS comparison
-of every held layer passing.
+Rev C1 is the scripted metal change on rev C's final database (run record `runs/eco_03_revc1.rst`). It
+drives 17 nets anew from 70 spares in 24 islands, proves every changed cone by SAT, changes 132 nets and
+routes 131 of them on met1 to met3 (+18.5 mm of wire), and adds, removes or moves no cell. Its sign-off
+holds the outline, the pins and every base layer, li1 and the layers from via3 up to rev C's. The GDS
+comparison finds every layer but mcon, met1 to met3 and their fill equal to rev C's. The clamp paths lose
+about 2.5 ns of setup slack and keep more than 3.3 ns.
 
-Release 1.2 is not closed. A clean checkout of commit `347967a` ran `make signoff SIGNOFF_ARGS=--release`
-and `make views`: rev A and rev B gave `SIGNOFF PASS`, the views of all four levels passed, rev C1 failed
-only `record` (no row for rev C1 was committed yet; it is now), and rev C failed `frozen`, whose cause was
-not read in this session. The release must run again from the current commit.
-
-Open: release 1.2 as above, and `signoff/pending` holds five rows, each with its cause:
+Open: `signoff/pending` holds five rows of rev C's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
@@ -65,37 +66,36 @@ the kit's deck, and two mutants survive in rev C that change only when a gate op
 
 | Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 |
 | --- | --- | --- | --- | --- | --- |
-| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | not built |
-| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | not built |
-| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | release 1.1's arcs: in +0.801 ns, out +2.930 ns; views of the spare base not written | not built |
-| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | release 1.1's arcs: in +0.185 ns, out +0.274 ns | not built |
-| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | not built |
-| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | not built |
-| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | not measured | not built |
-| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | not built |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | not built |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns |
+| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) |
+| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) |
+| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns |
+| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns |
+| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns |
+| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | 0.24% (4.24 mV) |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
 | drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request | 3 at every request |
 | loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles |
-| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's | not built |
-| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | not built |
-| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,799 synthesized by synthesis's own count (27,335 for rev C by that count) |
-| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  |  |
-| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | not built |
-| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | not built |
+| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's | rev C's, held by sign-off |
+| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | rev C's |
+| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,789 synthesized, rev C's 32,925 placed cells and no other |
+| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  | no cell added, removed, moved or resized, 70 spares taken, 132 nets changed |
+| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW |
+| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW |
 | clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 |
 | coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | not built |
-| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized netlist EQUIVALENT, final not built |
+| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes |
+| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
 
-Each figure comes from the sign-off command's report (`build/signoff_full` for rev A, `build/signoff_revb`
-for rev B, `build/signoff_revc` for rev C) or from the project's own checks in the same run (`make
-clock-report`, `make revb-clock-report`, `make revc-clock-report`, `make check-eco`, `make
-check-floorplan`, `make revc-check-floorplan`, `make scan-shift`).
-Rev A's and rev B's figures are those of release 1.1 (`runs/release_1_1.rst`). The spare base's are
-those of its whole sign-off run at commit `8343b6a` (`runs/signoff_11_revc.rst`, `build/signoff_revc`),
-with its own checks on the same layout. Rev C1's come from its function groups and its synthesized netlist
-(`runs/eco_03_revc1.rst`); it has no layout yet.
+Each figure comes from release 1.2 (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
+report (`build/signoff_full` for rev A, `build/signoff_revb` for rev B, `build/signoff_revc` for rev C,
+`build/signoff_revc1` for rev C1), its timing reports for the port slacks, or the project's own checks in
+the same run (`make clock-report`, `make revb-clock-report`, `make revc-clock-report`, `make
+revc1-clock-report`, `make check-eco`, `make check-floorplan`, `make revc-check-floorplan`, `make
+scan-shift`, `build/revc1/final/change_report.txt`). Rev A's and rev B's repeat release 1.1's, and the
+spare base's repeat its own sign-off run at commit `8343b6a` (`runs/signoff_11_revc.rst`).
 
 ## Using the repository
 
