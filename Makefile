@@ -376,31 +376,36 @@ revb-model-check: $(REVB_SRC)/patched
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-# Rev A and rev B, rev C's function groups, rev C's other checks and rev C1's function groups are four
-# lists that run side by side, each in its order, since a later check of a list reads what an earlier one built. The sources and
-# views that more than one list reads are made first.
-CI_LIST_first := model-check revb-model-check formal revb-formal function revb-function reset-x revb-reset-x \
-  place check-floorplan early-place equiv rtl-proof-reva-synth scan-shift
+# Rev A, rev B, rev C's function groups, rev C's other checks and rev C1's function groups are five lists
+# that run side by side, each in its order, since a later check of a list reads what an earlier one
+# built. The sources and views that more than one list reads are made first. Rev C's and rev C1's function
+# groups take longest (about 26 minutes, most of it the simulator's build of the bench), so each other list
+# is kept shorter than that.
+CI_LISTS := first revb function checks revc1
+CI_LIST_first := model-check formal function reset-x place check-floorplan early-place equiv rtl-proof-reva-synth \
+  scan-shift
+CI_LIST_revb := revb-model-check revb-formal revb-function revb-reset-x
 CI_LIST_function := revc-function
 CI_LIST_revc1 := revc1-model-check revc1-function
 CI_LIST_checks := revc-wrapper-proof revc-unit-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
   revc-early-place revc-equiv
 
-.PHONY: ci ci-first ci-function ci-checks ci-revc1
+.PHONY: ci $(addprefix ci-,$(CI_LISTS))
 ci: $(REVB_SRC)/patched build/revc/src/patched build/revc1/src/patched $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(CI_DIR)
 	status=0; \
-	for list in first function checks revc1; do \
+	for list in $(CI_LISTS); do \
 	  $(MAKE) -k --no-print-directory ci-$$list > $(CI_DIR)/$$list.log 2>&1 & \
 	  eval pid_$$list=$$!; \
 	done; \
-	for list in first function checks revc1; do \
+	for list in $(CI_LISTS); do \
 	  eval wait \$$pid_$$list || { echo "ci: the $$list list failed"; status=1; }; \
 	  echo "CI LIST $$list"; cat $(CI_DIR)/$$list.log; \
 	done; \
 	exit $$status
 
 ci-first: $(CI_LIST_first)
+ci-revb: $(CI_LIST_revb)
 ci-function: $(CI_LIST_function)
 ci-checks: $(CI_LIST_checks)
 ci-revc1: $(CI_LIST_revc1)

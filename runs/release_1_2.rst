@@ -1,11 +1,12 @@
 release_1_2: four levels from a clean checkout
 ==============================================
 
-A clean clone of commit ``338ff0c``, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``
-and then ``make views`` (15:17 to 17:38, 141 minutes, with a CI dry run beside it for the first 90). The flow rebuilt rev A from synthesis to GDS, the ECO rebuilt
-rev B from rev A's final database, rev C was built anew from its patched sources on rev B's floorplan and
-pins, and the metal change rebuilt rev C1 on rev C's final database. All four sign-off runs took the
-release bars, and every own check ran on each level::
+A clean clone of commit ``338ff0c``, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--release`` and then ``make views`` (15:17 to 17:38, 141 minutes, with a CI dry run beside it
+for the first 90). The flow rebuilt rev A from synthesis to GDS, the ECO rebuilt rev B from rev A's final
+database, rev C was built anew from its patched sources on rev B's floorplan and pins, and the metal
+change rebuilt rev C1 on rev C's final database. All four sign-off runs took the release bars, and every
+own check ran on each level::
 
    SIGNOFF PASS psd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS psd_engine_revb: 32 passed; not applicable: rebuilt, levels

@@ -99,7 +99,8 @@ spare base's repeat its own sign-off run at commit `8343b6a` (`runs/signoff_11_r
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` runs as four lists side by side. For each revision it runs:
+The test command is `make ci`, which `.ci/run` runs as five lists side by side (rev A, rev B, rev C's
+function groups, rev C's other checks, rev C1). For each revision it runs:
 
 - rev A: the model's self-checks, the credit proof of the reply buffer, the sign-off command's function
   groups (bench, coverage and mutants), the reset check from an unknown state, the flow through placement
