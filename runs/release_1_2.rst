@@ -94,4 +94,10 @@ Where the README had no figure for rev C's ports, this run gives the first, read
 timing reports (``timing/func/*/sta.tsv``) in the same way as rev A's.
 
 Not run: the clock load margin of rev C1's leaves (``make clock-margin`` is not part of rev C1's sign-off
-target; the change adds no clock sink). The CI dry run ran apart from this release (see the README).
+target; the change adds no clock sink).
+
+A CI dry run (``.ci/run`` on a clean clone of the same commit, with an empty HOME) ran beside the first 90
+minutes of this release, at the lowest priority, and failed. With both loads on 15 cores, the simulator's
+builds of the bench passed the sign-off command's 60-minute limit in three of the four function runs, and
+two of rev C's unit proofs ran out of their time limit. The CI then ran alone on commit ``6bf751a``, which splits rev B's checks into a CI list of
+their own, and passed in 28.7 minutes.
