@@ -379,7 +379,7 @@ revb-function: $(REVB_SRC)/patched
 # Rev A, rev B, rev C's function groups, rev C's other checks and rev C1's function groups are five lists
 # that run side by side, each in its order, since a later check of a list reads what an earlier one
 # built. The sources and views that more than one list reads are made first. Rev C's and rev C1's function
-# groups take longest (about 26 minutes, most of it the simulator's build of the bench), so each other list
+# groups take longest (about 28 minutes, most of it the simulator's build of the bench), so each other list
 # is kept shorter than that.
 CI_LISTS := first revb function checks revc1
 CI_LIST_first := model-check formal function reset-x place check-floorplan early-place equiv rtl-proof-reva-synth \

@@ -116,7 +116,7 @@ function groups, rev C's other checks, rev C1). For each revision it runs:
 
 A dry run of `.ci/run` on a clean clone of commit `6bf751a`, with an empty HOME and the machine otherwise
 idle, passed in 28.7 minutes, above the 20 minutes that CI aims at. Rev C's and rev C1's function groups
-set that time (24 to 27 minutes each), and most of it is the simulator's build of their bench, which
+set that time (27.5 and 28.7 minutes), and most of it is the simulator's build of their bench, which
 the sign-off command runs. The other three lists end within 24 minutes. Rev C's unit proofs run against
 time limits, so on a heavily loaded machine some come out undecided, and the check then fails. It did
 so in a dry run beside the release.
