@@ -88,3 +88,13 @@ $(REVC1_FINAL)/psd_engine.def: $(REVC1_ECO)/psd_engine.def $(STAMPS)/revc1_final
 .PHONY: revc1-eco revc1-final
 revc1-eco: $(REVC1_ECO)/psd_engine.def
 revc1-final: revc1-synth $(REVC1_FINAL)/psd_engine.def
+
+# PICTURE
+# The changed nets of rev C1 highlighted over the window that holds them.
+.PHONY: revc1-picture
+revc1-picture: $(REVC1_FINAL)/psd_engine.def flow/revc1/picture.tcl
+	TECH_LEF=$(word 1,$(PLATFORM_LEFS)) SC_LEF=$(word 2,$(PLATFORM_LEFS)) ADDITIONAL_LEFS=$(SRAM_LEF) \
+	  PICTURE_DEF=$(REVC1_FINAL)/psd_engine.def PICTURE_NETS=$(REVC1_ECO)/nets.txt \
+	  PICTURE_PNG=doc/layout_revc1_change.png PICTURE_PIXELS=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/revc1/picture.tcl > $(BUILD)/revc1_picture.log 2>&1 || (tail -5 $(BUILD)/revc1_picture.log; exit 1)
+	test -s doc/layout_revc1_change.png

@@ -18,6 +18,12 @@ The picture is the final routed layout of rev C's spare base (`make picture`, ru
 SRAMs stand in two rows against the north and south edges, the logic and the spare islands fill the
 central channel between them, and the data channels between the macros carry their wiring.
 
+![Rev C1's changed nets](doc/layout_revc1_change.png)
+
+The second picture shows rev C1's metal change (`make revc1-picture`, from rev C1's final layout): the 132
+changed nets in green over the window that holds them. Most lie near the drive port at the east edge,
+and a few long nets reach spare buffers and islands further west.
+
 ## Status
 
 Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
@@ -135,7 +141,7 @@ so in a dry run beside the release.
 | `make revc-gate-activity`, `make revc-wrapper-proof`, `make revc-unit-proof`, `make revc-four-state` | rev C's own checks (verification plan, Rev C runs) |
 | `make rtl-proof-reva`, `make rtl-proof-revb`, `make rtl-proof-revc`, `make rtl-proof-revc1` | the synthesized and the final netlist of each level proved equal to its RTL (part of `make signoff`) |
 | `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
-| `make picture` | `doc/layout.png` from rev C's final layout |
+| `make picture`, `make revc1-picture` | `doc/layout.png` from rev C's final layout, `doc/layout_revc1_change.png` with rev C1's changed nets |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and a stage is
 redone when the content of its inputs changes. Rev A's RTL, constraints and flow scripts stay as they are
