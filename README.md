@@ -52,9 +52,11 @@ drives 17 nets anew from 70 spares in 24 islands, proves every changed cone by S
 routes 131 of them on met1 to met3 (+18.5 mm of wire), and adds, removes or moves no cell. Its sign-off
 holds the outline, the pins and every base layer, li1 and the layers from via3 up to rev C's. The GDS
 comparison finds every layer but mcon, met1 to met3 and their fill equal to rev C's. The clamp paths lose
-about 2.5 ns of setup slack and keep more than 3.3 ns.
+about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's phase and start flops,
+keeps +1.747 ns.
 
-Open: `signoff/pending` holds five rows of rev C's own checks, each with its cause:
+Open: CI takes 28.7 minutes against the 20 it aims at (see Using the repository), and
+`signoff/pending` holds five rows of rev C's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
