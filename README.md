@@ -55,7 +55,7 @@ comparison finds every layer but mcon, met1 to met3 and their fill equal to rev 
 about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's phase and start flops,
 keeps +1.747 ns.
 
-Open: CI takes 28.7 minutes against the 20 it aims at (see Using the repository), and
+Open: CI takes 28.7 to 31.1 minutes against the 20 it aims at (see Using the repository), and
 `signoff/pending` holds five rows of rev C's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
@@ -122,8 +122,8 @@ function groups, rev C's other checks, rev C1). For each revision it runs:
   its tree stage, where the spare flops have their clock,
 - rev C1: the patched model's self-checks and the function groups on its patched sources.
 
-A dry run of `.ci/run` on a clean clone of commit `6bf751a`, with an empty HOME and the machine otherwise
-idle, passed in 28.7 minutes, above the 20 minutes that CI aims at. Rev C's and rev C1's function groups
+Dry runs of `.ci/run` on clean clones of commits `6bf751a` and `aa3f7f2`, with an empty HOME and the
+machine otherwise idle, passed in 28.7 and 31.1 minutes, above the 20 minutes that CI aims at. Rev C's and rev C1's function groups
 set that time (27.5 and 28.7 minutes), and most of it is the simulator's build of their bench, which
 the sign-off command runs. The other three lists end within 24 minutes. Rev C's unit proofs run against
 time limits, so on a heavily loaded machine some come out undecided, and the check then fails. It did
