@@ -415,3 +415,4 @@ include flow/revc.mk
 include flow/revc1.mk
 include scripts/revc_checks.mk
 include scripts/revc1_checks.mk
+include flow/revd.mk

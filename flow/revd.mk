@@ -1,0 +1,119 @@
+# REV D
+# Rev D is rev C1's function at 100 MHz, built anew from synthesis on rev C's floorplan and rev C1's pins.
+# Its sources are rev C1's patched copy with the patches of eco/revd applied on top. With REVD_TRIAL=1 the
+# same flow takes rev C1's sources unchanged into build/revd_trial, which is the trial that decided rev D's
+# register stages.
+REVD_TRIAL ?=
+REVD := build/revd$(if $(REVD_TRIAL),_trial)
+REVD_SRC := build/revd/src
+REVD_PATCHES := $(sort $(wildcard eco/revd/*.patch))
+REVD_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/revd/design.json"))["files"]))')
+REVD_FLOW_RTL := $(if $(REVD_TRIAL),$(REVC1_RTL_FILES),$(REVD_RTL_FILES))
+REVD_FLOW_SRC := $(if $(REVD_TRIAL),$(REVC1_SRC),$(REVD_SRC))/patched
+REVD_SYNTH := $(REVD)/synth/psd_engine.v
+REVD_FINAL := $(REVD)/final
+REVD_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/revd/config.mk \
+  REVD_DIR=$(REVD)
+REVD_RESULTS := $(REVD)/orfs/results/sky130hd/psd_engine/base
+REVD_REPORTS := $(REVD)/orfs/reports/sky130hd/psd_engine/base
+REVD_STAMPS := $(REVD)/stamps
+
+$(STAMPS)/revd_src.sha256: $(ECO_PATCHES) $(REVC_PATCHES) $(REVC1_PATCHES) $(REVD_PATCHES) $(RTL_FILES) \
+  tb/psd_engine_tb.sv tb/reset_x_tb.sv $(wildcard model/*.py) $(wildcard tests/cases/revb/*) \
+  $(wildcard tests/cases/revc1/*) FORCE
+
+$(REVD_SRC)/patched: $(STAMPS)/revd_src.sha256
+	rm -rf $(REVD_SRC)
+	mkdir -p $(REVD_SRC)
+	cp -r rtl tb model tests $(REVD_SRC)/
+	for patch in $(ECO_PATCHES) $(REVC_PATCHES) $(REVC1_PATCHES) $(REVD_PATCHES); do \
+	  patch -s -p1 -d $(REVD_SRC) < $$patch || exit 1; done
+	touch $@
+
+# SYNTHESIS
+# Rev D's synthesis constraints source rev D's flow SDC, which the stamp of synthesis's inputs adds.
+$(REVD)/synth/inputs.sha256: constraints/revd/flow.sdc
+
+.PHONY: revd-src revd-synth
+revd-src: $(REVD_SRC)/patched
+
+revd-synth: $(REVD_FLOW_SRC)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVD)/synth RTL_FILES="$(REVD_FLOW_RTL)" \
+	  SYNTH_SDC=constraints/revd/synth.sdc
+
+# FLOW
+# The stages are rev C's, each saved as a database and a DEF. A stage runs again when the content of its
+# inputs changes.
+REVD_FLOORPLAN_INPUTS := $(REVD_RESULTS)/1_2_yosys.v $(REVD_RESULTS)/1_2_yosys.sdc $(SRAM_LIB) $(SRAM_LEF) \
+  flow/config.mk flow/revc/config.mk flow/revd/config.mk flow/macros.mk flow/floorplan.tcl flow/pins.tcl \
+  flow/revc/pins.tcl flow/pdn.tcl flow/pdn_feeds.tcl flow/scan_replace.tcl flow/revc/revision_code.tcl \
+  flow/revc/scan_replace.tcl
+REVD_PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl \
+  flow/revc/spares.tcl
+REVD_CTS_INPUTS := flow/tie_padding.tcl flow/revc/cts.tcl
+REVD_GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl flow/revc/antennas.tcl
+REVD_ROUTE_INPUTS := flow/config.mk flow/revc/config.mk flow/revd/config.mk
+REVD_FINAL_INPUTS := flow/config.mk flow/revc/config.mk flow/revd/config.mk flow/gds_pins.py
+
+$(REVD_STAMPS)/floorplan.sha256: $(REVD_FLOORPLAN_INPUTS) FORCE
+$(REVD_STAMPS)/place.sha256: $(REVD_PLACE_INPUTS) FORCE
+$(REVD_STAMPS)/cts.sha256: $(REVD_CTS_INPUTS) FORCE
+$(REVD_STAMPS)/grt.sha256: $(REVD_GRT_INPUTS) FORCE
+$(REVD_STAMPS)/route.sha256: $(REVD_ROUTE_INPUTS) FORCE
+$(REVD_STAMPS)/final.sha256: $(REVD_FINAL_INPUTS) FORCE
+$(REVD_STAMPS)/%.sha256:
+	mkdir -p $(@D)
+	new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(REVD_RESULTS)/1_2_yosys.v: $(REVD_SYNTH)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REVD_RESULTS)/1_2_yosys.sdc: constraints/revd/flow.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REVD)/floorplan/psd_engine.def: $(REVD_STAMPS)/floorplan.sha256
+	mkdir -p $(@D)
+	$(REVD_ORFS) do-1_synth
+	$(REVD_ORFS) do-floorplan
+	cp $(REVD_RESULTS)/2_floorplan.odb $(@D)/psd_engine.odb
+	$(call WRITE_DEF,$(REVD_RESULTS)/2_floorplan.odb,$@)
+
+$(REVD)/place/psd_engine.def: $(REVD)/floorplan/psd_engine.def $(REVD_STAMPS)/place.sha256
+	mkdir -p $(@D)
+	$(REVD_ORFS) do-place
+	cp $(REVD_RESULTS)/3_place.odb $(@D)/psd_engine.odb
+	cp $(REVD_REPORTS)/place_*.rpt $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+$(REVD)/cts/psd_engine.def: $(REVD)/place/psd_engine.def $(REVD_STAMPS)/cts.sha256
+	mkdir -p $(@D)
+	$(REVD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/revc/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(REVD_ORFS) do-4_cts
+	cp $(REVD_RESULTS)/4_cts.odb $(@D)/psd_engine.odb
+	cp $(REVD_REPORTS)/cts_*.rpt $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+$(REVD)/grt/psd_engine.def: $(REVD)/cts/psd_engine.def $(REVD_STAMPS)/grt.sha256
+	mkdir -p $(@D)
+	$(REVD_ORFS) do-5_1_grt
+	cp $(REVD_RESULTS)/5_1_grt.odb $(@D)/psd_engine.odb
+	cp $(REVD_REPORTS)/grt_antennas.rpt $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+$(REVD)/route/psd_engine.def: $(REVD)/grt/psd_engine.def $(REVD_STAMPS)/route.sha256
+	mkdir -p $(@D)
+	$(REVD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(REVD_RESULTS)/5_route.odb $(@D)/psd_engine.odb
+	cp $(REVD_REPORTS)/5_route_drc.rpt $(REVD_REPORTS)/drt_antennas.log $(@D)/
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+.PHONY: revd-floorplan revd-place revd-cts revd-global-route revd-route
+revd-floorplan: $(REVD)/floorplan/psd_engine.def
+revd-place: $(REVD)/place/psd_engine.def
+	cat $(REVD)/place/place_summary.rpt
+revd-cts: $(REVD)/cts/psd_engine.def
+	cat $(REVD)/cts/cts_summary.rpt
+revd-global-route: $(REVD)/grt/psd_engine.def
+revd-route: $(REVD)/route/psd_engine.def

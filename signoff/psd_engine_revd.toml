@@ -1,0 +1,41 @@
+include = "signoff/psd_engine_revd.limits.toml"
+design = "eco/revd/design.json"
+
+[files]
+synth = "build/revd/synth/psd_engine.v"
+def = "build/revd/final/psd_engine.def"
+gds = "build/revd/final/psd_engine.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/psd_engine/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # run-time copy with antenna gate areas
+
+[[mode]]
+name = "func"
+sdc = ["constraints/revd/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr*", "*u_macro/wmask*"]
+reason = "The SRAM view limits these pins to 0.04 ns, which no kit cell meets at the slow corner. The constraints hold them to the 1.5 ns of the kit cells, and the flow repairs them to 0.5 ns through its run-time SRAM view, the limit that the view gives its other inputs."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops after rev D's floorplan, and the chains are stitched after its first global placement. The same step joins the test pins of the bank clock gates that synthesis adds, which synthesis ties low, to scan_en. The RTL leaves scan_in unread and ties scan_out low."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The reset pin is asynchronous and passes the two flops of u_reset_sync in functional mode."
+
+[frozen]
+start = "build/revc1/final/psd_engine.def"
+keep = ["pins", "outline"]
+layers = ["met5"]
+reason = "Rev D is a drop-in for rev C1: the outline, every pin shape and the met5 supply straps that the top joins must equal rev C1's final layout."
