@@ -117,3 +117,27 @@ revd-cts: $(REVD)/cts/psd_engine.def
 	cat $(REVD)/cts/cts_summary.rpt
 revd-global-route: $(REVD)/grt/psd_engine.def
 revd-route: $(REVD)/route/psd_engine.def
+
+# UNIT TIMING
+# The late slack of every endpoint at the slow corner with propagated clocks and placement estimates,
+# grouped by unit, with the worst path of each unit and the clock gate enables apart. The first session
+# finds each unit's worst endpoint and the second reports its path.
+REVD_TIMING_STAGE ?= cts
+REVD_TIMING_DIR = $(REVD)/timing_$(REVD_TIMING_STAGE)
+REVD_TIMING = TIMING_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" \
+  TIMING_LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(CORNER_slow).lib $(SRAM_LIB)" \
+  TIMING_DEF=$(REVD)/$(REVD_TIMING_STAGE)/psd_engine.def TIMING_SDC=constraints/revd/func.sdc \
+  TIMING_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl TIMING_TREE=$(if $(filter floorplan place,$(REVD_TIMING_STAGE)),0,1) \
+  TIMING_OUT=$(REVD_TIMING_DIR)/endpoints.txt TIMING_PATHS=$(REVD_TIMING_DIR)/worst.txt \
+  TIMING_JSON_DIR=$(REVD_TIMING_DIR)/json openroad -threads 4 -exit scripts/unit_timing.tcl
+
+.PHONY: revd-unit-timing
+revd-unit-timing: $(REVD)/$(REVD_TIMING_STAGE)/psd_engine.def scripts/unit_timing.tcl scripts/unit_timing.py
+	rm -rf $(REVD_TIMING_DIR)
+	mkdir -p $(REVD_TIMING_DIR)/json
+	$(REVD_TIMING) > $(REVD_TIMING_DIR)/endpoints.log 2>&1 || (tail -20 $(REVD_TIMING_DIR)/endpoints.log; exit 1)
+	python3 scripts/unit_timing.py --endpoints $(REVD_TIMING_DIR)/endpoints.txt --write-worst $(REVD_TIMING_DIR)/worst.txt
+	$(REVD_TIMING) > $(REVD_TIMING_DIR)/paths.log 2>&1 || (tail -20 $(REVD_TIMING_DIR)/paths.log; exit 1)
+	python3 scripts/unit_timing.py --endpoints $(REVD_TIMING_DIR)/endpoints.txt --json-dir $(REVD_TIMING_DIR)/json \
+	  > $(REVD_TIMING_DIR)/units.txt
+	cat $(REVD_TIMING_DIR)/units.txt
