@@ -416,3 +416,4 @@ include flow/revc1.mk
 include scripts/revc_checks.mk
 include scripts/revc1_checks.mk
 include flow/revd.mk
+include scripts/revd_checks.mk

@@ -53,6 +53,7 @@ REVD_PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.
 REVD_CTS_INPUTS := flow/tie_padding.tcl flow/revc/cts.tcl
 REVD_GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl flow/revc/antennas.tcl
 REVD_ROUTE_INPUTS := flow/config.mk flow/revc/config.mk flow/revd/config.mk
+REVD_ECO_INPUTS := flow/revc/eco.tcl flow/tie_padding.tcl flow/global_route.tcl
 REVD_FINAL_INPUTS := flow/config.mk flow/revc/config.mk flow/revd/config.mk flow/gds_pins.py
 
 $(REVD_STAMPS)/floorplan.sha256: $(REVD_FLOORPLAN_INPUTS) FORCE
@@ -60,6 +61,7 @@ $(REVD_STAMPS)/place.sha256: $(REVD_PLACE_INPUTS) FORCE
 $(REVD_STAMPS)/cts.sha256: $(REVD_CTS_INPUTS) FORCE
 $(REVD_STAMPS)/grt.sha256: $(REVD_GRT_INPUTS) FORCE
 $(REVD_STAMPS)/route.sha256: $(REVD_ROUTE_INPUTS) FORCE
+$(REVD_STAMPS)/eco.sha256: $(REVD_ECO_INPUTS) FORCE
 $(REVD_STAMPS)/final.sha256: $(REVD_FINAL_INPUTS) FORCE
 $(REVD_STAMPS)/%.sha256:
 	mkdir -p $(@D)
@@ -109,7 +111,31 @@ $(REVD)/route/psd_engine.def: $(REVD)/grt/psd_engine.def $(REVD_STAMPS)/route.sh
 	cp $(REVD_REPORTS)/5_route_drc.rpt $(REVD_REPORTS)/drt_antennas.log $(@D)/
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
-.PHONY: revd-floorplan revd-place revd-cts revd-global-route revd-route
+# CLOCK ECO
+# Rev C's clock ECO on the routed database: the latest clock sinks are mended by sizing the cells that drive
+# them. Its result stands in for the routed database of the finishing steps.
+$(REVD)/eco/psd_engine.def: $(REVD)/route/psd_engine.def $(REVD_STAMPS)/eco.sha256
+	mkdir -p $(@D)
+	cp $(REVD)/route/psd_engine.odb $(REVD_RESULTS)/5_route.odb
+	$(REVD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/revc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUT_DIR=$(abspath $(@D))
+	grep "FLW-087[136]" $(REVD)/orfs/logs/sky130hd/psd_engine/base/5_4_eco.log
+	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
+
+$(REVD)/final/psd_engine.def: $(REVD)/eco/psd_engine.def $(REVD_STAMPS)/final.sha256 \
+    $(BUILD)/platform/sky130hd.lyt $(BUILD)/platform/fill.json
+	mkdir -p $(@D)
+	cp $(REVD)/eco/psd_engine.odb $(REVD_RESULTS)/5_route.odb
+	$(REVD_ORFS) do-finish FILL_CONFIG=$(abspath $(BUILD)/platform/fill.json)
+	$(REVD_ORFS) do-gds KLAYOUT_TECH_FILE=$(abspath $(BUILD)/platform/sky130hd.lyt)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd in_gds=$(REVD_RESULTS)/6_final.gds \
+	  -rd out_gds=$(@D)/psd_engine.gds -r flow/gds_pins.py > $(@D)/gds_pins.log 2>&1 \
+	  || (cat $(@D)/gds_pins.log; exit 1)
+	cp $(REVD_RESULTS)/6_final.odb $(@D)/psd_engine.odb
+	cp $(REVD_RESULTS)/6_final.v $(@D)/psd_engine.v
+	cp $(REVD_RESULTS)/scan_chains.txt $(@D)/
+	cp $(REVD_RESULTS)/6_final.def $@
+
+.PHONY: revd-floorplan revd-place revd-cts revd-global-route revd-route revd-eco revd-final
 revd-floorplan: $(REVD)/floorplan/psd_engine.def
 revd-place: $(REVD)/place/psd_engine.def
 	cat $(REVD)/place/place_summary.rpt
@@ -117,6 +143,8 @@ revd-cts: $(REVD)/cts/psd_engine.def
 	cat $(REVD)/cts/cts_summary.rpt
 revd-global-route: $(REVD)/grt/psd_engine.def
 revd-route: $(REVD)/route/psd_engine.def
+revd-eco: $(REVD)/eco/psd_engine.def
+revd-final: revd-synth $(REVD)/final/psd_engine.def
 
 # UNIT TIMING
 # The late slack of every endpoint at the slow corner with propagated clocks and placement estimates,
