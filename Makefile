@@ -248,14 +248,14 @@ revb-final: revb-synth $(REVB)/final/psd_engine.def
 
 # SIGN-OFF
 # From a clean checkout: synthesis and the flow to GDS for rev A, the ECO and its GDS for rev B, rev C's
-# own flow and rev C1's metal change on it, then the whole sign-off run of each level and the project's
-# own checks on each, which run even where an earlier one failed. Rev A and rev B make one chain, and rev
-# C's flow another, after which rev C's sign-off runs beside rev C1's change and sign-off. Rev C's
-# [frozen] check starts from rev B's final DEF, so the first chain builds rev B's GDS before rev A's
-# sign-off, and rev C's sign-off waits for it. The synthesized and the final netlist of each level are
-# proved equal to its RTL. The clock
-# reports read each sign-off run's extracted SPEF, and the scan chains are traced in the routed databases.
-# After a change that moves the recorded figures, SIGNOFF_ARGS=--record writes them anew.
+# own flow and rev C1's metal change on it, rev D's own flow, then the whole sign-off run of each level and
+# the project's own checks on each, which run even where an earlier one failed. Rev A and rev B make one
+# chain, rev C and rev C1 another, and rev D a third. Rev C's [frozen] check starts from rev B's final DEF,
+# so the first chain builds rev B's GDS before rev A's sign-off, and rev C's sign-off waits for it. Rev D's
+# [frozen] check starts from rev C1's final DEF, so rev D's sign-off waits for that. The synthesized and
+# the final netlist of each level are proved equal to its RTL. The clock reports read each sign-off run's
+# extracted SPEF, and the scan chains are traced in the routed databases. After a change that moves the
+# recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
 REVB_SIGNOFF_DIR ?= build/signoff_revb
 SIGNOFF_ARGS ?=
@@ -263,7 +263,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-reva signoff-revb
 signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platform/fill.json
 	mkdir -p build/signoff_logs
-	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done
+	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done build/signoff_logs/revc1_final_done
 	status=0; \
 	{ $(MAKE) --no-print-directory revb-final || touch build/signoff_logs/failed_ab; \
 	  touch build/signoff_logs/revb_final_done; \
@@ -272,6 +272,8 @@ signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platfor
 	  > build/signoff_logs/reva_revb.log 2>&1 & \
 	ab=$$!; \
 	{ $(MAKE) --no-print-directory revc-final || touch build/signoff_logs/failed_c; \
+	  $(MAKE) --no-print-directory revc1-final || touch build/signoff_logs/failed_c1; \
+	  touch build/signoff_logs/revc1_final_done; \
 	  while test ! -e build/signoff_logs/revb_final_done; do sleep 20; done; \
 	  $(MAKE) --no-print-directory signoff-revc > build/signoff_logs/revc.log 2>&1 \
 	    || touch build/signoff_logs/failed_c & \
@@ -279,11 +281,16 @@ signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platfor
 	    || touch build/signoff_logs/failed_c1; \
 	  wait; } > build/signoff_logs/revc_build.log 2>&1 & \
 	c=$$!; \
-	wait $$ab; wait $$c; \
+	{ $(MAKE) --no-print-directory revd-final || touch build/signoff_logs/failed_d; \
+	  while test ! -e build/signoff_logs/revc1_final_done; do sleep 20; done; \
+	  $(MAKE) --no-print-directory signoff-revd || touch build/signoff_logs/failed_d; } \
+	  > build/signoff_logs/revd.log 2>&1 & \
+	d=$$!; \
+	wait $$ab; wait $$c; wait $$d; \
 	cat build/signoff_logs/reva_revb.log build/signoff_logs/revc_build.log build/signoff_logs/revc.log \
-	  build/signoff_logs/revc1.log; \
-	for chain in ab c c1; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
-	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done; \
+	  build/signoff_logs/revc1.log build/signoff_logs/revd.log; \
+	for chain in ab c c1 d; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
+	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done build/signoff_logs/revc1_final_done; \
 	exit $$status
 
 signoff-reva: $(BUILD)/final/psd_engine.def
@@ -376,22 +383,25 @@ revb-model-check: $(REVB_SRC)/patched
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-# Rev A, rev B, rev C's function groups, rev C's other checks and rev C1's function groups are five lists
-# that run side by side, each in its order, since a later check of a list reads what an earlier one
-# built. The sources and views that more than one list reads are made first. Rev C's and rev C1's function
-# groups take longest (about 28 minutes, most of it the simulator's build of the bench), so each other list
-# is kept shorter than that.
-CI_LISTS := first revb function checks revc1
+# Rev A, rev B, rev C's function groups, rev C's other checks, rev C1's function groups, rev D's function
+# groups and rev D's other checks are seven lists that run side by side, each in its order, since a later
+# check of a list reads what an earlier one built. The sources and views that more than one list reads are
+# made first. The function groups take longest (about 28 minutes, most of it the simulator's build of the
+# bench), so each other list is kept shorter than that. Rev C's unit proofs run against time limits, so
+# they run in make signoff alone, where no other list loads the machine.
+CI_LISTS := first revb function checks revc1 revd revdchecks
 CI_LIST_first := model-check formal function reset-x place check-floorplan early-place equiv rtl-proof-reva-synth \
   scan-shift
 CI_LIST_revb := revb-model-check revb-formal revb-function revb-reset-x
 CI_LIST_function := revc-function
 CI_LIST_revc1 := revc1-model-check revc1-function
-CI_LIST_checks := revc-wrapper-proof revc-unit-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
+CI_LIST_revd := revd-function
+CI_LIST_revdchecks := revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
+CI_LIST_checks := revc-wrapper-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
   revc-early-place revc-equiv
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
-ci: $(REVB_SRC)/patched build/revc/src/patched build/revc1/src/patched $(SRAM_LIB) $(SRAM_LEF)
+ci: $(REVB_SRC)/patched build/revc/src/patched build/revc1/src/patched build/revd/src/patched $(SRAM_LIB) $(SRAM_LEF)
 	mkdir -p $(CI_DIR)
 	status=0; \
 	for list in $(CI_LISTS); do \
@@ -409,6 +419,8 @@ ci-revb: $(CI_LIST_revb)
 ci-function: $(CI_LIST_function)
 ci-checks: $(CI_LIST_checks)
 ci-revc1: $(CI_LIST_revc1)
+ci-revd: $(CI_LIST_revd)
+ci-revdchecks: $(CI_LIST_revdchecks)
 
 # REV C
 include flow/revc.mk
