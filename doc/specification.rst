@@ -1029,3 +1029,213 @@ synthesized and its final netlist. Two planted faults must each be caught: the c
 the code at 1, and the code left at 0 with the new clamp.
 
 Rev C1's own run record lists the spares used, the nets rerouted and the layers that carry new wiring.
+
+Rev D
+-----
+
+Rev D is a faster speed grade of rev C1: the same function with ``clk`` at 100 MHz (10.0 ns), on rev
+C1's outline, pins and met5 straps, so that the top can take it in rev C1's place. It is a new
+implementation from synthesis on, with the same ten SRAMs, one MAC lane, clock gating, scan, spares and
+revision code. Every port sees rev C1's behaviour: the clamp at 24,576, STATUS word 1 bits 15:12 reading
+1, and exactly 3 cycles from each drive strobe to its word. Rev C1's bench and cases pass on rev D
+unchanged.
+
+Rev D's RTL change is a patch in ``eco/revd`` on rev C1's patched sources. Rev A to rev C1 keep their RTL,
+patches, constraints and scripts, and rebuild exactly as released. Rev D's constraints stand in
+``constraints/revd``, and its flow (``flow/revd.mk``) runs rev C's floorplan, pin, scan, spare, tree and
+clock ECO scripts unchanged with rev D's netlist and constraints.
+
+Budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~
+
+The top's budgets keep rev B's shares of the period (50.25% in, 54.75% out), rounded to the tighter side:
+5.1 ns in and 5.5 ns out, both from the mean clock arrival. Setup uncertainty stays 0.4 ns, hold
+uncertainty 50 ps, and the derates 5% (10% on the SRAM's typical-only view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - input to its first flop
+     - 10.0 - 5.1 - 0.4, less the port register's offset from the mean arrival (up to 0.2 ns) and the
+       early derate on its clock (about 0.15 ns)
+     - about 4.1 ns, with the flop's setup
+   * - flop to output
+     - 10.0 - 5.5 - 0.4, less the same offset and the late derate on the launching clock
+     - about 3.7 ns, with the flop's clock to output
+   * - register to register
+     - 10.0 - 0.4 - 0.3 (OCV on about 3.1 ns of clock) - 0.45 (skew) - 0.72 (setup of ``sdfrtp_1``, slow,
+       falling data), over 1.05 for the late derate, less 0.8 (clock to output of ``sdfrtp_1``)
+     - about 7.0 ns
+   * - SRAM read capture, an estimate on the typical-only view
+     - 5.0 (half period) - 0.58 (read data with its derate) - 0.4 - 0.46 (skew between the macro's gate and
+       the capture's) - 0.4
+     - about 3.1 ns for a wire of a few tens of microns
+
+Insertion stays at most 3.5 ns and skew within 0.6 ns at the slow corner (design review RD-4). The
+register-to-register figure is the rule for new logic. Flops without a reset (``sdfxtp_1``) leave about
+0.3 ns more.
+
+Trial and register stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rev C1's RTL went unchanged through rev D's flow at 10.0 ns, through rev C's tree, and its slack was read
+per unit at the slow corner with propagated clocks, the 174 gate enables beside the registers (design
+review RD-1; run record trial_01_revd). Synthesis at 10.0 ns builds every product as a radix-4
+multiplier with a parallel-prefix sum, and the worst path of every unit holds at most 7.2 ns of cell
+delay, most of them into flops without a reset. No endpoint and no gate enable was below zero at the tree
+stage (worst +1.058 ns), and the trial's routed layout read +0.835 ns in sign-off's timing group.
+
+The stages that rev C1's slack at 75 MHz pointed to (reciprocal square root, MAC lane, butterfly,
+random-phase multiply, wires to the far macros) are therefore not added: each would lengthen the loop and
+add gated registers with no path to mend. Rev D adds one register stage, in the response link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Trial path that calls for it
+     - Trial slack at the tree stage
+   * - skid register behind ``rsp_ready``
+     - ``rsp_ready`` to ``u_response_link.fifo_count[2]``, the worst endpoint of the trial, through the
+       FIFO's pop to its pointers and count
+     - +1.058 ns
+
+The skid register is not needed for the trial's slack. It takes the FIFO's pointers and count off the
+path of the one input that has logic behind it, so that ``rsp_ready`` reaches the load of two registers
+and their gates only, as every other input reaches one flop. The run record of rev D's layout gives the
+slack of every ``rsp_ready`` endpoint, gate enables included, beside the trial's.
+
+The loop keeps rev C1's cycle count (16,742 on the workload), within the 23,000 allowed for one lane and
+the 20,000 planned. The response link is outside the loop.
+
+Response link
+~~~~~~~~~~~~~
+
+In rev C1, ``rsp_ready`` enables the 33 response output flops and, through the FIFO's pop, the read
+pointer and the FIFO count. Rev D adds a skid register of 32 data flops and a valid flag beside the output
+register. The output register holds a word when ``rsp_valid`` is 1, and it may take a new word when it is
+empty or ``rsp_ready`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output register
+     - Skid register
+     - ``rsp_ready``
+     - FIFO pops
+     - Output register takes
+     - Skid register takes
+   * - empty
+     - empty
+     - either
+     - if it holds a word
+     - the FIFO's word, if any
+     - nothing
+   * - full
+     - empty
+     - 1
+     - if it holds a word
+     - the FIFO's word, if any, else it empties
+     - nothing
+   * - full
+     - empty
+     - 0
+     - if it holds a word
+     - nothing, it holds
+     - the FIFO's word, if any
+   * - full
+     - full
+     - 1
+     - no
+     - the skid word
+     - nothing, it empties
+   * - full
+     - full
+     - 0
+     - no
+     - nothing, it holds
+     - nothing, it holds
+
+The FIFO pops on the skid flag and its own count alone, never on ``rsp_ready``. The skid word counts
+against the FIFO's depth of eight in the full flag and in the room that a readback reserves, so that every
+writer into the FIFO stalls in rev C1's cycle. ``rsp_valid`` and ``rsp_data`` are then rev C1's in every
+cycle, the link still accepts a word in each cycle, and the order of the words is unchanged.
+
+The skid flag sits on the free clock with the reset, as the SRAM wrappers' chip-select flags do, because
+it must clear when the skid word moves on. The 32 data flops sit behind a gate of their own, enabled in
+the cycle that they load (the FIFO pops and the output register holds), so the gate follows rev C's rule
+for a bank that loads on an enable.
+
+Drive port
+~~~~~~~~~~
+
+No stage is added between a strobe and its word, and the drive port is rev C1's. The next pair is read,
+scaled and saturated ahead of its strobe into the prefetched pair. The clamp and its flag are decoded from
+the prefetched pair in the cycle of the request that plays it, ahead of the ``drv_data`` register, and the
+same cycle carries the run of clamped pairs and the clamp abort to the loop sequencer. The scale product
+is a full-cycle path of its own. A new drive scale applies, as in rev C1, to the first pair fetched after
+SET_SCALE takes effect, so the point at which it acts does not move. Rev D's run record gives the slack of
+the scale product and of ``pair_data`` to ``drv_data``, to the clamp run, to the abort and to the loop
+sequencer's phase and start flops.
+
+Gating rule
+~~~~~~~~~~~
+
+New registers follow rev C's gating rule (design review RD-2). A stage in the MAC lane runs on the lane's
+unit gate alone, because a second gate in series puts a branch beyond the tree's reach. A stage in another
+gated unit takes the free clock through a gate of its own, and behind its source bank's gate it would
+load at the same edge as its source and take the old value. Its enable must follow its source's load
+whatever the unit enable does in the next cycle, so a flag that marks a pending load clears only when the
+stage loads. Rev D's only new stage is the skid register, which loads from the FIFO's words on its own
+load condition.
+
+Floorplan, tree and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rev D stands on rev C's floorplan. Pins, outline and the met5 grid are rev C1's, and no macro moves: the
+abstract gives the met5 straps as supply pins that follow the macro rows, and the trial showed no
+unit-to-macro wire that a move would mend (design review RD-3). The clock and test channel stays under the
+south pins. Utilization at the floorplan is about 43.6%, against rev C's 41.2% and the 46% limit.
+
+The tree is rev C's: gates at their sinks and sized, the mux at the mean of the sinks, the spare flops
+joined to the free clock at the start of the tree step, and rev C's clock ECO on the routed database. The
+trial's tree measured 2.913 to 3.364 ns with sign-off's parasitics after the ECO.
+
+The spare islands keep rev C's grid. The pitch follows from the reach, which is set by the channel, and
+the channel is rev C's (2,287.1 by 366.4 um), so 19 by 3 islands keep every point within 85.7 um of one.
+The count then follows: 992 spares, about 2.7% of rev D's placed cells where rev C had 3.0%. We keep the
+reach and accept the lower share, because a change uses the nearest island and not a share of the die.
+
+A metal change costs slack as well as cells. Rev C1's clamp change cost 2.5 ns on the clamp paths, built
+from two-input spares over several islands. At 10.0 ns the same change would leave the path from
+``pair_data`` to the loop sequencer's phase and start flops short, so a change of rev D's clamp must
+rebuild fewer levels or take a cycle in the loop sequencer. Rev D's run record gives the slack of those
+paths, which sets the depth that a change may add.
+
+The revision code wrapper and its held tie cells are rev C1's, with bit 12 on HI, so rev D's base reads
+code 1. The code names the drive limit and nothing else: every code from 1 up means 24,576, and rev D's
+own metal revisions count up from 1 (design review RD-5). Rev C1 and rev D may then read the same code
+while they differ in speed and in metal fixes, so the chip's identification must tell the two grades
+apart.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Rev C1's sign-off gave 36.87 mW, of which 11.87 mW is the block's own logic and clock power beside the
+25 mW required for the SRAMs. Scaled with frequency to 100 MHz (15.8 mW) and with the resynthesized
+netlist's 17% more cells (18.5 mW), rev D is estimated at about 44 mW on sign-off's figure against the
+50 mW goal. Rev C1's drop of 0.24% at 36.87 mW scales to about 0.29%. The block is one flat level, and the
+top adds its own drop to the block's 3%, which the integration notes give.
+
+Checks and goals
+~~~~~~~~~~~~~~~~
+
+Rev D has rev C1's limits at the new period and budgets, with power at most 50 mW, and its sign-off
+configuration holds pins, outline and met5 with ``[frozen]`` against rev C1's final DEF. It is proved equal
+to its own RTL from its synthesized and final netlists, and rev D's response link is proved equal to rev
+C1's at every port of the unit, sequentially from reset. Two planted faults must each be caught by the
+bench: a skid register that drops a held word when ``rsp_ready`` falls, and the drive scale applied one
+pair early.
