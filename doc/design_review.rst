@@ -485,3 +485,134 @@ arithmetic for all 65,536 channel values, the pin layers of the spare kinds, and
      - The interface note says that bits 15:12 tell rev C's metal revisions apart, and that rev A and
        rev B are told apart by the part that carries them.
      - ``doc/interface.rst``
+
+Rev D plan
+----------
+
+The rev D plan had two reviews. The first, of the plan before the specification carried it, found RD-1
+to RD-5. The second was a fresh reviewer who had only the requirements and the specification with its
+rev D section (RV-D1 to RV-D11 below). That reviewer worked the skid register through in a cycle model of
+its own, and found sound the 5.1 and 5.5 ns budgets and their arithmetic, the SRAM's minimum period and
+the capture budget, the loop count, the trial's tree against 3.5 ns and 0.6 ns, the spare geometry and
+counts, the power arithmetic, a correctly built skid register cycle for cycle against rev C1 (2,000 random
+runs of 200 cycles among its cases), the unchanged drive port, and the frozen outline, pins and met5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - A trial read before the clock tree leaves a far gate's enable off the cut list, since with ideal
+       clocks the gate's clock pin rises with its sinks. Once built, the gate's own subtree and OCV take
+       0.3 to 0.8 ns.
+     - medium
+     - The trial runs through rev C's tree, and slack is read with propagated clocks, every gate enable
+       beside the registers.
+     - run record trial_01_revd: per-unit worst slack and failing endpoints, 174 gate enables listed
+       (``make revd-unit-timing REVD_TRIAL=1``)
+   * - RD-2
+     - A MAC-lane stage behind a bank gate stands behind two gates in series, out of the tree's reach. A
+       stage behind its source bank's gate loads at its source's edge and takes the old value.
+     - medium
+     - Rev C's gating rule for every new register. Rev D's one new stage, the skid register, keeps its flag
+       on the free clock and its data behind a gate of its own on its own load.
+     - rev C1's bench on rev D's RTL and netlists; ``make revd-gate-activity``; ``make revd-gate-depth``,
+       which fails on any clock sink behind two gates (seen to fail on a layout with one gate moved behind
+       another)
+   * - RD-3
+     - Moving a macro moves the met5 straps that the top joins, while ``[frozen]`` on pins and outline alone
+       still passes.
+     - medium
+     - No macro moves, and ``[frozen]`` holds met5 beside pins and outline against rev C1's final DEF.
+     - rev D sign-off ``frozen``; ``make views`` holds rev D's pins and met5 straps to rev C1's abstract
+       (``--reference-straps``, seen to fail on an abstract with one strap moved)
+   * - RD-4
+     - The stage budget left out the late derate and took optimistic clock-to-output and setup figures,
+       and the SRAM capture budget left out uncertainty and gate skew.
+     - low
+     - The budgets are derived again with the kit's slow figures, the derate, uncertainty and skew.
+     - placed timing at the tree stage positive before routing (+0.28 ns worst); sign-off ``slack``
+   * - RD-5
+     - A metal fix of rev D that leaves the clamp alone would either keep code 1, which software cannot
+       tell, or take 2, which the interface mapped to no limit.
+     - low
+     - Every code from 1 up maps to the 24,576 limit, and rev D's metal revisions count up from 1.
+     - the interface's code table; rev C1's bench reads code 1 on rev D
+   * - RV-D1
+     - A skid register described as one gated bank of 33 flops, valid flag included, never clears its
+       flag, so one word repeats and the link then stalls.
+     - high
+     - The flag sits on the free clock with the reset, and only the 32 data flops sit behind the gate.
+     - the specification's skid register; rev C1's bench on rev D; the sequential proof of rev D's response
+       link against rev C1's (``make revd-link-proof``); planted fault ``revd_skid_drop``
+   * - RV-D2
+     - The skid rules left out an empty output register with ``rsp_ready`` low, so a reply after reset
+       was popped and lost.
+     - medium
+     - The output register takes a word whenever it is empty or ``rsp_ready`` is 1, given as a table of
+       the register states.
+     - the same proof, which compares every output of the unit from reset
+   * - RV-D3
+     - With the skid word outside the FIFO count, the FIFO's full flag and the readback room come one word
+       late, so the link's writers could behave differently from rev C1.
+     - medium
+     - The skid word counts in the full flag and in the readback room, and the unit is proved against rev
+       C1's at every port.
+     - ``make revd-link-proof``
+   * - RV-D4
+     - The reason given for the skid register does not follow from the trial, whose ``rsp_ready`` path
+       met with +1.058 ns, and the new stage puts ``rsp_ready`` on two gate enables.
+     - medium
+     - The specification states that the stage is not needed for slack and is taken to leave
+       ``rsp_ready`` on register loads alone, and the run record gives every ``rsp_ready`` endpoint's
+       slack, gate enables included.
+     - rev D's run record; sign-off ``slack``
+   * - RV-D5
+     - A clamp change like rev C1's costs 2.5 ns on the clamp paths, which at 10.0 ns would leave the
+       path into the loop sequencer's phase and start flops short.
+     - medium
+     - Not fixed in the base. The specification says that a change of rev D's clamp must rebuild fewer
+       levels or take a cycle, and the run record gives the slack of those paths.
+     - rev D's run record (open: no dry run of a metal change on rev D)
+   * - RV-D6
+     - The register-to-register budget left out skew and used a flop without reset, 7.8 ns where about
+       7.0 ns is left.
+     - low
+     - Derived again at about 7.0 ns, with the input and output rows and the SRAM row marked as an
+       estimate.
+     - sign-off ``slack``
+   * - RV-D7
+     - The drive port text put the clamp ahead of the strobe, where rev B and rev C1 decode it in the
+       cycle of the request.
+     - low
+     - Corrected; the clamp paths' slack is given in the run record.
+     - rev D's run record
+   * - RV-D8
+     - Rev C1's next metal revision and rev D's first would both read code 2.
+     - low
+     - Wrong as a fault of the code: the code names the drive limit, which every code from 1 up gives as
+       24,576, and the chip's identification tells the grades apart, as the interface now states.
+     - the interface's code table
+   * - RV-D9
+     - Figures that do not follow: rev C's utilization, the spare share, the power rounding and the IR
+       scaling.
+     - low
+     - Corrected, with the source of each.
+     - rev D sign-off ``power`` and ``ir``
+   * - RV-D10
+     - A pending-load flag on the free clock, cleared in the next cycle, loses an update when the unit
+       enable drops in that cycle.
+     - low
+     - The rule now says that the flag clears only when the stage loads. Rev D adds no such stage.
+     - not needed in rev D
+   * - RV-D11
+     - The IR-drop limit is shared between the levels of a hierarchy, and rev D states none.
+     - low
+     - The block is one flat level whose own drop is judged against its 3%, and the integration notes give
+       the drop that the top adds to.
+     - rev D sign-off ``ir``; the integration notes

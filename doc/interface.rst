@@ -316,7 +316,7 @@ STATUS reply words:
      - 0
    * - 1
      - 15:12
-     - revision code, 0 in rev C and every earlier revision, 1 in rev C1
+     - revision code, 0 in rev C and every earlier revision, 1 in rev C1 and rev D
    * - 1
      - 31:16
      - committed loops since reset, wrapping (START does not clear it)
@@ -327,10 +327,28 @@ STATUS reply words:
      - 31:16
      - most cycles of any loop since START, saturating
 
-Software reads the revision code to learn which drive limit the part applies: 28,672 when the code is 0
-(rev B and rev C), 24,576 when it is 1 (rev C1). The code is set in metal and does not change at reset.
-It tells apart the metal revisions of rev C's base only: rev A, which has no clamp, also reads 0, so the
-chip's own identification must tell rev A and rev B from rev C.
+Software reads the revision code to learn which drive limit the part applies. The code is set in metal
+and does not change at reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Drive limit
+     - Parts
+   * - 0
+     - 28,672 (none in rev A)
+     - rev A, rev B, rev C
+   * - 1
+     - 24,576
+     - rev C1, rev D
+   * - 2 to 15
+     - 24,576
+     - later metal revisions of rev C1's or rev D's base
+
+The code names the drive limit and nothing else. Rev A, which has no clamp, also reads 0, and rev C1 and
+rev D both read 1, so the chip's own identification must tell rev A and rev B from rev C, and rev C1 from
+rev D.
 
 Frames and the loop
 -------------------
@@ -518,6 +536,45 @@ Rev C behaves as rev B at every port. Rev C1 differs from rev C at the ports in 
 
 Everything else, timing and pins included, is rev C's. The rev B rows of the table of requests that meet
 apply to rev C and rev C1 alike.
+
+Rev D
+-----
+
+Rev D is rev C1 at 100 MHz. Its ports behave as rev C1's in every cycle, its pins are rev C1's, and it
+differs from rev C1 at the ports only in these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rev C1
+     - Rev D
+   * - ``clk`` period
+     - 13.333 ns (75 MHz)
+     - 10.0 ns (100 MHz)
+   * - input budget, every functional input
+     - 6.7 ns from the mean clock arrival
+     - 5.1 ns
+   * - output budget, every functional output
+     - 7.3 ns from the mean clock arrival
+     - 5.5 ns
+   * - ``rsp_ready``
+     - load enable of the response output register and, through the FIFO's pop, of its pointers and count
+     - load enable of the response output register and of a skid register beside it
+   * - STATUS word 2, cycles of the last loop and most cycles of any loop
+     - 16,742 on the workload
+     - the same count; the loop takes 167.4 us where rev C1 takes 223.2 us
+   * - STATUS word 1 bits 15:12
+     - 1
+     - 1, the same drive limit
+
+The skid register holds the word that follows the one on ``rsp_data`` when ``rsp_ready`` is low, and counts
+against the response FIFO's depth of eight. ``rsp_valid`` and ``rsp_data`` are rev C1's in every cycle, and
+a word is taken in each cycle in which ``rsp_valid`` and ``rsp_ready`` are both 1, as before. Every other
+input is still captured in one flip-flop, and every output still comes straight from one.
+
+A new drive scale applies to the first pair that the drive port fetches after the SET_SCALE packet takes
+effect, as in rev C1. The pair already fetched plays with the scale it was fetched with.
 
 Arithmetic
 ----------

@@ -4,7 +4,7 @@
 # same flow takes rev C1's sources unchanged into build/revd_trial, which is the trial that decided rev D's
 # register stages.
 REVD_TRIAL ?=
-REVD := build/revd$(if $(REVD_TRIAL),_trial)
+REVD ?= build/revd$(if $(REVD_TRIAL),_trial)
 REVD_SRC := build/revd/src
 REVD_PATCHES := $(sort $(wildcard eco/revd/*.patch))
 REVD_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/revd/design.json"))["files"]))')

@@ -2,7 +2,7 @@
 # Each revision is handed over as the views of its own final database. The
 # rules below are written once, in VIEWS_LEVEL_RULES, and made for each level
 # with that level's variables.
-VIEWS_LEVELS := reva revb revc revc1
+VIEWS_LEVELS := reva revb revc revc1 revd
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
 # Liberty file and library of each mode, before the corner
@@ -70,6 +70,21 @@ VIEWS_SOURCES_revc1_shift := constraints/shift.sdc
 VIEWS_LIMITS_revc1 := signoff/psd_engine_revc1.limits.toml
 VIEWS_SIGNOFF_revc1 ?= build/signoff_revc1
 VIEWS_PINS_revc1 := --reference-lef $(VIEWS_DIR_revc)/psd_engine.lef
+
+# REV D
+# Rev D is a drop-in for rev C1 at 100 MHz, so its pins and its met5 supply straps, which the top joins, are
+# held to rev C1's abstract.
+VIEWS_DIR_revd := build/revd/views
+VIEWS_RUN_revd := build/revd/views_run
+VIEWS_FINAL_revd := build/revd/final
+VIEWS_RTL_revd := build/revd/src/rtl/psd_engine.sv
+VIEWS_SDC_revd_func := constraints/revd/func.sdc
+VIEWS_SDC_revd_shift := constraints/shift.sdc
+VIEWS_SOURCES_revd_func := constraints/revd/func.sdc
+VIEWS_SOURCES_revd_shift := constraints/shift.sdc
+VIEWS_LIMITS_revd := signoff/psd_engine_revd.limits.toml
+VIEWS_SIGNOFF_revd ?= build/signoff_revd
+VIEWS_PINS_revd := --reference-lef $(VIEWS_DIR_revc1)/psd_engine.lef --reference-straps
 
 # PARASITICS
 # The slow corner takes the kit's max rules, typical nom and fast min, from
@@ -203,4 +218,5 @@ views: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_FILES_$(level)) $(VIEWS_RTL_$(lev
 	$(call VIEWS_CHECK,revb) || status=1; \
 	$(call VIEWS_CHECK,revc) || status=1; \
 	$(call VIEWS_CHECK,revc1) || status=1; \
+	$(call VIEWS_CHECK,revd) || status=1; \
 	exit $$status

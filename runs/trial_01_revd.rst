@@ -18,7 +18,7 @@ netlist for the shorter period::
 
 The synthesis estimate's miss is its own 1.9 ns margin at work, and the placed design has no failing path.
 The floorplan check reads 43.6% utilization (345,124 um2 of scan netlist cells over 791,973 um2 that may
-hold cells), against rev C's 41.1% and the 46% limit, and the 85 spare islands with 992 cells came out on
+hold cells), against rev C's 41.2% and the 46% limit, and the 85 spare islands with 992 cells came out on
 rev C's grid.
 
 Per-unit table at the tree stage
@@ -208,15 +208,18 @@ electrical, sdc) with the trial's synthesized netlist and extracted parasitics. 
    * - worst register-to-register path
      - +1.061 ns
      - +0.927 ns (``u_drive_synth.product[3][23]``)
-   * - hold slack, func, fast corner
+   * - hold slack, both modes, fast corner
      - not read
-     - +0.212 ns
+     - +0.136 ns
+   * - power on the workload, sign-off's figure
+     - not read
+     - 41.15 mW (25 mW of it the SRAMs' required figure)
    * - insertion, slow corner
      - 3.091 to 3.534 ns
      - 2.913 to 3.364 ns after rev C's clock ECO, skew 0.451 ns
    * - routing
-     - 
-     - the router's count 0, overflow 0 after the route
+     - not read
+     - the router's count 0 after the route
 
 Decision
 --------
@@ -233,6 +236,6 @@ depends on the top's wire to the pin, which the 5.1 ns budget leaves to the top.
 at the port takes that dependence away. The drive port keeps rev C1's prefetch, whose scale product
 (+0.929 ns at sign-off) meets the period without a stage.
 
-Not read in this trial: the shift mode's sign-off slack (the sign-off run read it and passed, but its
-figures are not recorded here), power (not finished when this record was written), and the bench on the
-trial's netlists.
+The sign-off run (``build/revd_trial/signoff``, groups slack, clocks, electrical, sdc and power) read
+setup +10.079 ns in shift mode and 41.15 mW on the workload. Not run on the trial: the bench on its
+netlists, DRC, LVS, antennas and the IR drop.

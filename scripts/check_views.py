@@ -312,6 +312,21 @@ def check_moved_pins(path, macro, reference_path, moved, faults):
     return f"moved pins: {len(axes)} mirrored about {kind} = {line:.3f} um, the others where {reference_path} has them"
 
 
+def check_reference_straps(path, macro, reference_path, faults):
+    reference = read_lef(reference_path)["pins"]
+    counts = []
+    for name in SUPPLIES:
+        mine = sorted(shape for shape in macro["pins"].get(name, {}).get("shapes", []) if shape[0] == STRAP_LAYER)
+        theirs = sorted(shape for shape in reference.get(name, {}).get("shapes", []) if shape[0] == STRAP_LAYER)
+        if not theirs:
+            faults.append(f"{reference_path}: {name} has no {STRAP_LAYER} strap to compare with")
+        elif mine != theirs:
+            moved = sorted(set(mine) ^ set(theirs))
+            faults.append(f"{path}: {name} {STRAP_LAYER} straps differ from {reference_path}: {describe(moved[:4])}")
+        counts.append(f"{name} {len(mine)}")
+    return f"straps: {', '.join(counts)} {STRAP_LAYER} shapes where {reference_path} has them"
+
+
 # LIBERTY
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
@@ -793,6 +808,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--reference-lef", help="abstract whose pin places the others keep")
     parser.add_argument("--moved", nargs="+", default=[], help="pins that leave their reference place")
+    parser.add_argument("--reference-straps", action="store_true", help="hold the supply straps to the reference too")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--spef", nargs="+", required=True)
@@ -816,6 +832,8 @@ def main():
         print(summary)
         if options.reference_lef:
             print(check_moved_pins(options.lef, macro, options.reference_lef, options.moved, faults))
+            if options.reference_straps:
+                print(check_reference_straps(options.lef, macro, options.reference_lef, faults))
 
         limits = tomllib.loads(Path(options.limits).read_text())
         signoff_run(options.signoff, options.layout)

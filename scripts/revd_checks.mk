@@ -51,7 +51,23 @@ $(REVD_CLOCK_DIR)/%.txt: scripts/clock_report.tcl constraints/revd/func.sdc FORC
 	mv $@.new $@
 
 revd-clock-report: $(REVD_CLOCK_DIR)/slow.txt $(REVD_CLOCK_DIR)/typical.txt $(REVD_CLOCK_DIR)/fast.txt
-	python3 scripts/clock_report.py $^
+	status=0; \
+	python3 scripts/clock_report.py $^ || status=1; \
+	$(MAKE) --no-print-directory revd-gate-depth || status=1; \
+	exit $$status
+
+# No clock sink may stand behind two clock gates in series (design review RD-2).
+.PHONY: revd-gate-depth
+revd-gate-depth: scripts/gate_depth.tcl
+	mkdir -p $(REVD_CLOCK_DIR)
+	rm -f $(REVD_CLOCK_DIR)/gate_depth.txt
+	CLOCK_LEFS="$(PLATFORM_LEFS) $(SRAM_LEF)" CLOCK_DEF=$(REVD_CLOCK_DEF) CLOCK_OUT=$(REVD_CLOCK_DIR)/gate_depth.txt \
+	  openroad -threads 2 -exit scripts/gate_depth.tcl > $(REVD_CLOCK_DIR)/gate_depth.log 2>&1 \
+	  || (tail -20 $(REVD_CLOCK_DIR)/gate_depth.log; exit 1)
+	cat $(REVD_CLOCK_DIR)/gate_depth.txt
+	awk '$$1 == "sinks" { sinks = $$2 } $$1 == "in_series" { series = $$2 } \
+	  END { if (sinks > 0 && series == 0) { print "gate depth: PASS"; exit 0 } print "gate depth: FAIL"; exit 1 }' \
+	  $(REVD_CLOCK_DIR)/gate_depth.txt
 
 CLOCK_MARGIN_DEF_revd := $(REVD_FINAL)/psd_engine.def
 CLOCK_MARGIN_SDC_revd := constraints/revd/func.sdc

@@ -39,3 +39,15 @@ start = "build/revc1/final/psd_engine.def"
 keep = ["pins", "outline"]
 layers = ["met5"]
 reason = "Rev D is a drop-in for rev C1: the outline, every pin shape and the met5 supply straps that the top joins must equal rev C1's final layout."
+
+# The rev D sources are a copy made from the patches in eco/, eco/revc, eco/revc1 and eco/revd, so each RTL
+# fault patches eco/revd/rtl.patch and the copy is made again from it.
+[[fault]]
+patch = "tests/faults/revd_skid_drop.patch"
+build = "make revd-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revd_scale_early.patch"
+build = "make revd-src"
+fails = "bench"

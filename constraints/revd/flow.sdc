@@ -40,12 +40,19 @@ set_input_delay {*}$tester -max 20.0 $scan_inputs
 set_input_delay {*}$tester -min 0.0 $scan_inputs
 set_output_delay {*}$tester -max 20.0 [get_ports scan_out[*]]
 set_output_delay {*}$tester -min 0.0 [get_ports scan_out[*]]
+# In functional mode the scan ports keep the link budgets against clk, so the flow times and repairs the
+# chains' last flops to scan_out under both clocks.
+set_input_delay {*}$outside -max 5.1 -add_delay [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 5.5 -add_delay [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0.0 -add_delay [get_ports scan_out[*]]
 
 # RESET AND TEST MODE
 # rst_n and test_mode are asynchronous to both clocks, and test_mode also reaches every clear through the
 # reset bypass. The flow bounds each path to rev A's 6.0 ns, which the reset tree behind the bypass meets.
-# In functional mode sign-off holds rst_n, which then reaches the synchronizer alone, to 4.5 ns. The zero input delays only give the
-# timer start points, and they have no reference pin, so each bound counts from the pin.
+# In functional mode sign-off holds rst_n, which then reaches the synchronizer alone, to 4.5 ns. The zero
+# input delays only give the timer start points, and they have no reference pin, so each bound counts from
+# the pin.
 set_input_delay -clock clk 0.0 [get_ports {rst_n test_mode}]
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n test_mode}]
 # In shift mode the tester drives rst_n on scan_clk, and its hold into the synchronizer is timed there.
