@@ -14,6 +14,7 @@ design=${DESIGN_JSON:-eco/revc/design.json}
 # reported as a listed miss. A listed run that passes fails the check, so that its row is removed.
 pending=${PENDING_FILE:-signoff/pending}
 pending_key=${PENDING_KEY:-revc_four_state}
+period=${PERIOD_NS:-13.333}
 
 # INPUTS
 command -v "$poppy" > /dev/null || { echo "four_state: simulator $poppy not found" >&2; exit 1; }
@@ -38,7 +39,7 @@ while read -r plusarg; do
   name=${plusarg#+test=}
   log=$out/$name.log
   begin=$(date +%s)
-  timeout 900 "$poppy" "${options[@]}" "$@" "$plusarg" +period_ns=13.333 > "$log" 2>&1
+  timeout 900 "$poppy" "${options[@]}" "$@" "$plusarg" +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - begin ))
 
