@@ -396,7 +396,7 @@ CI_LIST_revb := revb-model-check revb-formal revb-function revb-reset-x
 CI_LIST_function := revc-function
 CI_LIST_revc1 := revc1-model-check revc1-function
 CI_LIST_revd := revd-function
-CI_LIST_revdchecks := revd-link-proof revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
+CI_LIST_revdchecks := revd-link-proof revd-extra-bench revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
 CI_LIST_checks := revc-wrapper-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
   revc-early-place revc-equiv
 

@@ -10,7 +10,7 @@ revd-gate-activity: $(REVD_SRC)/patched
 	tools/gate_activity.sh $(CHECKS_DIR)/revd_gate_activity $(CELL_MODELS) $(SRAM_MODEL) $(REVD_RTL_FILES) $(REVD_BENCH)
 
 revd-four-state: $(REVD_SRC)/patched
-	tools/four_state.sh $(CHECKS_DIR)/revd_four_state $(CELL_MODELS) $(SRAM_MODEL) $(REVD_RTL_FILES) $(REVD_BENCH)
+	DESIGN_JSON=eco/revd/design.json PENDING_KEY=revd_four_state PERIOD_NS=10.0 tools/four_state.sh $(CHECKS_DIR)/revd_four_state $(CELL_MODELS) $(SRAM_MODEL) $(REVD_RTL_FILES) $(REVD_BENCH)
 
 revd-reset-x: $(REVD_SRC)/patched
 	tools/reset_x.sh $(CHECKS_DIR)/revd_reset_x "$(RESET_X_SEEDS)" $(CELL_MODELS) $(SRAM_MODEL) $(REVD_RTL_FILES) \
@@ -96,6 +96,7 @@ signoff-revd: revd-final
 	$(MAKE) --no-print-directory revd-gate-activity || status=1; \
 	$(MAKE) --no-print-directory revd-four-state || status=1; \
 	$(MAKE) --no-print-directory revd-link-proof || status=1; \
+	$(MAKE) --no-print-directory revd-extra-bench || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -119,4 +120,13 @@ revd-early-place: revd-placed
 
 revd-equiv: revd-placed
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(REVD)/synth RTL_FILES="$(REVD_RTL_FILES)" \
-	  PLACED_ODB=$(REVD)/place/psd_engine.odb EQUIV_DIR=$(REVD)/equiv
+	  SYNTH_SDC=constraints/revd/synth.sdc PLACED_ODB=$(REVD)/place/psd_engine.odb EQUIV_DIR=$(REVD)/equiv
+
+# The drive scale's point of effect and the response link under back-pressure, beyond the locked bench,
+# which has no run that changes the scale between a fetch and its strobe.
+REVD_EXTRA_RUNS := +test=scale_switch +test=ready_stalls
+
+.PHONY: revd-extra-bench
+revd-extra-bench: $(REVD_SRC)/patched
+	tools/extra_bench.sh $(CHECKS_DIR)/revd_extra_bench revd_extra_tb "$(REVD_EXTRA_RUNS)" $(CELL_MODELS) $(SRAM_MODEL) \
+	  $(REVD_RTL_FILES) tb/revd_extra_tb.sv

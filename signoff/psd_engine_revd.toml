@@ -47,7 +47,11 @@ patch = "tests/faults/revd_skid_drop.patch"
 build = "make revd-src"
 fails = "bench"
 
+# The locked bench never changes the drive scale between a pair's fetch and its strobe, so the scale fault
+# is caught by rev D's own extra bench.
 [[fault]]
+name = "revd_scale_early"
 patch = "tests/faults/revd_scale_early.patch"
 build = "make revd-src"
-fails = "bench"
+command = "make revd-extra-bench"
+says = "extra bench: FAIL"
