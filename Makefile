@@ -383,18 +383,35 @@ revb-model-check: $(REVB_SRC)/patched
 revb-function: $(REVB_SRC)/patched
 	signoff run signoff/psd_engine_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/revb_function
 
-# Rev A, rev B, rev C's function groups, rev C's other checks, rev C1's function groups, rev D's function
-# groups and rev D's other checks are seven lists that run side by side, each in its order, since a later
-# check of a list reads what an earlier one built. The sources and views that more than one list reads are
-# made first. The function groups take longest (about 28 minutes, most of it the simulator's build of the
-# bench), so each other list is kept shorter than that. Rev C's unit proofs run against time limits, so
-# they run in make signoff alone, where no other list loads the machine.
+# The function groups of the frozen levels, rev A to rev C1, run the bench alone in CI. Their RTL, patches and
+# bench no longer change, so their coverage and mutants stay as make signoff records them at each release,
+# and only rev D, the level under work, runs coverage and mutants at every landing. Rev A, rev B, rev C's
+# bench, rev C's other checks, rev C1, rev D's function groups and rev D's other checks are seven lists that
+# run side by side, each in its order, since a later check of a list reads what an earlier one built. The
+# sources and views that more than one list reads are made first. Rev D's function groups take longest,
+# most of it the simulator's build of the bench. Rev C's unit proofs run against time limits, so they run in
+# make signoff alone, where no other list loads the machine.
+FROZEN_GROUPS := lock,design,bench
+
+.PHONY: frozen-function frozen-revb-function frozen-revc-function frozen-revc1-function
+frozen-function:
+	signoff run signoff/psd_engine.toml --only $(FROZEN_GROUPS) --out $(CI_DIR)/function
+
+frozen-revb-function: $(REVB_SRC)/patched
+	signoff run signoff/psd_engine_revb.toml --only $(FROZEN_GROUPS) --out $(CI_DIR)/revb_function
+
+frozen-revc-function: build/revc/src/patched
+	signoff run signoff/psd_engine_revc.toml --only $(FROZEN_GROUPS) --out $(CI_DIR)/revc_function
+
+frozen-revc1-function: build/revc1/src/patched
+	signoff run signoff/psd_engine_revc1.toml --only $(FROZEN_GROUPS) --out $(CI_DIR)/revc1_function
+
 CI_LISTS := first revb function checks revc1 revd revdchecks
-CI_LIST_first := model-check formal function reset-x place check-floorplan early-place equiv rtl-proof-reva-synth \
+CI_LIST_first := model-check formal frozen-function reset-x place check-floorplan early-place equiv rtl-proof-reva-synth \
   scan-shift
-CI_LIST_revb := revb-model-check revb-formal revb-function revb-reset-x
-CI_LIST_function := revc-function
-CI_LIST_revc1 := revc1-model-check revc1-function
+CI_LIST_revb := revb-model-check revb-formal frozen-revb-function revb-reset-x
+CI_LIST_function := frozen-revc-function
+CI_LIST_revc1 := revc1-model-check frozen-revc1-function
 CI_LIST_revd := revd-function
 CI_LIST_revdchecks := revd-link-proof revd-extra-bench revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
 CI_LIST_checks := revc-wrapper-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
