@@ -253,7 +253,8 @@ revb-final: revb-synth $(REVB)/final/psd_engine.def
 # chain, rev C and rev C1 another, and rev D a third. Rev C's [frozen] check starts from rev B's final DEF,
 # so the first chain builds rev B's GDS before rev A's sign-off, and rev C's sign-off waits for it. Rev D's
 # [frozen] check starts from rev C1's final DEF, so rev D's sign-off waits for that. The synthesized and
-# the final netlist of each level are proved equal to its RTL. The clock reports read each sign-off run's
+# the final netlist of each level are proved equal to its RTL. Rev A's and rev B's sign-off runs go side by
+# side once rev B's GDS exists, so five runs can stand at once. The clock reports read each sign-off run's
 # extracted SPEF, and the scan chains are traced in the routed databases. After a change that moves the
 # recorded figures, SIGNOFF_ARGS=--record writes them anew.
 SIGNOFF_DIR ?= build/signoff_full
@@ -267,16 +268,18 @@ signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platfor
 	status=0; \
 	{ $(MAKE) --no-print-directory revb-final || touch build/signoff_logs/failed_ab; \
 	  touch build/signoff_logs/revb_final_done; \
-	  $(MAKE) --no-print-directory signoff-reva || touch build/signoff_logs/failed_ab; \
-	  $(MAKE) --no-print-directory signoff-revb || touch build/signoff_logs/failed_ab; } \
-	  > build/signoff_logs/reva_revb.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-reva > build/signoff_logs/reva.log 2>&1 \
+	    || touch build/signoff_logs/failed_ab & \
+	  $(MAKE) --no-print-directory signoff-revb > build/signoff_logs/revb.log 2>&1 \
+	    || touch build/signoff_logs/failed_ab; \
+	  wait; } > build/signoff_logs/reva_revb.log 2>&1 & \
 	ab=$$!; \
 	{ $(MAKE) --no-print-directory revc-final || touch build/signoff_logs/failed_c; \
 	  $(MAKE) --no-print-directory revc1-final || touch build/signoff_logs/failed_c1; \
 	  touch build/signoff_logs/revc1_final_done; \
 	  while test ! -e build/signoff_logs/revb_final_done; do sleep 20; done; \
-	  $(MAKE) --no-print-directory signoff-revc > build/signoff_logs/revc.log 2>&1 \
-	    || touch build/signoff_logs/failed_c & \
+	  { $(MAKE) --no-print-directory signoff-revc revc-unit-proof-common-state revc-unit-proof-invariant \
+	    || touch build/signoff_logs/failed_c; } > build/signoff_logs/revc.log 2>&1 & \
 	  $(MAKE) --no-print-directory signoff-revc1 > build/signoff_logs/revc1.log 2>&1 \
 	    || touch build/signoff_logs/failed_c1; \
 	  wait; } > build/signoff_logs/revc_build.log 2>&1 & \
@@ -287,8 +290,9 @@ signoff: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/platform/sky130hd.lyt $(BUILD)/platfor
 	  > build/signoff_logs/revd.log 2>&1 & \
 	d=$$!; \
 	wait $$ab; wait $$c; wait $$d; \
-	cat build/signoff_logs/reva_revb.log build/signoff_logs/revc_build.log build/signoff_logs/revc.log \
-	  build/signoff_logs/revc1.log build/signoff_logs/revd.log; \
+	cat build/signoff_logs/reva_revb.log build/signoff_logs/reva.log build/signoff_logs/revb.log \
+	  build/signoff_logs/revc_build.log build/signoff_logs/revc.log build/signoff_logs/revc1.log \
+	  build/signoff_logs/revd.log; \
 	for chain in ab c c1 d; do test ! -e build/signoff_logs/failed_$$chain || status=1; done; \
 	rm -f build/signoff_logs/failed_* build/signoff_logs/revb_final_done build/signoff_logs/revc1_final_done; \
 	exit $$status
@@ -329,6 +333,8 @@ CLOCK_MARGIN_SDC_reva := constraints/func.sdc
 CLOCK_MARGIN_SDC_revb := constraints/revb/func.sdc
 CLOCK_MARGIN_DEF_revc := build/revc/final/psd_engine.def
 CLOCK_MARGIN_SDC_revc := constraints/revb/func.sdc
+CLOCK_MARGIN_DEF_revd := build/revd/final/psd_engine.def
+CLOCK_MARGIN_SDC_revd := constraints/revd/func.sdc
 CLOCK_MARGIN_OUT = build/clock_margin/$(CLOCK_MARGIN_LEVEL).txt
 
 .PHONY: clock-margin
@@ -414,7 +420,7 @@ CI_LIST_function := frozen-revc-function
 CI_LIST_revc1 := revc1-model-check frozen-revc1-function
 CI_LIST_revd := revd-function
 CI_LIST_revdchecks := revd-link-proof revd-extra-bench revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
-CI_LIST_checks := revc-wrapper-proof revc-gate-activity revc-reset-x revc-check-floorplan-placed \
+CI_LIST_checks := revc-wrapper-proof revc-unit-proof-common-state revc-unit-proof-invariant revc-gate-activity revc-reset-x revc-check-floorplan-placed \
   revc-early-place revc-equiv
 
 .PHONY: ci $(addprefix ci-,$(CI_LISTS))
@@ -447,3 +453,4 @@ include scripts/revc1_checks.mk
 include flow/revd.mk
 include scripts/revd_checks.mk
 include scripts/revd_link_proof.mk
+include scripts/revc_unit_proof.mk

@@ -537,3 +537,54 @@ Not met: the runs together take about 56 s on one core, over the 40 s that the b
 in rev B's clamp scenarios. With the ``>=`` fault, pair 23 (exactly at the limit on both channels) joins
 the first run of four, so the abort comes one pair early; the fault is still caught. Rev C1's final
 netlist is held to its RTL by proof and by sign-off's gate-level runs (release 1.2).
+
+Rev D runs
+----------
+
+Rev D runs rev C1's bench, model and cases unchanged: its function is rev C1's, and the bench passes the
+clock period from the design's description (10.0 ns). Two checks of our own cover what the bench does not
+reach.
+
+* The response link is proved against rev C1's, sequentially from reset (``make revd-link-proof``,
+  SymbiYosys, k-induction over 4 cycles with lemmas that pair rev D's FIFO count and skid flag with rev
+  C1's FIFO count). Every output of the unit is compared in every cycle, with ``rst_n`` free after the
+  first edge and ``scan_en`` at 0. The proof assumes that no readback word is pushed into a full FIFO,
+  which the readback credit proof of rev A's unit (``make formal``) shows for the same counting, and that
+  proof was not run on rev D's unit. A cover task shows the skid register handing its word on and full
+  behind seven words, and a skid flag that clears under its held word fails at ``rsp_data`` at step 13.
+* An extra bench, ``tb/revd_extra_tb.sv``, changes the drive scale between a pair's fetch and its strobe
+  three times and checks that the prefetched pair keeps the old scale, and reads back under long
+  ``rsp_ready`` stalls (``make revd-extra-bench``, two runs, two-state from a random start). The locked
+  bench has no run that changes the scale there, so it cannot see the scale applied one pair early. The
+  extra bench was written by the author of rev D's RTL changes, not independently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench on rev D's RTL (sign-off ``bench``)
+     - 12 of 12 runs pass, loop 16,742 cycles, drive latency 3 at every strobe
+   * - gate-level runs on the synthesized and final netlists (sign-off ``gatesim``)
+     - 24 of 24 pass
+   * - coverage
+     - 2 lines uncovered, both unreachable ``default`` arms that rev C1 has too
+   * - mutants
+     - 28 of 30 and 20 of 20 in control
+   * - planted fault ``revd_skid_drop``
+     - the locked bench's ``backpressure`` run fails (no reply within 60,000 cycles), and the response
+       link proof fails at ``rsp_data``
+   * - planted fault ``revd_scale_early``
+     - missed by the locked bench; the extra bench's ``scale_switch`` run fails (``pair 4, prefetched
+       before the scale of 2.0: expected 03ccfe18, played 0798fc30``)
+   * - response link proof (``make revd-link-proof``)
+     - PASS, cover PASS, the skid fault FAIL as expected
+   * - extra bench on rev D's RTL
+     - 2 of 2 runs pass
+
+The two surviving mutants are of the kind that rev C left too. One inverts a clock gate's clock pin in the
+gate model, and the other holds the response FIFO's push high in the enable of word 3's bank gate, so
+that the word loads in cycles without a push while the write pointer stands on it. That word is free then
+unless the FIFO is full, which no bench run reaches with the pointer there. No better test was written for
+either, so both stay as listed misses. The figures are from rev D's sign-off run
+(run record signoff_12_revd).

@@ -69,9 +69,6 @@ revd-gate-depth: scripts/gate_depth.tcl
 	  END { if (sinks > 0 && series == 0) { print "gate depth: PASS"; exit 0 } print "gate depth: FAIL"; exit 1 }' \
 	  $(REVD_CLOCK_DIR)/gate_depth.txt
 
-CLOCK_MARGIN_DEF_revd := $(REVD_FINAL)/psd_engine.def
-CLOCK_MARGIN_SDC_revd := constraints/revd/func.sdc
-
 # PROOFS FROM RTL TO GATES
 PROOF_RTL_revd = $(REVD_RTL_FILES)
 PROOF_SYNTH_revd := $(REVD)/synth
