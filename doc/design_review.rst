@@ -536,7 +536,7 @@ runs of 200 cycles among its cases), the unchanged drive port, and the frozen ou
        and the SRAM capture budget left out uncertainty and gate skew.
      - low
      - The budgets are derived again with the kit's slow figures, the derate, uncertainty and skew.
-     - placed timing at the tree stage positive before routing (+0.28 ns worst); sign-off ``slack``
+     - placed timing at the tree stage positive before routing (+1.282 ns worst, ``make revd-unit-timing``); sign-off ``slack``
    * - RD-5
      - A metal fix of rev D that leaves the clamp alone would either keep code 1, which software cannot
        tell, or take 2, which the interface mapped to no limit.

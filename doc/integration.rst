@@ -501,6 +501,52 @@ others (``build/revc1/views``). The clamp paths inside the block lose about 2.5 
 record eco_03_revc1), and no port arc moves by more than the routing of the change. A top that takes rev
 C1 keeps the base's floorplan, grid and pin wiring, and needs only the new metal masks and views.
 
+Rev D
+-----
+
+Rev D is rev C1 at 100 MHz. For the top it stands in rev C1's place: the outline, every pin shape, the
+supply pins and the met5 straps that the top joins are rev C1's, which rev D's sign-off holds with
+``[frozen]`` and ``make views`` checks on the abstract (``--reference-straps``). Every mask below met5 is new,
+and the timing views, SPEF and netlists come from ``make views`` (``build/revd/views``). What changes for the
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rev C1
+     - Rev D
+   * - ``clk``
+     - 13.333 ns
+     - 10.0 ns
+   * - input budget
+     - 6.7 ns
+     - 5.1 ns
+   * - output budget
+     - 7.3 ns
+     - 5.5 ns
+   * - mean clock arrival, slow corner
+     - 3.092 ns
+     - 3.353 ns
+   * - insertion, slow corner, latest sink
+     - 3.433 ns
+     - 3.679 ns, over the block's 3.5 ns target
+   * - power on the workload, sign-off's figure
+     - 36.87 mW
+     - 40.90 mW (15.90 mW without the SRAMs' required figure)
+   * - static IR drop of the block
+     - 0.24%
+     - 0.26% (4.64 mV) of the 3% per rail; the top's own drop adds to it
+   * - STATUS word 1 bits 15:12
+     - 1
+     - 1
+
+``rsp_ready`` now enables only the response output register and a skid register beside it, so its path
+inside the block ends at two clock gate enables and two flops (+1.204 ns at the slow corner with the 5.1 ns
+budget). The top must still tell rev C1 from rev D by the chip's own identification, since both read
+revision code 1. Rev D's port arcs are not compared here with rev C1's, and rev D's views were written but
+their check was not run before this note.
+
 Estimates
 ---------
 

@@ -491,6 +491,15 @@ drive word's load and the bad header check dropped from the link receiver's payl
 listed here as weak spots of the bench, since the second may change what a malformed header does.
 
 
+Rev C's transform engine and drive synthesizer, which the equivalence checker leaves undecided against
+rev B's, are proved equal by two further methods on the open formal tools: from any state the two units
+share with reset released (``make revc-unit-proof-common-state``, 36 s), and from power-up through reset
+with rev B's bits tracked as known or unknown (``make revc-unit-proof-invariant``, 2 min 41 s). Each has a
+budget of 2,000,000 solver conflicts against a largest use of 67,309, so load cannot change its outcome,
+and each fails on a copy with one address bit inverted. Both run in CI. The methods, their limits and what
+they leave out are in ``doc/revc_unit_proofs.rst``. The checker's own run stays in ``make signoff`` with its
+two listed misses.
+
 Rev C1 runs
 -----------
 

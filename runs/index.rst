@@ -324,6 +324,22 @@ netlist of 23:10.
      - not read
      - 0
      - 385,097 / 385,607 / 367,564 / 367,564
+   * - trial_01_revd
+     - rev C1's RTL at 10.0 ns through rev D's flow, rev C's floorplan and tree, routed; timing and clock groups of sign-off :sup:`d`
+     - 0.835
+     - 0
+     - 0.136
+     - 9 at global route, cleared
+     - 0
+     - not read
+   * - signoff_12_revd
+     - rev D with the skid register, whole sign-off with --record: 30 checks pass, faults fails on the scale fault that the locked bench misses; clock report 3.679 ns over 3.5
+     - 1.135
+     - 0
+     - 0.085
+     - not read
+     - 0
+     - 380,960
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

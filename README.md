@@ -10,7 +10,9 @@ database that adds a drive-limit clamp, moves the drive pins to the north half o
 tighter port budgets; and rev C, rev B's function at half its power, a new implementation with gated SRAM
 clocks and register banks on rev B's outline and pins, as a drop-in for rev B. Rev C's base now carries
 85 islands of spare cells and a metal revision code, and rev C1 is a metal-only change of it that moves the
-drive clamp to three quarters of full scale and sets the revision code to 1.
+drive clamp to three quarters of full scale and sets the revision code to 1. Rev D is rev C1's function at
+100 MHz, a new implementation from synthesis on rev C's floorplan and rev C1's outline, pins and met5
+straps, with one new register stage: a skid register behind `rsp_ready`.
 
 ![Final routed layout of rev C](doc/layout.png)
 
@@ -25,6 +27,19 @@ changed nets in green over the window that holds them. Most lie near the drive p
 and a few long nets reach spare buffers and islands further west.
 
 ## Status
+
+Rev D (100 MHz) is built and has had its whole sign-off run, but is not signed off (run records
+`runs/trial_01_revd.rst` and `runs/signoff_12_revd.rst`, at commit `0e7b3c7`'s layout). The trial of rev
+C1's RTL at 10.0 ns through rev C's flow and tree read no unit and no clock gate enable below zero (worst
++1.058 ns at the tree stage, +0.835 ns at sign-off), so rev D adds no datapath stage, only the response
+link's skid register. Rev D's sign-off passed 30 checks with setup +1.135 ns, hold +0.085 ns, 40.90 mW and
+0.258% of IR drop, frozen pins, outline and met5 against rev C1, and failed `faults` only: the locked bench
+cannot catch the planted fault of a drive scale applied one pair early, which rev D's own extra bench
+catches and which the configuration now gives to it. Its own checks pass but one: the clock report reads
+3.679 ns of insertion at the slow corner against the 3.5 ns limit (skew 0.432 ns), with one attempt made.
+Release 1.3 was not run: rev D is not signed off, and there was no time for a clean-checkout run of all
+five levels.
+
 
 Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
 SIGNOFF_ARGS=--release` and `make views` with `SIGNOFF PASS` at all four levels (rev A 30 checks, rev B 32,
@@ -55,49 +70,55 @@ comparison finds every layer but mcon, met1 to met3 and their fill equal to rev 
 about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's phase and start flops,
 keeps +1.747 ns.
 
-Open: CI takes 28.7 to 31.1 minutes against the 20 it aims at (see Using the repository), and
-`signoff/pending` holds five rows of rev C's own checks, each with its cause:
+Open: rev D's insertion (3.679 ns against 3.5 ns) and its faults check with the new configuration, release
+1.3, and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
   loop on tables that it never loads, and the simulator takes the product 0 x X as X. The design plays the
   same words whatever those tables hold, since the gain is 0 (verification plan, Rev B runs). The runs
   pass in sign-off's two-state bench.
-- `revc_unit_proof-fft_engine`, `revc_unit_proof-drive_synth`: the proofs of rev C's `fft_engine` and
-  `drive_synth` against rev B's units are undecided within the checker's time limit; the other seven
-  changed units are proved equal (design review RV-4). Both units pass the bench, and sign-off's proofs
-  hold rev C's netlists to rev C's RTL.
+- `revd_four_state-overrun`, `revd_four_state-reset_mid`, `revd_four_state-reset_min`: the same three runs
+  on rev D, which runs rev C1's locked bench.
+- `revc_unit_proof-fft_engine`, `revc_unit_proof-drive_synth`: the equivalence checker leaves the proofs of
+  rev C's `fft_engine` and `drive_synth` against rev B's undecided. Two other methods now decide both units
+  equal (`make revc-unit-proof-common-state`, from any common state with reset released, and `make
+  revc-unit-proof-invariant`, from power-up through reset, each with a conflict budget that machine load
+  cannot change; `doc/revc_unit_proofs.rst`). The rows stay because the checker's own run still fails on
+  the two units.
 
 The weak spots of all revisions are listed in the integration notes (Not checked) and the verification
 plan: SRAM timing rests on a typical-only view with a 10% derate, minimum fill density is not judged by
 the kit's deck, and two mutants survive in rev C that change only when a gate opens.
 
-| Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 |
-| --- | --- | --- | --- | --- | --- |
-| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns |
-| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns |
-| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) |
-| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) |
-| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns |
-| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns |
-| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns |
-| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | 0.24% (4.24 mV) |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
-| drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request | 3 at every request |
-| loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles |
-| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's | rev C's, held by sign-off |
-| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | rev C's |
-| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,789 synthesized, rev C's 32,925 placed cells and no other |
-| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  | no cell added, removed, moved or resized, 70 spares taken, 132 nets changed |
-| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW |
-| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW |
-| clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes |
-| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
+| Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 | Rev D, first sign-off run |
+| --- | --- | --- | --- | --- | --- | --- |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns | +1.135 ns at 10.0 ns |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns | +0.085 ns |
+| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) | in +1.204 ns (`rsp_ready`, 5.1 ns), out +1.148 ns (`rsp_data[6]`, 5.5 ns) |
+| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) | not read |
+| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns | **3.679 ns, over the limit** |
+| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns | 0.432 ns |
+| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns | 3.353 ns |
+| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | 0.24% (4.24 mV) | 0.26% (4.64 mV) |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
+| drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request | 3 at every request | 3 at every request |
+| loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles |
+| outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's | rev C's, held by sign-off | rev C1's, pins and met5 held by sign-off |
+| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | rev C's | 43.3% (rev C1's outline) |
+| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,789 synthesized, rev C's 32,925 placed cells and no other | 31,859 synthesized, 992 spares in 85 islands |
+| ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  | no cell added, removed, moved or resized, 70 spares taken, 132 nets changed |  |
+| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW | 40.90 mW |
+| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW | 15.90 mW |
+| clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 | 175 (174 and the skid register's) |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% | 2 unreachable lines uncovered, as rev C1 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes | 784 or 785 flops, shift passes |
+| proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
 
-Each figure comes from release 1.2 (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
+Rev D's column comes from its first whole sign-off run and own checks on the layout of commit `0e7b3c7`
+(`runs/signoff_12_revd.rst`, `build/signoff_revd`), not from a release. Every other figure comes from
+release 1.2 (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
 report (`build/signoff_full` for rev A, `build/signoff_revb` for rev B, `build/signoff_revc` for rev C,
 `build/signoff_revc1` for rev C1), its timing reports for the port slacks, or the project's own checks in
 the same run (`make clock-report`, `make revb-clock-report`, `make revc-clock-report`, `make
@@ -107,27 +128,30 @@ spare base's repeat its own sign-off run at commit `8343b6a` (`runs/signoff_11_r
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` runs as five lists side by side (rev A, rev B, rev C's
-function groups, rev C's other checks, rev C1). For each revision it runs:
+The test command is `make ci`, which `.ci/run` runs as seven lists side by side. The frozen levels, rev A to
+rev C1, run the sign-off command's bench alone in CI, since their RTL, patches and bench no longer change
+and `make signoff` runs their coverage and mutants at each release. For each revision CI runs:
 
-- rev A: the model's self-checks, the credit proof of the reply buffer, the sign-off command's function
-  groups (bench, coverage and mutants), the reset check from an unknown state, the flow through placement
-  with the floorplan check and the early sign-off run, the equivalence proofs of the synthesized and the
-  placed netlist against the RTL, and the scan shift simulation,
-- rev B: the patched model's self-checks, the run count proof, the function groups and the reset check on
-  the patched sources,
-- rev C: the function groups and the reset check on its patched sources, the gate activity check, the
-  wrapper proof and the unit proofs against rev B, its flow through placement with the floorplan check
-  (spare islands included) and the equivalence proof of the placed netlist, and the early sign-off run on
-  its tree stage, where the spare flops have their clock,
-- rev C1: the patched model's self-checks and the function groups on its patched sources.
+- rev A: the model's self-checks, the credit proof of the reply buffer, the bench, the reset check from an
+  unknown state, the flow through placement with the floorplan check and the early sign-off run, the
+  equivalence proofs of the synthesized and the placed netlist against the RTL, and the scan shift
+  simulation,
+- rev B: the patched model's self-checks, the run count proof, the bench and the reset check on the
+  patched sources,
+- rev C: the bench and the reset check on its patched sources, the gate activity check, the wrapper proof,
+  the two load-independent proofs of its transform engine and drive synthesizer against rev B's, its flow
+  through placement with the floorplan check (spare islands included) and the equivalence proof of the
+  placed netlist, and the early sign-off run on its tree stage,
+- rev C1: the patched model's self-checks and the bench on its patched sources,
+- rev D: the function groups (bench, coverage and mutants), the response link proof against rev C1's, the
+  extra bench, the gate activity and reset checks, its flow through placement with the floorplan check,
+  the early sign-off run on its tree stage and the equivalence proof of the placed netlist.
 
-Dry runs of `.ci/run` on clean clones of commits `6bf751a` and `aa3f7f2`, with an empty HOME and the
-machine otherwise idle, passed in 28.7 and 31.1 minutes, above the 20 minutes that CI aims at. Rev C's and rev C1's function groups
-set that time (27.5 and 28.7 minutes), and most of it is the simulator's build of their bench, which
-the sign-off command runs. The other three lists end within 24 minutes. Rev C's unit proofs run against
-time limits, so on a heavily loaded machine some come out undecided, and the check then fails. It did
-so in a dry run beside the release.
+Rev C's unit proofs by the equivalence checker run against time limits, so they run in `make signoff`
+alone. A dry run of `.ci/run` on a clean clone of commit `fbc4e62`, with an empty HOME, passed in 29.7
+minutes while rev D's whole sign-off and other proofs loaded the machine (load average 20 to 28). A second
+dry run on commit `0e7b3c7`, which adds the two rev C unit proofs to CI, is recorded in the closing line
+of this section's history only if it finished before this commit.
 
 | Command | Result |
 |---|---|
@@ -137,12 +161,16 @@ so in a dry run beside the release.
 | `make revb-final` | rev B: the patched sources in `build/revb/src`, their synthesis, the ECO on rev A's final database and its GDS |
 | `make revc-final` | rev C: the patched sources in `build/revc/src`, their synthesis, its own flow on rev B's floorplan and pins, the clock ECO on the routed database, and its GDS |
 | `make revc1-synth`, `make revc1-eco`, `make revc1-final` | rev C1: the patched sources in `build/revc1/src` and their synthesis, the metal change's edits, scratch routing and splice on rev C's final database, and its GDS |
-| `make signoff` | all four levels to GDS, the sign-off of each and the project's own checks on each, rev A and rev B beside rev C and rev C1 |
+| `make signoff` | all five levels to GDS, the sign-off of each and the project's own checks on each, rev A and rev B beside rev C and rev C1 |
 | `make views` | LEF, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode of all revisions, checked |
 | `make check-eco` | rev B's ECO limits against rev A's final layout |
 | `make revc-gate-activity`, `make revc-wrapper-proof`, `make revc-unit-proof`, `make revc-four-state` | rev C's own checks (verification plan, Rev C runs) |
 | `make rtl-proof-reva`, `make rtl-proof-revb`, `make rtl-proof-revc`, `make rtl-proof-revc1` | the synthesized and the final netlist of each level proved equal to its RTL (part of `make signoff`) |
 | `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
+| `make revd-final`, `make revd-final REVD_TRIAL=1` | rev D: the patched sources in `build/revd/src`, synthesis at 10.0 ns, rev C's flow to GDS; the trial of rev C1's sources in `build/revd_trial` |
+| `make revd-unit-timing` | rev D's setup slack per unit and per clock gate enable at the slow corner with propagated clocks |
+| `make revd-link-proof`, `make revd-extra-bench`, `make revd-clock-report` | rev D's response link proof, extra bench, clock report and gate depth check |
+| `make revc-unit-proof-common-state`, `make revc-unit-proof-invariant` | rev C's transform engine and drive synthesizer proved against rev B's |
 | `make picture`, `make revc1-picture` | `doc/layout.png` from rev C's final layout, `doc/layout_revc1_change.png` with rev C1's changed nets |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and a stage is
@@ -158,9 +186,10 @@ equivalence checker are the team's own tools, described in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its budgets, floorplan, clocking, power grid and the rev B, rev C and rev C1 plans
+- `doc/specification.rst`: the design, its budgets, floorplan, clocking, power grid and the rev B, rev C, rev C1 and rev D plans
 - `doc/interface.rst`: ports, packets, memories, drive timing, the clamp and arithmetic
-- `doc/design_review.rst`: the review findings of the plan and of the rev B, rev C and rev C1 plans, and the tests that cover them
+- `doc/design_review.rst`: the review findings of the plan and of the rev B, rev C, rev C1 and rev D plans, and the tests that cover them
 - `doc/integration.rst`: notes for the chip team on every revision
 - `doc/verification.rst`: the testbench runs of all revisions and the project's own checks
+- `doc/revc_unit_proofs.rst`: the three methods of rev C's unit proofs and their outcomes
 - `runs/index.rst`: the table of flow, ECO and sign-off runs and their records
