@@ -37,8 +37,10 @@ link's skid register. Rev D's sign-off passed 30 checks with setup +1.135 ns, ho
 cannot catch the planted fault of a drive scale applied one pair early, which rev D's own extra bench
 catches and which the configuration now gives to it. Its own checks pass but one: the clock report reads
 3.679 ns of insertion at the slow corner against the 3.5 ns limit (skew 0.432 ns), with one attempt made.
-Release 1.3 was not run: rev D is not signed off, and there was no time for a clean-checkout run of all
-five levels.
+Release 1.3 was not completed: rev D is not signed off, and a clean-checkout run of `make signoff
+SIGNOFF_ARGS=--release` at commit `0e7b3c7` was stopped for time after all five flows had reached their
+sign-off runs. In that run rev C1's final DEF came out byte for byte as release 1.2's and rev D's final
+netlist as that of rev D's recorded sign-off; none of its sign-off runs finished.
 
 
 Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
