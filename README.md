@@ -150,10 +150,13 @@ and `make signoff` runs their coverage and mutants at each release. For each rev
   the early sign-off run on its tree stage and the equivalence proof of the placed netlist.
 
 Rev C's unit proofs by the equivalence checker run against time limits, so they run in `make signoff`
-alone. A dry run of `.ci/run` on a clean clone of commit `fbc4e62`, with an empty HOME, passed in 29.7
-minutes while rev D's whole sign-off and other proofs loaded the machine (load average 20 to 28). A second
-dry run on commit `0e7b3c7`, which adds the two rev C unit proofs to CI, is recorded in the closing line
-of this section's history only if it finished before this commit.
+alone. Dry runs of `.ci/run` on clean clones with an empty HOME passed at commit `fbc4e62` in 29.7 minutes,
+while rev D's whole sign-off and other proofs loaded the machine (load average 20 to 28), and at commit
+`0e7b3c7`, which adds rev C's two unit proofs to CI, in 38.2 minutes, while a clean-checkout `make signoff`
+ran beside it for its first 20 minutes. Neither ran on an idle machine, so whether CI with five levels
+stays within release 1.2's 31 minutes is open; most of each list's time is the simulator's build of the
+bench inside the sign-off command (28 to 31 minutes under that load). Later commits change documents
+only.
 
 | Command | Result |
 |---|---|
