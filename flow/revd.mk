@@ -53,7 +53,8 @@ REVD_PLACE_INPUTS := flow/place_first.tcl flow/scan_stitch.tcl flow/tie_padding.
 REVD_CTS_INPUTS := flow/tie_padding.tcl flow/revc/cts.tcl
 REVD_GRT_INPUTS := flow/global_route.tcl flow/tie_padding.tcl flow/antennas.tcl flow/revc/antennas.tcl
 REVD_ROUTE_INPUTS := flow/config.mk flow/revc/config.mk flow/revd/config.mk
-REVD_ECO_INPUTS := flow/revc/eco.tcl flow/tie_padding.tcl flow/global_route.tcl
+REVD_ECO_SCRIPT := flow/$(if $(REVD_TRIAL),revc,revd)/eco.tcl
+REVD_ECO_INPUTS := $(REVD_ECO_SCRIPT) flow/tie_padding.tcl flow/global_route.tcl
 REVD_FINAL_INPUTS := flow/config.mk flow/revc/config.mk flow/revd/config.mk flow/gds_pins.py
 
 $(REVD_STAMPS)/floorplan.sha256: $(REVD_FLOORPLAN_INPUTS) FORCE
@@ -112,13 +113,18 @@ $(REVD)/route/psd_engine.def: $(REVD)/grt/psd_engine.def $(REVD_STAMPS)/route.sh
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
 # CLOCK ECO
-# Rev C's clock ECO on the routed database: the latest clock sinks are mended by sizing the cells that drive
-# them. Its result stands in for the routed database of the finishing steps.
-$(REVD)/eco/psd_engine.def: $(REVD)/route/psd_engine.def $(REVD_STAMPS)/eco.sha256
+# Rev D's clock ECO on the routed database moves the clock mux beside the root cell of the tree, judged at
+# sign-off's slow-corner extraction (flow/revd/eco.tcl). The trial keeps rev C's clock ECO, which sizes the
+# cells that drive the latest sinks, so that it repeats as recorded. The result stands in for the routed
+# database of the finishing steps.
+REVD_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+$(REVD)/eco/psd_engine.def: $(REVD)/route/psd_engine.def $(REVD_STAMPS)/eco.sha256 $(REVD_RCX_RULES)
 	mkdir -p $(@D)
 	cp $(REVD)/route/psd_engine.odb $(REVD_RESULTS)/5_route.odb
-	$(REVD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/revc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUT_DIR=$(abspath $(@D))
-	grep "FLW-087[136]" $(REVD)/orfs/logs/sky130hd/psd_engine/base/5_4_eco.log
+	REVD_RCX_RULES=$(REVD_RCX_RULES) $(REVD_ORFS) run RUN_SCRIPT=$(CURDIR)/$(REVD_ECO_SCRIPT) \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_OUT_DIR=$(abspath $(@D))
+	grep "FLW-08[78][1-8]" $(REVD)/orfs/logs/sky130hd/psd_engine/base/5_4_eco.log
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
 $(REVD)/final/psd_engine.def: $(REVD)/eco/psd_engine.def $(REVD_STAMPS)/final.sha256 \
