@@ -587,13 +587,21 @@ reach.
      - missed by the locked bench; the extra bench's ``scale_switch`` run fails (``pair 4, prefetched
        before the scale of 2.0: expected 03ccfe18, played 0798fc30``)
    * - response link proof (``make revd-link-proof``)
-     - PASS, cover PASS, the skid fault FAIL as expected
+     - PASS, cover PASS, the skid fault FAIL as expected; the word 3 mutant PASS (equal outputs) and its
+       bad input FAIL as expected
    * - extra bench on rev D's RTL
      - 2 of 2 runs pass
 
 The two surviving mutants are of the kind that rev C left too. One inverts a clock gate's clock pin in the
-gate model, and the other holds the response FIFO's push high in the enable of word 3's bank gate, so
-that the word loads in cycles without a push while the write pointer stands on it. That word is free then
-unless the FIFO is full, which no bench run reaches with the pointer there. No better test was written for
-either, so both stay as listed misses. The figures are from rev D's sign-off run
-(run record signoff_12_revd).
+gate model, at the readback select bank of the table access, which then loads the same held request half
+a cycle early; no better test or proof was written for it, so it stays as a listed miss. The other holds
+the response FIFO's push high in the enable of word 3's bank gate, so that the word loads in cycles
+without a push while the write pointer stands on it. In rev D the FIFO proper never holds eight words
+(the eighth stands in the skid register, and the FIFO pops whenever the skid register is empty), so the
+slot under the write pointer is free or holds a copy that the skid register has already taken. The
+response link proof has a task for this mutant (``free_word_load``): with word 3's gate enable left out of
+the lemmas and the skid register's FIFO slot left out of the word comparison, it proves the mutant's
+outputs equal to rev C1's by k-induction, under the same readback credit assumption. The same task's bad
+input, word 3 loading at every edge (``word_always_load``), fails at ``rsp_data`` at step 15. The mutant
+therefore cannot be caught at the unit's ports, and no bench run can kill it. The mutant figures are from
+rev D's sign-off runs (run records signoff_12_revd and eco_04_revd_clock).

@@ -40,4 +40,6 @@ run_task() {
 run_task revd PASS 300
 run_task reach PASS 300
 run_task skid_drop FAIL 300
+run_task free_word_load PASS 300
+run_task word_always_load FAIL 300
 exit $status

@@ -154,16 +154,30 @@ module revd_response_link_top (
   end
 
   // Words that rev C1 still holds, from its oldest on, are equal on both sides.
+  // FREE_WORD_LOAD proves a mutant of rev D in which word 3 loads whenever the write pointer stands on it,
+  // with or without a push. Word 3's gate enable is then not compared, and rev D's words are compared from
+  // the first that its read pointer has not passed, since the word that the skid register holds may be
+  // overwritten in its FIFO slot. Every output comparison stays.
   for (genvar i = 0; i < 8; i++) begin : g_word
     logic [2:0] age;
+    logic [2:0] first_age;
 
     assign age = 3'(i) - revc1_read_pointer;
+`ifdef FREE_WORD_LOAD
+    assign first_age = {2'd0, u_revd.skid_valid};
+    localparam bit COMPARE_ENABLE = i != 3;
+`else
+    assign first_age = 3'd0;
+    localparam bit COMPARE_ENABLE = 1'b1;
+`endif
 
     always_comb begin
       if (reset_done) begin
-        assert (u_revd.g_fifo_word[i].u_fifo_word_gate.u_gate.enable_latched
-                == u_revc1.g_fifo_word[i].u_fifo_word_gate.u_gate.enable_latched);
-        if ({1'b0, age} < revc1_count) begin
+        if (COMPARE_ENABLE) begin
+          assert (u_revd.g_fifo_word[i].u_fifo_word_gate.u_gate.enable_latched
+                  == u_revc1.g_fifo_word[i].u_fifo_word_gate.u_gate.enable_latched);
+        end
+        if ({1'b0, age} < revc1_count && age >= first_age) begin
           assert (u_revd.fifo_word[i] == u_revc1.fifo_word[i]);
         end
       end
