@@ -53,7 +53,7 @@ utl::info FLW 881 [format "ECO: clock sinks from %.3f to %.3f ns before the edit
 
 # CLOCK MUX BESIDE THE ROOT
 # The tree step puts the mux at the mean place of the clock sinks, and the builder then put the root cell of
-# the tree below it where its own clustering found the middle, 133 um away on rev D's netlist (38 um on rev
+# the tree below it where its own clustering found the middle, 269 um away on rev D's netlist (98 um on rev
 # C's). The mux, the weakest cell that every sink waits for, then drives that wire on a slow edge. The mux
 # moves to the root cell's side: its output net becomes a few microns long, and the trunks of both clocks,
 # which come up from the clock and test channel, reach it over a shorter wire. Every sink gains alike, so
