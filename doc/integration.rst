@@ -527,10 +527,22 @@ top:
      - 5.5 ns
    * - mean clock arrival, slow corner
      - 3.092 ns
-     - 3.353 ns
+     - 3.016 ns
    * - insertion, slow corner, latest sink
      - 3.433 ns
-     - 3.679 ns, over the block's 3.5 ns target
+     - 3.286 ns (skew 0.426 ns), after the clock ECO that moved the clock mux beside the tree's root
+   * - ``clk`` insertion in the slow timing view (``max_clock_tree_path``)
+     - 3.458 ns
+     - 3.435 ns (2.909 ns for the rising edge)
+   * - ``minimum_period`` of ``clk`` in the slow / fast timing view
+     - 12.255 / 3.927 ns
+     - 8.864 / 3.838 ns
+   * - largest setup requirement of an input in the slow view
+     - 1.998 ns (``rsp_ready``)
+     - -0.257 ns (``rsp_ready``, now one register stage at the port)
+   * - largest clock-to-output delay in the slow view
+     - 5.889 ns (``scan_out[3]``)
+     - 5.505 ns (``rsp_data[6]``)
    * - power on the workload, sign-off's figure
      - 36.87 mW
      - 40.90 mW (15.90 mW without the SRAMs' required figure)
@@ -544,8 +556,12 @@ top:
 ``rsp_ready`` now enables only the response output register and a skid register beside it, so its path
 inside the block ends at two clock gate enables and two flops (+1.204 ns at the slow corner with the 5.1 ns
 budget). The top must still tell rev C1 from rev D by the chip's own identification, since both read
-revision code 1. Rev D's port arcs are not compared here with rev C1's, and rev D's views were written but
-their check was not run before this note.
+revision code 1. The timing view rows compare the functional-mode Liberty files of ``make views`` for the
+two levels (rev C1's of release 1.2's layout, rev D's of the layout after its clock ECO), each at the
+smallest input slew and load of its table, the larger of rise and fall, over every port; a top times its
+own slews and loads from the files themselves. Rev
+D's views passed their check against a sign-off run of its timing groups on the same layout (``PASS
+views``).
 
 Estimates
 ---------

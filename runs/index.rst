@@ -340,6 +340,14 @@ netlist of 23:10.
      - not read
      - 0
      - 380,960
+   * - eco_04_revd_clock
+     - rev D's clock ECO on the routed database (the clock mux beside the tree's root), whole sign-off with --record: SIGNOFF PASS, 31 checks; clock report 3.286 ns
+     - 1.136
+     - 0
+     - 0.139
+     - not read
+     - 0
+     - 380,923
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

@@ -28,20 +28,21 @@ and a few long nets reach spare buffers and islands further west.
 
 ## Status
 
-Rev D (100 MHz) is built and has had its whole sign-off run, but is not signed off (run records
-`runs/trial_01_revd.rst` and `runs/signoff_12_revd.rst`, at commit `0e7b3c7`'s layout). The trial of rev
+Rev D (100 MHz) has `SIGNOFF PASS` from its whole sign-off run with `--record` (31 checks, both planted
+faults caught) on the layout of commit `556795f`. On that layout its clock report, gate depth and clock
+margin checks and its views check pass; its other own checks passed on the first layout and run again in
+release 1.3 (run records `runs/trial_01_revd.rst`, `runs/signoff_12_revd.rst` and
+`runs/eco_04_revd_clock.rst`). The trial of rev
 C1's RTL at 10.0 ns through rev C's flow and tree read no unit and no clock gate enable below zero (worst
 +1.058 ns at the tree stage, +0.835 ns at sign-off), so rev D adds no datapath stage, only the response
-link's skid register. Rev D's sign-off passed 30 checks with setup +1.135 ns, hold +0.085 ns, 40.90 mW and
-0.258% of IR drop, frozen pins, outline and met5 against rev C1, and failed `faults` only: the locked bench
-cannot catch the planted fault of a drive scale applied one pair early, which rev D's own extra bench
-catches and which the configuration now gives to it. Its own checks pass but one: the clock report reads
-3.679 ns of insertion at the slow corner against the 3.5 ns limit (skew 0.432 ns), with one attempt made.
-Release 1.3 was not completed: rev D is not signed off, and a clean-checkout run of `make signoff
-SIGNOFF_ARGS=--release` at commit `0e7b3c7` was stopped for time after all five flows had reached their
-sign-off runs. In that run rev C1's final DEF came out byte for byte as release 1.2's and rev D's final
-netlist as that of rev D's recorded sign-off; none of its sign-off runs finished.
-
+link's skid register. Its first layout missed the clock report's 3.5 ns insertion limit (3.679 ns): the
+tree's builder had put its root 269 um from the clock mux, which then drove that wire on a slow edge for
+every sink. Rev D's own clock ECO on the routed database moves the mux beside the root, and the latest
+sink now arrives at 3.286 ns (skew 0.426 ns). Setup is +1.136 ns, hold +0.139 ns, power 40.89 mW against
+50 mW, IR drop 0.258%, with pins, outline and met5 frozen against rev C1. Release 1.3 has not yet run on
+this layout; a clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit `0e7b3c7` was
+stopped for time after all five flows had reached their sign-off runs, with rev C1's final DEF byte for
+byte as release 1.2's.
 
 Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
 SIGNOFF_ARGS=--release` and `make views` with `SIGNOFF PASS` at all four levels (rev A 30 checks, rev B 32,
@@ -72,8 +73,9 @@ comparison finds every layer but mcon, met1 to met3 and their fill equal to rev 
 about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's phase and start flops,
 keeps +1.747 ns.
 
-Open: rev D's insertion (3.679 ns against 3.5 ns) and its faults check with the new configuration, release
-1.3, and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
+Open: release 1.3, RV-D5 of the design review (a clamp change like rev C1's would cost 2.5 ns on paths that
+keep +2.034 ns at 10.0 ns), one surviving mutant of rev D (an inverted clock pin of a gate model in the
+table access), and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
@@ -93,15 +95,15 @@ The weak spots of all revisions are listed in the integration notes (Not checked
 plan: SRAM timing rests on a typical-only view with a 10% derate, minimum fill density is not judged by
 the kit's deck, and two mutants survive in rev C that change only when a gate opens.
 
-| Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 | Rev D, first sign-off run |
+| Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 | Rev D |
 | --- | --- | --- | --- | --- | --- | --- |
-| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns | +1.135 ns at 10.0 ns |
-| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns | +0.085 ns |
-| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) | in +1.204 ns (`rsp_ready`, 5.1 ns), out +1.148 ns (`rsp_data[6]`, 5.5 ns) |
-| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) | not read |
-| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns | **3.679 ns, over the limit** |
-| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns | 0.432 ns |
-| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns | 3.353 ns |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns | +1.136 ns at 10.0 ns |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns | +0.139 ns |
+| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) | in +1.233 ns (`rsp_ready`, 5.1 ns), out +1.145 ns (`rsp_data[6]`, 5.5 ns) |
+| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) | in +0.148 ns (`in_data[29]`), out +0.280 ns (`drv_data[10]`) |
+| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns | 3.286 ns, after the clock ECO (3.679 ns before) |
+| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns | 0.426 ns |
+| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns | 3.016 ns |
 | static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | 0.24% (4.24 mV) | 0.26% (4.64 mV) |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
 | drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request | 3 at every request | 3 at every request |
@@ -110,16 +112,16 @@ the kit's deck, and two mutants survive in rev C that change only when a gate op
 | utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | rev C's | 43.3% (rev C1's outline) |
 | cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,789 synthesized, rev C's 32,925 placed cells and no other | 31,859 synthesized, 992 spares in 85 islands |
 | ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  | no cell added, removed, moved or resized, 70 spares taken, 132 nets changed |  |
-| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW | 40.90 mW |
-| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW | 15.90 mW |
+| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW | 40.89 mW |
+| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW | 15.89 mW |
 | clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 | 175 (174 and the skid register's) |
 | coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% | 2 unreachable lines uncovered, as rev C1 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 | scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes | 784 or 785 flops, shift passes |
 | proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
 
-Rev D's column comes from its first whole sign-off run and own checks on the layout of commit `0e7b3c7`
-(`runs/signoff_12_revd.rst`, `build/signoff_revd`), not from a release. Every other figure comes from
+Rev D's column comes from its whole sign-off run with `--record` and its own checks on the layout of commit
+`556795f` (`runs/eco_04_revd_clock.rst`, `build/signoff_revd`), not from a release. Every other figure comes from
 release 1.2 (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
 report (`build/signoff_full` for rev A, `build/signoff_revb` for rev B, `build/signoff_revc` for rev C,
 `build/signoff_revc1` for rev C1), its timing reports for the port slacks, or the project's own checks in
@@ -151,12 +153,11 @@ and `make signoff` runs their coverage and mutants at each release. For each rev
 
 Rev C's unit proofs by the equivalence checker run against time limits, so they run in `make signoff`
 alone. Dry runs of `.ci/run` on clean clones with an empty HOME passed at commit `fbc4e62` in 29.7 minutes,
-while rev D's whole sign-off and other proofs loaded the machine (load average 20 to 28), and at commit
-`0e7b3c7`, which adds rev C's two unit proofs to CI, in 38.2 minutes, while a clean-checkout `make signoff`
-ran beside it for its first 20 minutes. Neither ran on an idle machine, so whether CI with five levels
-stays within release 1.2's 31 minutes is open; most of each list's time is the simulator's build of the
-bench inside the sign-off command (28 to 31 minutes under that load). Later commits change documents
-only.
+at commit `0e7b3c7`, which adds rev C's two unit proofs to CI, in 38.2 minutes, while a clean-checkout
+`make signoff` ran beside it for its first 20 minutes, and at commit `76366ac` in 27 minutes, while rev
+D's whole sign-off ran beside it on 12 cores (load average 5 to 15). None ran on an idle machine; the last
+stays within release 1.2's 31 minutes under that load. Most of each list's time is the simulator's build of
+the bench inside the sign-off command.
 
 | Command | Result |
 |---|---|
