@@ -419,7 +419,7 @@ CI_LIST_revb := revb-model-check revb-formal frozen-revb-function revb-reset-x
 CI_LIST_function := frozen-revc-function
 CI_LIST_revc1 := revc1-model-check frozen-revc1-function
 CI_LIST_revd := revd-function
-CI_LIST_revdchecks := revd-link-proof revd-extra-bench revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
+CI_LIST_revdchecks := revd-link-proof revd-readback-select-proof revd-extra-bench revd-gate-activity revd-reset-x revd-check-floorplan-placed revd-early-place revd-equiv
 CI_LIST_checks := revc-wrapper-proof revc-unit-proof-common-state revc-unit-proof-invariant revc-gate-activity revc-reset-x revc-check-floorplan-placed \
   revc-early-place revc-equiv
 

@@ -589,12 +589,21 @@ reach.
    * - response link proof (``make revd-link-proof``)
      - PASS, cover PASS, the skid fault FAIL as expected; the word 3 mutant PASS (equal outputs) and its
        bad input FAIL as expected
+   * - readback select mutant proof (``make revd-readback-select-proof``)
+     - PASS (equal outputs), and FAIL as expected without the start rule
    * - extra bench on rev D's RTL
      - 2 of 2 runs pass
 
 The two surviving mutants are of the kind that rev C left too. One inverts a clock gate's clock pin in the
 gate model, at the readback select bank of the table access, which then loads the same held request half
-a cycle early; no better test or proof was written for it, so it stays as a listed miss. The other holds
+a cycle early. ``make revd-readback-select-proof`` (``tb/formal/revd_readback_select_top.sv``) proves the
+mutant's table access equal to rev D's at every output by k-induction: its select bank differs only from
+the falling edge of a readback's start cycle to the next rising edge, when no read can be taken, since a
+readback starts only while none is active. The proof assumes that rule of the response link (which the
+readback credit proof shows for rev A's units, and which was not proved on rev D's), and a reset and
+readback command that change only at a rising edge, as the reset synchronizer's last flop and the response
+link's registers drive them. Without the start rule (``start_while_active``) the mutant's RAM request
+differs at step 7. The other holds
 the response FIFO's push high in the enable of word 3's bank gate, so that the word loads in cycles
 without a push while the write pointer stands on it. In rev D the FIFO proper never holds eight words
 (the eighth stands in the skid register, and the FIFO pops whenever the skid register is empty), so the
@@ -603,5 +612,7 @@ response link proof has a task for this mutant (``free_word_load``): with word 3
 the lemmas and the skid register's FIFO slot left out of the word comparison, it proves the mutant's
 outputs equal to rev C1's by k-induction, under the same readback credit assumption. The same task's bad
 input, word 3 loading at every edge (``word_always_load``), fails at ``rsp_data`` at step 15. The mutant
-therefore cannot be caught at the unit's ports, and no bench run can kill it. The mutant figures are from
+therefore cannot be caught at the unit's ports, and no bench run can kill it; under their assumptions
+neither can the first. Both stay survivors in sign-off's count, which runs the locked bench alone. The
+mutant figures are from
 rev D's sign-off runs (run records signoff_12_revd and eco_04_revd_clock).

@@ -93,6 +93,7 @@ signoff-revd: revd-final
 	$(MAKE) --no-print-directory revd-gate-activity || status=1; \
 	$(MAKE) --no-print-directory revd-four-state || status=1; \
 	$(MAKE) --no-print-directory revd-link-proof || status=1; \
+	$(MAKE) --no-print-directory revd-readback-select-proof || status=1; \
 	$(MAKE) --no-print-directory revd-extra-bench || status=1; \
 	exit $$status
 

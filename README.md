@@ -74,8 +74,9 @@ about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's
 keeps +1.747 ns.
 
 Open: release 1.3, RV-D5 of the design review (a clamp change like rev C1's would cost 2.5 ns on paths that
-keep +2.034 ns at 10.0 ns), one surviving mutant of rev D (an inverted clock pin of a gate model in the
-table access), and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
+keep +2.034 ns at 10.0 ns), rev D's two surviving mutants in sign-off's count (each now proved unable
+to change an output of its unit, under stated assumptions: `make revd-link-proof`, `make
+revd-readback-select-proof`), and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
@@ -148,7 +149,7 @@ and `make signoff` runs their coverage and mutants at each release. For each rev
   placed netlist, and the early sign-off run on its tree stage,
 - rev C1: the patched model's self-checks and the bench on its patched sources,
 - rev D: the function groups (bench, coverage and mutants), the response link proof against rev C1's, the
-  extra bench, the gate activity and reset checks, its flow through placement with the floorplan check,
+  proof of the readback select mutant, the extra bench, the gate activity and reset checks, its flow through placement with the floorplan check,
   the early sign-off run on its tree stage and the equivalence proof of the placed netlist.
 
 Rev C's unit proofs by the equivalence checker run against time limits, so they run in `make signoff`
@@ -175,7 +176,7 @@ the bench inside the sign-off command.
 | `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
 | `make revd-final`, `make revd-final REVD_TRIAL=1` | rev D: the patched sources in `build/revd/src`, synthesis at 10.0 ns, rev C's flow to GDS; the trial of rev C1's sources in `build/revd_trial` |
 | `make revd-unit-timing` | rev D's setup slack per unit and per clock gate enable at the slow corner with propagated clocks |
-| `make revd-link-proof`, `make revd-extra-bench`, `make revd-clock-report` | rev D's response link proof, extra bench, clock report and gate depth check |
+| `make revd-link-proof`, `make revd-readback-select-proof`, `make revd-extra-bench`, `make revd-clock-report` | rev D's response link proof, the proof of the readback select mutant, extra bench, clock report and gate depth check |
 | `make revc-unit-proof-common-state`, `make revc-unit-proof-invariant` | rev C's transform engine and drive synthesizer proved against rev B's |
 | `make picture`, `make revc1-picture` | `doc/layout.png` from rev C's final layout, `doc/layout_revc1_change.png` with rev C1's changed nets |
 
