@@ -560,8 +560,8 @@ revision code 1. The timing view rows compare the functional-mode Liberty files 
 two levels (rev C1's of release 1.2's layout, rev D's of the layout after its clock ECO), each at the
 smallest input slew and load of its table, the larger of rise and fall, over every port; a top times its
 own slews and loads from the files themselves. Rev
-D's views passed their check against a sign-off run of its timing groups on the same layout (``PASS
-views``).
+D's views passed their check against a sign-off run of its timing groups on the same layout, and again
+in release 1.3 against its whole sign-off run (``PASS views``).
 
 Estimates
 ---------

@@ -348,6 +348,14 @@ netlist of 23:10.
      - not read
      - 0
      - 380,923
+   * - release_1_3
+     - make signoff --release and make views from a clean checkout at 8649023, five levels PASS with every own check; rev B, rev C and rev C1 sign-off targets run again in the same checkout after an out-of-memory kill
+     - 1.420 / 0.489 / 1.024 / 0.997 / 1.136
+     - 0
+     - 0.134 / 0.134 / 0.034 / 0.037 / 0.139
+     - not read
+     - 0
+     - 385,097 / 385,607 / 367,564 / 367,564 / 380,923
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

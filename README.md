@@ -28,27 +28,30 @@ and a few long nets reach spare buffers and islands further west.
 
 ## Status
 
-Rev D (100 MHz) has `SIGNOFF PASS` from its whole sign-off run with `--record` (31 checks, both planted
-faults caught) on the layout of commit `556795f`. On that layout its clock report, gate depth and clock
-margin checks and its views check pass; its other own checks passed on the first layout and run again in
-release 1.3 (run records `runs/trial_01_revd.rst`, `runs/signoff_12_revd.rst` and
-`runs/eco_04_revd_clock.rst`). The trial of rev
-C1's RTL at 10.0 ns through rev C's flow and tree read no unit and no clock gate enable below zero (worst
-+1.058 ns at the tree stage, +0.835 ns at sign-off), so rev D adds no datapath stage, only the response
-link's skid register. Its first layout missed the clock report's 3.5 ns insertion limit (3.679 ns): the
-tree's builder had put its root 269 um from the clock mux, which then drove that wire on a slow edge for
-every sink. Rev D's own clock ECO on the routed database moves the mux beside the root, and the latest
-sink now arrives at 3.286 ns (skew 0.426 ns). Setup is +1.136 ns, hold +0.139 ns, power 40.89 mW against
-50 mW, IR drop 0.258%, with pins, outline and met5 frozen against rev C1. Release 1.3 has not yet run on
-this layout; a clean-checkout run of `make signoff SIGNOFF_ARGS=--release` at commit `0e7b3c7` was
-stopped for time after all five flows had reached their sign-off runs, with rev C1's final DEF byte for
-byte as release 1.2's.
+Release 1.3 is commit `8649023`: a clean checkout with an empty build folder ran `make signoff
+SIGNOFF_ARGS=--release` and `make views`, with `SIGNOFF PASS` at all five levels (rev A 30 checks, rev B,
+rev C, rev C1 and rev D 32 each), every own check passing and the views of all five levels passing their
+check (run record `runs/release_1_3.rst`). The run was not uninterrupted: a CI dry run beside it ran the
+machine out of memory, the kernel killed the sign-off processes of rev B, rev C and rev C1, and the same
+checkout ran those three levels' sign-off targets again, then `make views`. Rev A to rev C1 repeat release
+1.2's final DEFs and netlists byte for byte and every figure of their sign-off reports; rev D repeats its
+recorded sign-off run. The figures in the table below come from this release.
+
+Rev D (100 MHz) is rev C1's function at 10.0 ns (run records `runs/trial_01_revd.rst`,
+`runs/signoff_12_revd.rst` and `runs/eco_04_revd_clock.rst`). The trial of rev C1's RTL at 10.0 ns
+through rev C's flow and tree read no unit and no clock gate enable below zero (worst +1.058 ns at the
+tree stage, +0.835 ns at sign-off), so rev D adds no datapath stage, only the response link's skid
+register. Its first layout missed the clock report's 3.5 ns insertion limit (3.679 ns): the tree's
+builder had put its root 269 um from the clock mux, which then drove that wire on a slow edge for every
+sink. Rev D's own clock ECO on the routed database moves the mux beside the root, and the latest sink now
+arrives at 3.286 ns (skew 0.426 ns). Setup is +1.136 ns, hold +0.139 ns, power 40.89 mW against 50 mW,
+IR drop 0.258%, with pins, outline and met5 frozen against rev C1.
 
 Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
 SIGNOFF_ARGS=--release` and `make views` with `SIGNOFF PASS` at all four levels (rev A 30 checks, rev B 32,
 rev C 32, rev C1 32) and every own check passing, and the views of all four levels passed their check (run
 record `runs/release_1_2.rst`). Rev A's and rev B's figures repeat release 1.1's, and rev C's and rev C1's
-repeat those of their own sign-off runs. The figures in the table below come from this release.
+repeat those of their own sign-off runs.
 
 Release 1.1 is commit `79da014`, with rev A, rev B and rev C signed off (`runs/release_1_1.rst`). Its rev C
 has no spare cells, and it stays buildable from that commit.
@@ -73,7 +76,7 @@ comparison finds every layer but mcon, met1 to met3 and their fill equal to rev 
 about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's phase and start flops,
 keeps +1.747 ns.
 
-Open: release 1.3, RV-D5 of the design review (a clamp change like rev C1's would cost 2.5 ns on paths that
+Open: RV-D5 of the design review (a clamp change like rev C1's would cost 2.5 ns on paths that
 keep +2.034 ns at 10.0 ns), rev D's two surviving mutants in sign-off's count (each now proved unable
 to change an output of its unit, under stated assumptions: `make revd-link-proof`, `make
 revd-readback-select-proof`), and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
@@ -121,13 +124,12 @@ the kit's deck, and two mutants survive in rev C that change only when a gate op
 | scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes | 784 or 785 flops, shift passes |
 | proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
 
-Rev D's column comes from its whole sign-off run with `--record` and its own checks on the layout of commit
-`556795f` (`runs/eco_04_revd_clock.rst`, `build/signoff_revd`), not from a release. Every other figure comes from
-release 1.2 (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
+Every figure comes from release 1.3 (commit `8649023`, `runs/release_1_3.rst`), and for rev A to rev C1
+equals release 1.2's (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
 report (`build/signoff_full` for rev A, `build/signoff_revb` for rev B, `build/signoff_revc` for rev C,
-`build/signoff_revc1` for rev C1), its timing reports for the port slacks, or the project's own checks in
+`build/signoff_revc1` for rev C1, `build/signoff_revd` for rev D), its timing reports for the port slacks, or the project's own checks in
 the same run (`make clock-report`, `make revb-clock-report`, `make revc-clock-report`, `make
-revc1-clock-report`, `make check-eco`, `make check-floorplan`, `make revc-check-floorplan`, `make
+revc1-clock-report`, `make revd-clock-report`, `make check-eco`, `make check-floorplan`, `make revc-check-floorplan`, `make
 scan-shift`, `build/revc1/final/change_report.txt`). Rev A's and rev B's repeat release 1.1's, and the
 spare base's repeat its own sign-off run at commit `8343b6a` (`runs/signoff_11_revc.rst`).
 
@@ -156,8 +158,9 @@ Rev C's unit proofs by the equivalence checker run against time limits, so they 
 alone. Dry runs of `.ci/run` on clean clones with an empty HOME passed at commit `fbc4e62` in 29.7 minutes,
 at commit `0e7b3c7`, which adds rev C's two unit proofs to CI, in 38.2 minutes, while a clean-checkout
 `make signoff` ran beside it for its first 20 minutes, and at commit `76366ac` in 27 minutes, while rev
-D's whole sign-off ran beside it on 12 cores (load average 5 to 15). None ran on an idle machine; the last
-stays within release 1.2's 31 minutes under that load. Most of each list's time is the simulator's build of
+D's whole sign-off ran beside it on 12 cores (load average 5 to 15), and at commit `3060d33`, which adds the
+readback select mutant proof, in 57 minutes, beside release 1.3's five sign-off runs (load average 30 to 53).
+None ran on an idle machine; the run at `76366ac` stays within release 1.2's 31 minutes under its load. Most of each list's time is the simulator's build of
 the bench inside the sign-off command.
 
 | Command | Result |
