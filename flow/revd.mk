@@ -175,3 +175,12 @@ revd-unit-timing: $(REVD)/$(REVD_TIMING_STAGE)/psd_engine.def scripts/unit_timin
 	python3 scripts/unit_timing.py --endpoints $(REVD_TIMING_DIR)/endpoints.txt --json-dir $(REVD_TIMING_DIR)/json \
 	  > $(REVD_TIMING_DIR)/units.txt
 	cat $(REVD_TIMING_DIR)/units.txt
+
+# PICTURE
+# Rev D's final routed layout, committed as doc/layout_revd.png, with the script of the README's first picture.
+.PHONY: revd-picture
+revd-picture: $(REVD_FINAL)/psd_engine.def flow/picture.tcl
+	TECH_LEF=$(word 1,$(PLATFORM_LEFS)) SC_LEF=$(word 2,$(PLATFORM_LEFS)) ADDITIONAL_LEFS=$(SRAM_LEF) \
+	  PICTURE_DEF=$(REVD_FINAL)/psd_engine.def PICTURE_PNG=doc/layout_revd.png PICTURE_PIXELS=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(REVD)/picture.log 2>&1
+	test -s doc/layout_revd.png

@@ -26,6 +26,12 @@ The second picture shows rev C1's metal change (`make revc1-picture`, from rev C
 changed nets in green over the window that holds them. Most lie near the drive port at the east edge,
 and a few long nets reach spare buffers and islands further west.
 
+![Final routed layout of rev D](doc/layout_revd.png)
+
+The third picture is rev D's final routed layout (`make revd-picture`, release 1.3's layout, commit
+`8649023`): the same SRAM rows and channels as rev C, with rev D's own placement, tree and routing in the
+central channel.
+
 ## Status
 
 Release 1.3 is commit `8649023`: a clean checkout with an empty build folder ran `make signoff
@@ -178,6 +184,7 @@ the bench inside the sign-off command.
 | `make rtl-proof-reva`, `make rtl-proof-revb`, `make rtl-proof-revc`, `make rtl-proof-revc1` | the synthesized and the final netlist of each level proved equal to its RTL (part of `make signoff`) |
 | `make equiv`, `make formal` | equivalence of the placed netlist with the RTL, and the credit proof |
 | `make revd-final`, `make revd-final REVD_TRIAL=1` | rev D: the patched sources in `build/revd/src`, synthesis at 10.0 ns, rev C's flow to GDS; the trial of rev C1's sources in `build/revd_trial` |
+| `make revd-picture` | picture of rev D's final routed layout in `doc/layout_revd.png` |
 | `make revd-unit-timing` | rev D's setup slack per unit and per clock gate enable at the slow corner with propagated clocks |
 | `make revd-link-proof`, `make revd-readback-select-proof`, `make revd-extra-bench`, `make revd-clock-report` | rev D's response link proof, the proof of the readback select mutant, extra bench, clock report and gate depth check |
 | `make revc-unit-proof-common-state`, `make revc-unit-proof-invariant` | rev C's transform engine and drive synthesizer proved against rev B's |
