@@ -425,8 +425,9 @@ Reset
 -----
 
 * ``rst_n`` is active low and asynchronous at the pin. In functional use it passes a two-stage
-  synchronizer, so the reset is asserted and released at clock edges and takes effect at the second rising
-  edge of ``clk`` after ``rst_n`` is sampled low.
+  synchronizer. The internal reset is asserted just after the second rising edge of ``clk`` that samples
+  ``rst_n`` low, and released just after the second edge that samples it high. A transfer at that second
+  edge or earlier is a normal transfer, and its word is dropped if it has not been acted on yet.
 * ``rst_n`` must be held low for at least 4 cycles of ``clk`` while ``clk`` runs. Two cycles pass through
   the synchronizer and two more clear the enables of the SRAM input registers.
 * During reset ``in_ready`` and ``rsp_valid`` are 0 and ``drv_data`` is 0. ``in_ready`` rises within 4

@@ -97,10 +97,10 @@ no functional crossing. In functional use ``test_mode`` and ``scan_en`` must be 
 Reset
 -----
 
-``rst_n`` is sampled by a two-stage synchronizer whose output is asserted and released at clock edges.
-The reset therefore takes effect at the second rising edge of ``clk`` after ``rst_n`` is sampled low. A
-transfer on a port before that edge is a normal transfer, but what it carried is dropped by the reset if
-it has not been acted on yet (see below). The clock must run during reset.
+``rst_n`` is sampled by a two-stage synchronizer. The internal reset is asserted just after the second
+rising edge of ``clk`` that samples ``rst_n`` low, and released just after the second edge that samples
+it high. A transfer on a port at that second edge or earlier is a normal transfer, and its word is
+dropped by the reset if it has not been acted on yet (see below). The clock must run during reset.
 
 * The minimum reset length is 4 cycles of ``clk``. Two cycles pass through the synchronizer, and two
   more clear the enables of the SRAM input registers, which are cleared synchronously.
@@ -124,9 +124,10 @@ Input link
 
 A word transfers at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both 1. The
 sender may hold ``in_valid`` high with new data in every cycle. Because ``in_ready`` comes from a
-flip-flop, the link keeps an input buffer of 4 words. A stall (a LOAD waiting for the idle sequencer, the
-ring guard, a full request register) stops the buffer first, and up to 3 more words can transfer before
-``in_ready`` falls. They are held in the buffer and acted on in order.
+flip-flop, the link keeps an input buffer of 4 words. The decoder keeps the word that stalls (a LOAD
+header waiting for the idle sequencer, a READBACK or STATUS while the request register is full, a pair
+held by the ring guard), and up to 4 more words can transfer after it before ``in_ready`` falls. They are
+held in the buffer and acted on in order.
 
 * A word other than 0x8000_8000 is a sample pair. It is written to the input ring.
 * The word 0x8000_8000 is always an escape. The next word is a header, and a configuration packet
@@ -153,9 +154,10 @@ Header fields:
    * - 9:0
      - Count of words, 0 to 512
 
-A header whose check pattern is wrong, whose count is above 512, or which names a table above 9 in a LOAD
-or READBACK, is malformed. The escape and the header are dropped, the status bit ``bad_packet`` is set,
-and no payload is consumed, so the words that follow are read as samples and escapes again.
+A header whose check pattern is wrong is malformed, and so is a LOAD or READBACK header whose count is
+above 512 or which names a table above 9. Other opcodes ignore the table and count fields. The escape and
+the header of a malformed packet are dropped, the status bit ``bad_packet`` is set, and no payload is
+consumed, so the words that follow are read as samples and escapes again.
 
 Opcodes:
 
@@ -310,7 +312,8 @@ STATUS reply words:
      - output half 1 committed
    * - 1
      - 8
-     - output half being played
+     - output half that the next request plays. It changes at the request that plays pair 255 of a half,
+       and it is 0 while the port waits after reset, START or ABORT.
    * - 1
      - 11:9
      - 0
@@ -326,6 +329,9 @@ STATUS reply words:
    * - 2
      - 31:16
      - most cycles of any loop since START, saturating
+
+START clears word 2 bits 31:16 and keeps bits 15:0. A loop that stops without a commit (ABORT, overrun
+or clamp abort) changes neither field.
 
 Software reads the revision code to learn which drive limit the part applies. The code is set in metal
 and does not change at reset.
@@ -359,7 +365,9 @@ frame ends are counted.
 
 After START the first frame end comes when 512 new pairs have been written, and every further frame end
 256 pairs later. The frame is the last 512 pairs. Frame index n (0 to 511) is ring word (base + n) mod
-512, where the base is the write pointer just after the frame's last pair.
+512, where the base is the write pointer just after the frame's last pair. The frame end is signalled in
+the cycle after the edge that writes that pair into the ring. A last pair that transfers at edge T, with
+nothing ahead of it in the input buffer, signals its frame end in the cycle from edge T + 3 to T + 4.
 
 A frame end starts a loop when ``running`` is 1, ``abort`` is 0 and the sequencer is idle. A frame end
 while a loop runs is an overrun: ``overrun`` and ``abort`` are set, and that frame starts no loop. A loop
@@ -385,9 +393,9 @@ boundary:
    * - overlap
      - synthesis taper, overlap-add into the target half, tail taper, commit
 
-The loop time is counted from the cycle in which the frame end is signalled (the cycle after the edge
-that writes the frame's last pair into the ring) to the cycle after the commit, in which the drive port
-sees the half committed. STATUS word 2 reports it. It is at most 20,000 cycles with two MAC lanes.
+The loop time is counted from the cycle in which the frame end is signalled to the cycle after the
+commit, in which the drive port sees the half committed. STATUS word 2 reports it. It is at most 20,000
+cycles with two MAC lanes.
 
 After a frame end that starts a loop, a new pair with frame index j (the j-th pair after the frame end,
 j from 0 to 255) is accepted only once stage 1 has read frame indices j and j + 256. A burst of pairs at
@@ -398,7 +406,8 @@ Drive port
 
 A drive request is a rising edge of ``drv_strobe`` as sampled by its input flip-flop. ``drv_data`` takes
 the requested pair at the third rising edge of ``clk`` after the edge at which the strobe is sampled
-high, at every request, in both revisions. Requests must be at least 16 cycles apart.
+high, at every request, in both revisions. It holds that pair until the next request's pair, and only
+reset clears it in between. Requests must be at least 16 cycles apart.
 
 The output RAM holds two halves of 256 pairs. The drive port plays a half for exactly 256 requests and
 then the other half, so no pair is repeated or dropped whatever the timing of the input frames.
@@ -427,9 +436,10 @@ Rev B adds a drive-limit clamp to every played pair:
   beyond the limit before the clamp. A channel at the limit plays unchanged and is not clamped.
 * Whether a pair is clamped is decided at the request that plays it, from the same pair, so half
   switches and commits neither break nor fake a run. A zero answer is an unclamped pair.
-* The request that plays the fourth clamped pair in a row plays it clamped and raises the abort in that
-  cycle, with the same effect as an ABORT packet acted on in that cycle (STATUS ``abort`` 1). Every later
-  request is answered with zero, the loop stops at its next phase boundary and nothing is committed.
+* The request that plays the fourth clamped pair in a row plays it clamped. If its strobe is sampled at
+  edge S, it raises the abort in the cycle from S + 2 to S + 3, with the same effect as an ABORT packet
+  acted on in that cycle (STATUS ``abort`` 1). Every later request is answered with zero, the loop stops
+  at its next phase boundary and nothing is committed.
 * Reset, START and ABORT set the count of clamped pairs in a row to 0.
 * The strobe-to-word count stays 3 at every request.
 
@@ -493,6 +503,9 @@ Requests that meet on one resource
      - held with ``in_ready`` low until the sequencer is idle
    * - READBACK or STATUS against a running loop
      - accepted at once into the request register, READBACK replies when the sequencer is idle
+   * - READBACK still replying when a frame end starts a loop
+     - the reply pauses while the loop runs and resumes when the sequencer is idle. The words read after
+       the loop started show its results.
    * - sample write against stage 1 on the ring
      - the write has priority, stage 1 waits a cycle; the ring guard keeps them on different words
    * - drive prefetch against tail move or overlap-add on the output RAM
@@ -510,6 +523,9 @@ Requests that meet on one resource
        was fetched
    * - frame end while a loop runs
      - overrun, abort, no new loop
+   * - frame end or ABORT in the cycle of a commit
+     - the loop still runs in that cycle, so a frame end there is an overrun. The commit counts in STATUS
+       word 1 bits 31:16 and in word 2, and the abort clears the committed flag, so the half plays zeros.
    * - rev B: fourth clamped request in the cycle in which a waiting START takes effect
      - the clamp abort wins: START sets ``running`` and clears ``overrun``, ``abort`` stays 1, and START
        must be sent again
@@ -614,7 +630,8 @@ P21 = (sat32(X1r X0r + X1i X0i), sat32(X1i X0r - X1r X0i)). Each of S11, S22, Re
 sat32(S + (((P - S) alpha) >>> 16)).
 
 Error. E11 = sat16(R11 - (S11 >>> 15)), E22 likewise, and each part of E21 is sat16(R21 - (S21 >>> 15))
-with the new spectra. E12 is the conjugate of E21.
+with the new spectra. E12 is the conjugate of E21, and Im E12 is exactly -Im E21, which is 32768 when
+Im E21 is -32768.
 
 Correction C = Z E Z^H. Each entry is a sum of two complex products of 16-bit parts, taken as
 sat16(rnd(sum, 15)) per part:

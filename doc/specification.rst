@@ -1042,8 +1042,9 @@ unchanged.
 
 Rev D's RTL change is a patch in ``eco/revd`` on rev C1's patched sources. Rev A to rev C1 keep their RTL,
 patches, constraints and scripts, and rebuild exactly as released. Rev D's constraints stand in
-``constraints/revd``, and its flow (``flow/revd.mk``) runs rev C's floorplan, pin, scan, spare, tree and
-clock ECO scripts unchanged with rev D's netlist and constraints.
+``constraints/revd``, and its flow (``flow/revd.mk``) runs rev C's floorplan, pin, scan, spare and tree
+scripts unchanged with rev D's netlist and constraints, then rev D's own clock ECO (``flow/revd/eco.tcl``).
+The trial (``make revd-final REVD_TRIAL=1``) runs rev C's clock ECO in its place.
 
 Budgets at 10.0 ns
 ~~~~~~~~~~~~~~~~~~
@@ -1198,11 +1199,12 @@ Floorplan, tree and spares
 Rev D stands on rev C's floorplan. Pins, outline and the met5 grid are rev C1's, and no macro moves: the
 abstract gives the met5 straps as supply pins that follow the macro rows, and the trial showed no
 unit-to-macro wire that a move would mend (design review RD-3). The clock and test channel stays under the
-south pins. Utilization at the floorplan is about 43.6%, against rev C's 41.2% and the 46% limit.
+south pins. Utilization at the floorplan is 43.3%, against rev C's 41.2% and the 46% limit.
 
-The tree is rev C's: gates at their sinks and sized, the mux at the mean of the sinks, the spare flops
-joined to the free clock at the start of the tree step, and rev C's clock ECO on the routed database. The
-trial's tree measured 2.913 to 3.364 ns with sign-off's parasitics after the ECO.
+The tree is rev C's: gates at their sinks and sized, the mux at the mean of the sinks, and the spare
+flops joined to the free clock at the start of the tree step. Rev D's clock ECO on the routed database
+then moves the mux beside the tree's root cell. The tree measured 2.861 to 3.286 ns (skew 0.426 ns) with
+sign-off's parasitics after the ECO.
 
 The spare islands keep rev C's grid. The pitch follows from the reach, which is set by the channel, and
 the channel is rev C's (2,287.1 by 366.4 um), so 19 by 3 islands keep every point within 85.7 um of one.

@@ -26,7 +26,7 @@ reason = "The SRAM view limits these pins to 0.04 ns, which no kit cell meets at
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops replace the plain flops after the floorplan, and the chains are stitched after the first global placement. The same step joins the test pins of the bank clock gates that synthesis adds, which synthesis ties low, to scan_en. The RTL leaves scan_in unread and ties scan_out low."
+reason = "Scan flops replace the plain flops after the floorplan, and the chains are stitched after the first global placement. The RTL leaves scan_in unread and ties scan_out low."
 
 [[crossing]]
 scheme = "synchroniser"
