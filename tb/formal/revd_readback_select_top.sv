@@ -45,6 +45,7 @@ module revd_readback_select_top (
 
   // UNITS
   logic             revd_load_ready, mutant_load_ready;
+  logic             revd_load_pending, mutant_load_pending;
   logic             revd_read_taken, mutant_read_taken;
   logic             revd_readback_data_valid, mutant_readback_data_valid;
   logic [31:0]      revd_readback_data, mutant_readback_data;
@@ -56,7 +57,7 @@ module revd_readback_select_top (
   table_access u_revd (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .load_valid(load_valid), .load_table(load_table), .load_addr(load_addr), .load_data(load_data),
-    .load_ready(revd_load_ready),
+    .load_ready(revd_load_ready), .load_pending(revd_load_pending),
     .readback_start(readback_start), .readback_table(readback_table), .readback_addr(readback_addr),
     .readback_count(readback_count), .readback_room(readback_room), .read_taken(revd_read_taken),
     .readback_data_valid(revd_readback_data_valid), .readback_data(revd_readback_data),
@@ -67,7 +68,7 @@ module revd_readback_select_top (
   table_access_mutant u_mutant (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .load_valid(load_valid), .load_table(load_table), .load_addr(load_addr), .load_data(load_data),
-    .load_ready(mutant_load_ready),
+    .load_ready(mutant_load_ready), .load_pending(mutant_load_pending),
     .readback_start(readback_start), .readback_table(readback_table), .readback_addr(readback_addr),
     .readback_count(readback_count), .readback_room(readback_room), .read_taken(mutant_read_taken),
     .readback_data_valid(mutant_readback_data_valid), .readback_data(mutant_readback_data),
@@ -82,6 +83,7 @@ module revd_readback_select_top (
       assert (mutant_read_taken == revd_read_taken);
       assert (mutant_readback_data_valid == revd_readback_data_valid);
       assert (mutant_ram_request == revd_ram_request);
+      assert (mutant_load_pending == revd_load_pending);
       // Banks without a reset start from any value in each copy, so the words count only where they
       // are used: the returned word while it is valid, the RAM port while it requests, and the write word
       // while it writes.
