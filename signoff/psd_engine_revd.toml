@@ -55,3 +55,33 @@ patch = "tests/faults/revd_scale_early.patch"
 build = "make revd-src"
 command = "make revd-extra-bench"
 says = "extra bench: FAIL"
+
+# The locked bench holds no case of the four port mends of rev D, so each of these faults, which undoes one
+# mend, is caught by rev D's extra bench.
+[[fault]]
+name = "revd_escape_overtakes"
+patch = "tests/faults/revd_escape_overtakes.patch"
+build = "make revd-src"
+command = "make revd-extra-bench"
+says = "extra bench: FAIL"
+
+[[fault]]
+name = "revd_load_overtaken"
+patch = "tests/faults/revd_load_overtaken.patch"
+build = "make revd-src"
+command = "make revd-extra-bench"
+says = "extra bench: FAIL"
+
+[[fault]]
+name = "revd_scale_split"
+patch = "tests/faults/revd_scale_split.patch"
+build = "make revd-src"
+command = "make revd-extra-bench"
+says = "extra bench: FAIL"
+
+[[fault]]
+name = "revd_wait_unlimited"
+patch = "tests/faults/revd_wait_unlimited.patch"
+build = "make revd-src"
+command = "make revd-extra-bench"
+says = "extra bench: FAIL"

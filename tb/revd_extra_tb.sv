@@ -22,11 +22,17 @@ module revd_extra_tb;
   localparam int REQUEST_SPACING = 20;
   localparam int LOOP_WAIT       = 60000;
   localparam int REPLY_WAIT      = 5000;
-  localparam int WAIT_STOP       = 16384;               // cycles without a request that stop a waiting loop
-  localparam int HELD_LIMIT      = WAIT_STOP + 2048;    // stop, tail move and stage 1
+  localparam int WAIT_STOP       = 16384;               // shortest wait limit of a loop that waits for its half
+  localparam int STOP_MARGIN     = 2048;                // stop, tail move and stage 1
+  localparam int HELD_LIMIT      = WAIT_STOP + STOP_MARGIN;
   localparam int HELD_BOUND      = 40000;
   localparam int SLOW_SPACING    = 5000;
   localparam int SLOW_REQUESTS   = 4;
+  localparam int MATCHED_PERIOD  = 17000;               // one pair and one request a period
+  localparam int MATCHED_LATE    = 5;                   // periods by which the requests trail the pairs
+  localparam int MATCHED_LEAD    = 3;                   // matched periods before frame end 1
+  localparam int STOP_SPACING    = 20000;
+  localparam int STOP_REQUESTS   = 4;
 
   // PORTS
   logic        clk = 1'b0;
@@ -686,7 +692,7 @@ module revd_extra_tb;
 
   // Requests far apart but each inside WAIT_STOP keep the waiting loop from stopping. After a few of them
   // a burst takes the port out of half 0 and into half 1, which holds known pairs.
-  task automatic slow_requests(input int first_held, input logic [31:0] half [$], output int waited);
+  task automatic sparse_requests(input int first_held, input logic [31:0] half [$], output int waited);
     logic [31:0] played;
 
     while (transfer_edge.size() <= first_held)
@@ -766,7 +772,7 @@ module revd_extra_tb;
     if (held == "slow")
       fork
         stream(words, HELD_BOUND, complete);
-        slow_requests(first_held, half, waited);
+        sparse_requests(first_held, half, waited);
       join
     else
       stream(words, HELD_BOUND, complete);
@@ -837,6 +843,165 @@ module revd_extra_tb;
              flags(word1));
   endtask
 
+  // PACED REQUESTS
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  // Request n after frame end 0 plays pair n mod 256 of half 0 (zeros) for n below 256, then of half 1.
+  int wrong_plays = 0;
+
+  task automatic check_play(input int index, input logic [31:0] half [$], input int spacing);
+    logic [31:0] played;
+    logic [31:0] wanted;
+    wanted = index < 256 ? 32'h0 : half[index - 256];
+    request(played, spacing);
+    if (played !== wanted) begin
+      wrong_plays++;
+      if (wrong_plays <= 8)
+        report($sformatf("request %0d after frame end 0, pair %0d of half %0d: expected %h, played %h", index,
+                         index % 256, index / 256, wanted, played));
+    end
+  endtask
+
+  // RUN: SLOW REQUESTS
+  // Pairs and drive requests come one a period, the requests MATCHED_LATE periods behind, so loop 1 waits
+  // for half 0 with a held pair across several requests. Each interval is then a whole period and the wait
+  // limit twice that, so the loop must commit. The pairs and requests ahead of the last MATCHED_LEAD periods
+  // before frame end 1 go out fast to keep the run short, and no word is held until two slow requests have
+  // set the limit.
+  task automatic run_slow_requests();
+    logic [31:0] half [$];
+    logic [31:0] seen [$];
+    logic [31:0] word1;
+    longint      matched_begin;
+    longint      frame_end_edge = 0;
+    longint      freed_edge = 0;
+    int          index = 0;
+    int          waited;
+    int          loop_1_cycles;
+
+    start_loops(16'h0100);
+    send_pairs(512);
+    wait_loops(1);
+    for (int n = 0; n < 256; n++)
+      half.push_back({16'(800 - 3 * n), 16'(-900 + 7 * n)});
+    load(T_OUTPUT, 256, half);
+
+    // fast lead-in
+    for (; index < 256 - MATCHED_LATE - MATCHED_LEAD; index++)
+      check_play(index, half, REQUEST_SPACING);
+    send_pairs(256 - MATCHED_LEAD);
+
+    // matched periods
+    matched_begin = cycle;
+    taken.delete();
+    fork
+      for (int k = 1; k <= MATCHED_LEAD + MATCHED_LATE + 1; k++) begin
+        wait_until(matched_begin + k * MATCHED_PERIOD);
+        send(random_word());
+        if (k == MATCHED_LEAD)
+          frame_end_edge = cycle;
+        if (k == MATCHED_LEAD + 1)
+          packet(header(OP_STATUS, 0, 0, 0));
+      end
+      for (int j = 1; j <= MATCHED_LEAD + MATCHED_LATE + 2; j++) begin
+        wait_until(matched_begin + j * MATCHED_PERIOD - MATCHED_PERIOD / 2);
+        check_play(index, half, 16);
+        if (index == 255)
+          freed_edge = strobe_edge;
+        index++;
+      end
+      begin
+        collect(header(OP_STATUS, 0, 0, 0), 2, matched_begin, seen,
+                (MATCHED_LEAD + MATCHED_LATE + 1) * MATCHED_PERIOD);
+        if (seen.size() == 2 && (seen[0][2:0] !== 3'b001 || seen[0][4] !== 1'b1))
+          report($sformatf("STATUS behind the first held pair reads %s, expected running and loop active only",
+                           flags(seen[0])));
+      end
+    join
+    waited = int'(freed_edge - frame_end_edge);
+
+    // loop 1
+    wait_loops(2);
+    status(word1);
+    if (word1[2:0] !== 3'b001 || word1[31:16] != 2)
+      report($sformatf("after loop 1 with a request every %0d cycles: %s, expected running only and 2 loops",
+                       MATCHED_PERIOD, flags(word1)));
+    loop_1_cycles = loop_cycles[15:0];
+    if (loop_1_cycles < (waited > 65535 ? 65535 : waited))
+      report($sformatf("loop 1 took %0d cycles, less than the %0d it waited", loop_1_cycles, waited));
+
+    // rest of half 1, then loop 2
+    for (; index < 512; index++)
+      check_play(index, half, REQUEST_SPACING);
+    send_pairs(256 - MATCHED_LATE - 1);
+    wait_loops(3);
+    status(word1);
+    if (word1[2:0] !== 3'b001 || word1[31:16] != 3)
+      report($sformatf("after loop 2: %s, expected running only and 3 loops", flags(word1)));
+    if (wrong_plays > 8)
+      report($sformatf("%0d of %0d requests played wrong pairs in all", wrong_plays, index));
+    $display("slow_requests: loop 1 waited %0d cycles with a pair and a request every %0d and reported %0d, %0d requests checked, then %s",
+             waited, MATCHED_PERIOD, loop_1_cycles, index, flags(word1));
+  endtask
+
+  // RUN: SLOW THEN STOP
+  // A few requests STOP_SPACING apart, then none, while loop 1 waits for half 0 with a held pair. The
+  // wait limit is then twice the last interval. The stop is seen at the link, where the first word beyond
+  // the held pair and the four in the input buffer is taken once stage 1 has read the held pair's frame
+  // indices.
+  task automatic run_slow_then_stop();
+    logic [31:0] words [$];
+    logic [31:0] empty [$];
+    logic [31:0] word1;
+    longint      requests_begin;
+    longint      last_request = 0;
+    longint      stop_gap;
+    int          first_held = 256;
+    bit          complete;
+
+    start_loops(16'h0100);
+    send_pairs(512);
+    wait_loops(1);
+    add_pairs(words, 256 + 12);
+
+    // The pairs for frame end 1 follow the second request, so the limit set by the first, which has no
+    // request before it, never decides.
+    requests_begin = cycle;
+    fork
+      begin
+        for (int i = 0; i < STOP_REQUESTS; i++) begin
+          wait_until(requests_begin + i * STOP_SPACING);
+          check_play(i, empty, 16);
+        end
+        last_request = strobe_edge;
+      end
+      begin
+        wait_until(requests_begin + STOP_SPACING + STOP_SPACING / 4);
+        stream(words, (STOP_REQUESTS + 2) * STOP_SPACING, complete);
+      end
+    join
+    if (!complete) begin
+      report($sformatf("%0d of %0d words taken, the last %0d cycles ago, with loop 1 waiting for half 0",
+                       transfer_edge.size(), words.size(), cycle - transfer_edge[$]));
+      return;
+    end
+
+    stop_gap = transfer_edge[first_held + 5] - last_request;
+    if (stop_gap < 2 * STOP_SPACING || stop_gap > 2 * STOP_SPACING + STOP_MARGIN)
+      report($sformatf("words behind the held pair taken %0d cycles after the last request, expected %0d to %0d",
+                       stop_gap, 2 * STOP_SPACING, 2 * STOP_SPACING + STOP_MARGIN));
+
+    wait_idle(word1);
+    status(word1);
+    if (word1[2:0] !== 3'b111 || word1[31:16] != 1)
+      report($sformatf("after the stop: %s, expected running, abort and overrun and 1 loop", flags(word1)));
+    $display("slow_then_stop: words behind the held pair taken %0d cycles after the last request, then %s",
+             stop_gap, flags(word1));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -857,6 +1022,8 @@ module revd_extra_tb;
       "idle_port_load": run_idle_port("load");
       "idle_port_strobes": run_idle_port("strobes");
       "idle_port_slow": run_idle_port("slow");
+      "slow_requests": run_slow_requests();
+      "slow_then_stop": run_slow_then_stop();
       default:        report($sformatf("unknown test %s", test));
     endcase
     repeat (100) @(negedge clk);

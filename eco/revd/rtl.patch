@@ -232,26 +232,75 @@
  
    output logic        target_half,
  
-@@ -202,6 +205,40 @@
+@@ -202,6 +205,89 @@
      end
    end
  
 +  // HALF WAIT LIMIT
-+  // A loop that waits for its output half while the input link holds a word, and sees no drive request
-+  // for 16,384 cycles in a row, stops as at an overrun. A drive port without requests would otherwise
-+  // hold the input link for good.
++  // A loop that waits for its output half while the input link holds a word stops as at an overrun once no
++  // drive request has come for 16,384 cycles in a row, or for twice the last interval between requests if
++  // that is longer. A drive port without requests would otherwise hold the input link for good, and a port
++  // that requests slowly must not be taken for one that has stopped.
 +  logic        wait_counting;
 +  logic        wait_expired;
-+  logic [13:0] wait_count;
++  logic [21:0] wait_count;
++  logic [21:0] wait_limit;
++  logic [20:0] since_request;          // cycles since the last drive request, saturating
 +
 +  assign wait_counting = half_wait & link_waiting & ~drive_request & ~seq_idle & ~abort_latched;
-+  assign wait_expired  = wait_counting & (wait_count == 14'h3FFF);
++  assign wait_expired  = wait_counting & (wait_count >= wait_limit - 22'd1);
++
++  // REQUEST INTERVAL BANK
++  logic since_request_load;
++  logic since_request_clk;
++
++  assign since_request_load = !rst_n || drive_request || (running && since_request != '1);
++
++  clock_gate u_since_request_gate (
++    .clk        (clk),
++    .enable     (since_request_load),
++    .test_enable(scan_en),
++    .gated_clk  (since_request_clk)
++  );
++
++  always_ff @(posedge since_request_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      since_request <= 21'd0;
++    end else if (drive_request) begin
++      since_request <= 21'd0;
++    end else begin
++      since_request <= since_request + 21'd1;
++    end
++  end
++
++  // WAIT LIMIT BANK
++  logic wait_limit_load;
++  logic wait_limit_clk;
++
++  assign wait_limit_load = !rst_n || drive_request;
++
++  clock_gate u_wait_limit_gate (
++    .clk        (clk),
++    .enable     (wait_limit_load),
++    .test_enable(scan_en),
++    .gated_clk  (wait_limit_clk)
++  );
++
++  always_ff @(posedge wait_limit_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      wait_limit <= 22'd16384;
++    end else if (since_request < 21'd8192) begin
++      wait_limit <= 22'd16384;
++    end else begin
++      wait_limit <= {since_request, 1'b0};
++    end
++  end
 +
 +  // WAIT COUNT BANK
 +  logic wait_count_load;
 +  logic wait_count_clk;
 +
-+  assign wait_count_load = !rst_n || wait_counting || (wait_count != 14'd0);
++  assign wait_count_load = !rst_n || wait_counting || (wait_count != 22'd0);
 +
 +  clock_gate u_wait_count_gate (
 +    .clk        (clk),
@@ -262,18 +311,18 @@
 +
 +  always_ff @(posedge wait_count_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      wait_count <= 14'd0;
++      wait_count <= 22'd0;
 +    end else if (wait_counting) begin
-+      wait_count <= wait_count + 14'd1;
++      wait_count <= wait_count + 22'd1;
 +    end else begin
-+      wait_count <= 14'd0;
++      wait_count <= 22'd0;
 +    end
 +  end
 +
    // RUN AND ABORT FLAGS
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -220,7 +257,7 @@
+@@ -220,7 +306,7 @@
          if (abort_pulse) begin
            abort_latched <= 1'b1;
          end
