@@ -124,7 +124,7 @@ $(REVD)/eco/psd_engine.def: $(REVD)/route/psd_engine.def $(REVD_STAMPS)/eco.sha2
 	cp $(REVD)/route/psd_engine.odb $(REVD_RESULTS)/5_route.odb
 	REVD_RCX_RULES=$(REVD_RCX_RULES) $(REVD_ORFS) run RUN_SCRIPT=$(CURDIR)/$(REVD_ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_OUT_DIR=$(abspath $(@D))
-	grep "FLW-08[78][1-8]" $(REVD)/orfs/logs/sky130hd/psd_engine/base/5_4_eco.log
+	grep "FLW-08[78][0-9]" $(REVD)/orfs/logs/sky130hd/psd_engine/base/5_4_eco.log
 	$(call WRITE_DEF,$(@D)/psd_engine.odb,$@)
 
 $(REVD)/final/psd_engine.def: $(REVD)/eco/psd_engine.def $(REVD_STAMPS)/final.sha256 \
