@@ -124,7 +124,7 @@ revd-equiv: revd-placed
 # which has no run that changes the scale between a fetch and its strobe.
 REVD_EXTRA_RUNS := +test=scale_switch +test=ready_stalls +test=packet_order +test=packet_order_abort +test=ring_load_order \
   +test=ring_load_readback +test=scale_pair +test=idle_port +test=idle_port_status +test=idle_port_load \
-  +test=idle_port_strobes +test=idle_port_slow +test=slow_requests +test=slow_then_stop
+  +test=idle_port_strobes +test=idle_port_slow +test=slow_requests +test=slow_then_stop +test=first_interval
 
 .PHONY: revd-extra-bench
 revd-extra-bench: $(REVD_SRC)/patched

@@ -1002,6 +1002,94 @@ module revd_extra_tb;
              stop_gap, flags(word1));
   endtask
 
+  // RUN: FIRST INTERVAL
+  // The engine stays idle for IDLE_BEFORE_START cycles after reset, so running is 0 there. Loop 1 then
+  // waits for half 0 with a held pair, and the first drive request since reset comes during that wait.
+  // The interval that it closes counts only the cycles since START, so the wait limit is twice that.
+  localparam int IDLE_BEFORE_START = 100000;
+  localparam int FIRST_DELAY       = 1000;              // first held pair to the request
+  localparam int FIRST_BOUND       = 100000;
+  localparam int START_LATENCY     = 8;                 // START header to running, at most
+
+  task automatic run_first_interval();
+    logic [31:0] words [$];
+    logic [31:0] seen [$];
+    logic [31:0] word1;
+    logic [31:0] played;
+    longint      start_edge;
+    longint      first_request = 0;
+    longint      interval;
+    longint      shortest_limit;
+    longint      longest_limit;
+    longint      stop_gap;
+    longint      pass_gap;
+    int          first_held = 256;
+    bit          complete;
+
+    // idle after reset
+    repeat (IDLE_BEFORE_START) @(negedge clk);
+    status(word1);
+    if (word1[1:0] !== 2'b00)
+      report($sformatf("before START: %s, expected not running", flags(word1)));
+
+    start_loops(16'h0100);
+    start_edge = cycle;
+    send_pairs(512);
+    wait_loops(1);
+
+    // held pair and one request
+    add_pairs(words, 256 + 10);
+    words.push_back(ESCAPE);
+    words.push_back(header(OP_STATUS, 0, 0, 0));
+    taken.delete();
+    fork
+      stream(words, FIRST_BOUND, complete);
+      begin
+        while (transfer_edge.size() <= first_held)
+          @(negedge clk);
+        wait_until(transfer_edge[first_held] + FIRST_DELAY);
+        request(played, 16);
+        first_request = strobe_edge;
+        if (played !== 32'h0)
+          report($sformatf("first request, pair 0 of half 0: expected zero, played %h", played));
+      end
+    join
+
+    // Running rises a few cycles after the START header transfers, so the bench knows the interval to
+    // within START_LATENCY and takes the limit between the two bounds that gives.
+    interval = first_request - start_edge;
+    longest_limit = 2 * interval > WAIT_STOP ? 2 * interval : WAIT_STOP;
+    shortest_limit = 2 * (interval - START_LATENCY) > WAIT_STOP ? 2 * (interval - START_LATENCY) : WAIT_STOP;
+    if (2 * interval <= WAIT_STOP)
+      report($sformatf("first request %0d cycles after START, too early to set a limit above %0d", interval,
+                       WAIT_STOP));
+    if (!complete) begin
+      report($sformatf("%0d of %0d words taken %0d cycles after the first request, limit %0d", transfer_edge.size(),
+                       words.size(), cycle - first_request, longest_limit));
+      return;
+    end
+
+    // stop at the limit
+    stop_gap = transfer_edge[first_held + 5] - first_request;
+    pass_gap = transfer_edge[$] - first_request;
+    if (stop_gap < shortest_limit)
+      report($sformatf("words behind the held pair taken %0d cycles after the first request, before the limit of %0d",
+                       stop_gap, shortest_limit));
+    if (pass_gap > longest_limit + STOP_MARGIN)
+      report($sformatf("last held word taken %0d cycles after the first request, limit %0d", pass_gap,
+                       longest_limit + STOP_MARGIN));
+
+    collect(header(OP_STATUS, 0, 0, 0), 2, cycle, seen);
+    if (seen.size() == 2 && seen[0][2:0] !== 3'b111)
+      report($sformatf("STATUS behind the held pairs reads %s, expected running, abort and overrun", flags(seen[0])));
+    wait_idle(word1);
+    status(word1);
+    if (word1[2:0] !== 3'b111 || word1[31:16] != 1)
+      report($sformatf("after the stop: %s, expected running, abort and overrun and 1 loop", flags(word1)));
+    $display("first_interval: first request %0d cycles after START and %0d after reset, limit %0d to %0d, words behind the held pair taken %0d cycles after it, the last %0d, then %s",
+             interval, first_request, shortest_limit, longest_limit, stop_gap, pass_gap, flags(word1));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1024,6 +1112,7 @@ module revd_extra_tb;
       "idle_port_slow": run_idle_port("slow");
       "slow_requests": run_slow_requests();
       "slow_then_stop": run_slow_then_stop();
+      "first_interval": run_first_interval();
       default:        report($sformatf("unknown test %s", test));
     endcase
     repeat (100) @(negedge clk);
