@@ -616,3 +616,71 @@ runs of 200 cycles among its cases), the unchanged drive port, and the frozen ou
      - The block is one flat level whose own drop is judged against its 3%, and the integration notes give
        the drop that the top adds to.
      - rev D sign-off ``ir``; the integration notes
+
+Rev D port mends
+----------------
+
+Rev D mends four port faults that the released levels keep (interface note, Rev D): packets overtaking a
+held pair, a ring LOAD landing after the pairs behind it, one drive pair at two scales, and a loop's wait
+for its output half holding the input link while the port makes no request. A reviewer with no part in the
+mends worked them through the RTL and a bench of its own, and found sound the order of words behind a held
+pair or a LOAD, a LOAD to the output RAM against requests 16 cycles apart, one scale per pair over every
+payload edge, the recovery after a stopped wait (sequencer idle 530 to 570 cycles later, exactly 4 words
+taken behind the first held one), the races of the stop with START and reset, and the new gates one deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - With the wait limit fixed at 16,384 cycles, pairs and requests 17,000 cycles apart, the port five
+       requests behind: the loop waits for its half with a pair held and is stopped as an overrun, where
+       the released level commits.
+     - high
+     - The limit is 16,384 cycles or twice the last interval between requests, whichever is longer.
+     - extra bench ``slow_requests`` and ``slow_then_stop``, each seen to fail on the fixed limit
+   * - RM-2
+     - No check ran the mends: the new runs were not in the extra bench's list, one of them waited 5,000
+       cycles for a reply that comes after the limit, and no planted fault undid a mend.
+     - medium
+     - All runs listed, the reply wait follows the limit, and four planted faults each undo one mend.
+     - ``make revd-extra-bench``; sign-off ``faults`` (``revd_escape_overtakes``, ``revd_load_overtaken``,
+       ``revd_scale_split``, ``revd_wait_unlimited``)
+   * - RM-3
+     - An ABORT behind a pair that the ring guard holds takes effect only when the pair is written, which
+       can be the end of the loop's wait for its half, where the released level acted at once.
+     - medium
+     - Kept, since words are acted on in order. The ABORT bullet gives the bound.
+     - the interface note, ABORT; extra bench ``packet_order_abort``
+   * - RM-4
+     - The specification and the README still said that rev D has rev C1's function at every port.
+     - medium
+     - Both name the four mends, and rev D is laid out and signed off again.
+     - the specification, Rev D; rev D's sign-off run record
+   * - RM-5
+     - The note's condition for the limit (a word not acted on) is narrower than the count, which runs
+       while the input buffer or decoder is not empty, so a stream of packets acted on at once also counts.
+     - low
+     - The note now states the count as the RTL makes it.
+     - the interface note, Drive port
+   * - RM-6
+     - The registers table gave only a frame end as the cause of ``overrun``.
+     - low
+     - The wait limit is added. STATUS keeps one bit for both causes.
+     - the interface note, registers
+   * - RM-7
+     - The note's "pair already fetched" is about 3 cycles off the edge at which the scale is taken.
+     - low
+     - The note gives the edge: the scale that stands after edge R + 6.
+     - the interface note, Rev D; ``scale_pair`` holds one scale per pair but accepts either scale at the
+       change, so no run holds the edge
+   * - RM-8
+     - A ring READBACK held during a loop returns pairs that arrived after it (as in every level).
+     - low
+     - A row of the table of requests that meet states it.
+     - the interface note, Requests that meet

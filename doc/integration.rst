@@ -528,41 +528,46 @@ top:
      - 5.5 ns
    * - mean clock arrival, slow corner
      - 3.092 ns
-     - 3.016 ns
+     - 3.154 ns
    * - insertion, slow corner, latest sink
      - 3.433 ns
-     - 3.286 ns (skew 0.426 ns), after the clock ECO that moved the clock mux beside the tree's root
+     - 3.465 ns (skew 0.526 ns)
    * - ``clk`` insertion in the slow timing view (``max_clock_tree_path``)
      - 3.458 ns
-     - 3.435 ns (2.909 ns for the rising edge)
+     - 3.436 ns (3.070 ns for the rising edge)
    * - ``minimum_period`` of ``clk`` in the slow / fast timing view
      - 12.255 / 3.927 ns
-     - 8.864 / 3.838 ns
+     - 9.095 / 3.824 ns
    * - largest setup requirement of an input in the slow view
      - 1.998 ns (``rsp_ready``)
-     - -0.257 ns (``rsp_ready``, now one register stage at the port)
+     - -0.612 ns (``rsp_ready``, now one register stage at the port)
    * - largest clock-to-output delay in the slow view
      - 5.889 ns (``scan_out[3]``)
-     - 5.505 ns (``rsp_data[6]``)
+     - 5.553 ns (``scan_out[1]``)
    * - power on the workload, sign-off's figure
      - 36.87 mW
-     - 40.90 mW (15.90 mW without the SRAMs' required figure)
+     - 41.17 mW (16.17 mW without the SRAMs' required figure)
    * - static IR drop of the block
      - 0.24%
-     - 0.26% (4.64 mV) of the 3% per rail; the top's own drop adds to it
+     - 0.25% (4.56 mV) of the 3% per rail; the top's own drop adds to it
    * - STATUS word 1 bits 15:12
      - 1
      - 1
 
 ``rsp_ready`` now enables only the response output register and a skid register beside it, so its path
-inside the block ends at two clock gate enables and two flops (+1.204 ns at the slow corner with the 5.1 ns
+inside the block ends at two clock gate enables and two flops (+1.421 ns at the slow corner with the 5.1 ns
 budget). The top must still tell rev C1 from rev D by the chip's own identification, since both read
-revision code 1. The timing view rows compare the functional-mode Liberty files of ``make views`` for the
-two levels (rev C1's of release 1.2's layout, rev D's of the layout after its clock ECO), each at the
-smallest input slew and load of its table, the larger of rise and fall, over every port; a top times its
-own slews and loads from the files themselves. Rev
-D's views passed their check against a sign-off run of its timing groups on the same layout, and again
-in release 1.3 against its whole sign-off run (``PASS views``).
+revision code 1. Rev A to rev C1 keep four port faults that rev D mends (interface note, Rev D): a packet
+behind a pair that the ring guard holds can be acted on first, a ring LOAD's last words can overwrite the
+pairs that follow it, one drive pair can play its channels at two scales, and the input link stays held
+while a loop waits for its output half and no drive request comes. In rev D such a loop stops as at an
+overrun once the port has made no request for 16,384 cycles, or for twice its last request interval if
+that is longer, while a word waits on the input link (interface note, Drive port), so the top must not
+pause drive requests during a running test. The timing view rows compare the functional-mode Liberty
+files of ``make views`` for the two levels (rev C1's of release 1.2's layout, rev D's of its layout with
+the port mends), each at the smallest input slew and load of its table, the larger of rise and fall, over
+every port; a top times its own slews and loads from the files themselves. Rev D's views passed their
+check against its whole sign-off run on the same layout (``PASS views``, run record signoff_13_revd).
 
 Estimates
 ---------

@@ -127,7 +127,9 @@ sender may hold ``in_valid`` high with new data in every cycle. Because ``in_rea
 flip-flop, the link keeps an input buffer of 4 words. The decoder keeps the word that stalls (a LOAD
 header waiting for the idle sequencer, a READBACK or STATUS while the request register is full, a pair
 held by the ring guard), and up to 4 more words can transfer after it before ``in_ready`` falls. They are
-held in the buffer and acted on in order.
+held in the buffer and acted on in order. In rev D a packet that takes effect at once does so when its
+header is decoded, which is after every pair ahead of it has been written to the ring and every LOAD
+ahead of it has written its last word.
 
 * A word other than 0x8000_8000 is a sample pair. It is written to the input ring.
 * The word 0x8000_8000 is always an escape. The next word is a header, and a configuration packet
@@ -214,8 +216,9 @@ Opcodes:
   a payload word of 0x8000_8000 is not an escape. A LOAD waits until the sequencer is idle and no earlier
   READBACK or STATUS is still held or replying, so a READBACK that precedes a LOAD in the stream returns
   the old contents. Loads and readbacks move one word every two cycles. A LOAD that arrives while a
-  loop runs holds ``in_ready`` low until the sequencer is idle. This is at most one loop, about 14,000
-  cycles, which is about 180 sample pairs at the fastest frame rate of one frame in 20,000 cycles.
+  loop runs holds ``in_ready`` low until the sequencer is idle. This is at most one loop, about 17,000
+  cycles or 220 sample pairs at the fastest frame rate of one frame in 20,000 cycles, after the loop's
+  wait for its output half (see Drive port).
 * READBACK and STATUS are accepted at once into one request register, so samples keep flowing while a
   loop runs. A READBACK executes when the sequencer is idle. A STATUS replies at once unless a READBACK is
   held or replying, which it then follows. A second READBACK or STATUS that arrives while the request
@@ -228,7 +231,9 @@ Opcodes:
   then clears ``abort``, ``overrun``, ``bad_packet``, every written flag and the pair counter, restarts the
   random-phase generator, and sets ``running``.
 * ABORT sets ``abort`` at once. The drive port answers every request with zero from then on, and the loop
-  stops at its next phase boundary without committing.
+  stops at its next phase boundary without committing. In rev D an ABORT behind pairs that the ring guard
+  holds takes effect once they are written, which can be at the end of the loop's wait for its output
+  half (see Drive port).
 
 Registers set by packets:
 
@@ -250,7 +255,8 @@ Registers set by packets:
    * - ``overrun``
      - 1
      - 0
-     - a frame end while a loop runs; cleared by START
+     - a frame end while a loop runs, or in rev D the end of a loop's wait limit (see Drive port); cleared
+       by START
    * - ``bad_packet``
      - 1
      - 0
@@ -399,7 +405,9 @@ cycles with two MAC lanes.
 
 After a frame end that starts a loop, a new pair with frame index j (the j-th pair after the frame end,
 j from 0 to 255) is accepted only once stage 1 has read frame indices j and j + 256. A burst of pairs at
-the frame end is therefore held off with ``in_ready`` low instead of overwriting the frame.
+the frame end is therefore held off with ``in_ready`` low instead of overwriting the frame. Stage 1 starts
+only after the loop's wait for its output half (see Drive port), so during that wait every pair after the
+frame end is held.
 
 Drive port
 ----------
@@ -423,7 +431,15 @@ then the other half, so no pair is repeated or dropped whatever the timing of th
   which is not committed and plays zeros, and the first loop writes half 1. Loops write halves 1, 0, 1, 0
   and so on.
 * A loop's tail move writes its target half only when that half is free, and the first phase waits for
-  that.
+  that. In rev D the wait has a limit. If the input link is not empty (a word stands in its buffer or
+  decoder, such as a pair held by the ring guard or a packet waiting for the idle sequencer) in every
+  cycle of the wait limit, and no drive request comes in that time, the loop stops as at an overrun:
+  ``overrun`` and ``abort`` are set and nothing is committed. The wait limit is 16,384 cycles, or twice
+  the interval between the last two drive requests if that is longer, and a drive request starts the
+  count again. The interval counts only cycles in which ``running`` is 1, counts from reset up to the
+  first request, and stops at 2,097,151 cycles. The abort frees the half, so the stopped loop's tail move
+  and stage 1 then run, the held pairs pass as stage 1 reads the frame, and the sequencer is idle again
+  about 600 cycles later.
 * While ``abort`` is 1 or ``running`` is 0, every request is answered with zero. After an ABORT the port
   waits as after START.
 * Each channel of a played pair is sat16((x * scale + 128) >>> 8).
@@ -510,8 +526,12 @@ Requests that meet on one resource
      - the write has priority, stage 1 waits a cycle; the ring guard keeps them on different words
    * - drive prefetch against tail move or overlap-add on the output RAM
      - the prefetch has priority; the loop works only on a free half, which the port does not read
+   * - READBACK of the ring or output RAM while samples arrive or the loop writes
+     - each word is read as the table stands when the read is made, so pairs that follow the READBACK in
+       the stream can be returned
    * - LOAD or READBACK of the ring or output RAM against samples or drive requests
-     - samples and drive requests have priority, the table access waits
+     - samples and drive requests have priority, the table access waits. In rev D no word behind a LOAD
+       leaves the input buffer before the LOAD's last word is written.
    * - transform RAM, read port and read/write port
      - no read is made of a word that is written in the same cycle; each phase owns both ports
    * - ABORT at any phase
@@ -556,8 +576,8 @@ apply to rev C and rev C1 alike.
 Rev D
 -----
 
-Rev D is rev C1 at 100 MHz. Its ports behave as rev C1's in every cycle, its pins are rev C1's, and it
-differs from rev C1 at the ports only in these:
+Rev D is rev C1 at 100 MHz. Its pins are rev C1's, and it differs from rev C1 at the ports only in
+these:
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +603,19 @@ differs from rev C1 at the ports only in these:
    * - STATUS word 1 bits 15:12
      - 1
      - 1, the same drive limit
+   * - a packet behind a pair that the ring guard holds
+     - can be acted on before that pair is written
+     - acted on after it, in order
+   * - pairs straight behind a LOAD of the ring
+     - can be written before the LOAD's last words, which then overwrite them
+     - held until the LOAD's last word is written
+   * - SET_SCALE taking effect between the two channel products of a fetched pair
+     - channel 0 at the old scale and channel 1 at the new one
+     - both channels at the scale taken with channel 0
+   * - a loop waiting for its output half with no drive request
+     - the input link stays held for as long as no request comes
+     - the loop stops as at an overrun after its wait limit (16,384 cycles, or twice the request interval)
+       with a word held and no request
 
 The skid register holds the word that follows the one on ``rsp_data`` when ``rsp_ready`` is low, and counts
 against the response FIFO's depth of eight. ``rsp_valid`` and ``rsp_data`` are rev C1's in every cycle, and
@@ -590,7 +623,10 @@ a word is taken in each cycle in which ``rsp_valid`` and ``rsp_ready`` are both 
 input is still captured in one flip-flop, and every output still comes straight from one.
 
 A new drive scale applies to the first pair that the drive port fetches after the SET_SCALE packet takes
-effect, as in rev C1. The pair already fetched plays with the scale it was fetched with.
+effect, as in rev C1. The pair already fetched plays with the scale it was fetched with, on both channels.
+The request whose strobe is sampled at edge R fetches the pair of the next request, which takes the scale
+that stands after edge R + 6. A SET_SCALE payload that transfers at edge R + 4 or earlier, with nothing
+ahead of it in the input buffer, therefore applies to that pair, and one at R + 5 or later does not.
 
 Arithmetic
 ----------

@@ -1033,12 +1033,15 @@ Rev C1's own run record lists the spares used, the nets rerouted and the layers 
 Rev D
 -----
 
-Rev D is a faster speed grade of rev C1: the same function with ``clk`` at 100 MHz (10.0 ns), on rev
+Rev D is a faster speed grade of rev C1: rev C1's function with ``clk`` at 100 MHz (10.0 ns), on rev
 C1's outline, pins and met5 straps, so that the top can take it in rev C1's place. It is a new
 implementation from synthesis on, with the same ten SRAMs, one MAC lane, clock gating, scan, spares and
-revision code. Every port sees rev C1's behaviour: the clamp at 24,576, STATUS word 1 bits 15:12 reading
-1, and exactly 3 cycles from each drive strobe to its word. Rev C1's bench and cases pass on rev D
-unchanged.
+revision code. The ports keep rev C1's clamp at 24,576, STATUS word 1 bits 15:12 reading 1, and exactly
+3 cycles from each drive strobe to its word. Rev D also mends four port faults that rev C1 keeps (interface
+note, Rev D): input words are acted on in order behind a held pair or a LOAD, both channels of a drive
+pair take one scale, and a loop that waits for its output half while the port makes no request stops
+after its wait limit instead of holding the input link. Rev C1's bench and cases pass on rev D unchanged,
+and rev D's extra bench covers the four mends.
 
 Rev D's RTL change is a patch in ``eco/revd`` on rev C1's patched sources. Rev A to rev C1 keep their RTL,
 patches, constraints and scripts, and rebuild exactly as released. Rev D's constraints stand in
@@ -1199,12 +1202,15 @@ Floorplan, tree and spares
 Rev D stands on rev C's floorplan. Pins, outline and the met5 grid are rev C1's, and no macro moves: the
 abstract gives the met5 straps as supply pins that follow the macro rows, and the trial showed no
 unit-to-macro wire that a move would mend (design review RD-3). The clock and test channel stays under the
-south pins. Utilization at the floorplan is 43.3%, against rev C's 41.2% and the 46% limit.
+south pins. Utilization at the floorplan is 43.8%, against rev C's 41.2% and the 46% limit.
 
 The tree is rev C's: gates at their sinks and sized, the mux at the mean of the sinks, and the spare
 flops joined to the free clock at the start of the tree step. Rev D's clock ECO on the routed database
-then moves the mux beside the tree's root cell. The tree measured 2.861 to 3.286 ns (skew 0.426 ns) with
-sign-off's parasitics after the ECO.
+reads the tree at sign-off's slow-corner extraction. It moves the mux beside the tree's root cell when the
+two stand more than 50 um apart, and when the latest sink comes within 0.05 ns of 3.5 ns it sizes up the
+clock gate nearest each sink within 0.08 ns of the latest, with the stage that the gate drives. On rev D's
+layout it found the root 17.8 um from the mux and the latest sink at 3.404 ns, and edited nothing. The
+tree measured 2.939 to 3.465 ns (skew 0.526 ns) in the clock report on sign-off's parasitics.
 
 The spare islands keep rev C's grid. The pitch follows from the reach, which is set by the channel, and
 the channel is rev C's (2,287.1 by 366.4 um), so 19 by 3 islands keep every point within 85.7 um of one.

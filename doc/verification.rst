@@ -550,9 +550,9 @@ netlist is held to its RTL by proof and by sign-off's gate-level runs (release 1
 Rev D runs
 ----------
 
-Rev D runs rev C1's bench, model and cases unchanged: its function is rev C1's, and the bench passes the
-clock period from the design's description (10.0 ns). Two checks of our own cover what the bench does not
-reach.
+Rev D runs rev C1's bench, model and cases unchanged: its function is rev C1's with four port faults
+mended (interface note, Rev D), which the bench does not reach, and the bench passes the clock period from
+the design's description (10.0 ns). Checks of our own cover what the bench does not reach.
 
 * The response link is proved against rev C1's, sequentially from reset (``make revd-link-proof``,
   SymbiYosys, k-induction over 4 cycles with lemmas that pair rev D's FIFO count and skid flag with rev
@@ -561,11 +561,35 @@ reach.
   which the readback credit proof of rev A's unit (``make formal``) shows for the same counting, and that
   proof was not run on rev D's unit. A cover task shows the skid register handing its word on and full
   behind seven words, and a skid flag that clears under its held word fails at ``rsp_data`` at step 13.
-* An extra bench, ``tb/revd_extra_tb.sv``, changes the drive scale between a pair's fetch and its strobe
-  three times and checks that the prefetched pair keeps the old scale, and reads back under long
-  ``rsp_ready`` stalls (``make revd-extra-bench``, two runs, two-state from a random start). The locked
-  bench has no run that changes the scale there, so it cannot see the scale applied one pair early. The
-  extra bench was written by the author of rev D's RTL changes, not independently.
+* An extra bench, ``tb/revd_extra_tb.sv`` (``make revd-extra-bench``, 15 runs, two-state from a random
+  start). Its first two runs change the drive scale between a pair's fetch and its strobe and read back
+  under long ``rsp_ready`` stalls, and were written by the author of rev D's RTL changes. The other 13
+  were written from the interface note by an engineer who did not write the port mends, and each was seen
+  to fail on the released rev D where it can (``ring_load_readback``, ``idle_port_strobes``,
+  ``idle_port_slow`` and ``slow_requests`` pass there, since the released level gets those cases right):
+
+  - ``packet_order``: a STATUS straight behind the pair that ends frame 1, with the pairs paced by the ring
+    guard, sees ``overrun`` and ``abort``. ``packet_order_abort``: an ABORT behind a held pair takes effect
+    only after it, so three requests made meanwhile play half 1's pairs.
+  - ``ring_load_order``: 31 pairs, a ring LOAD of 239 words from word 333, and 82 pairs back to back, then
+    every ring word against the stream order. ``ring_load_readback``: a READBACK straight behind a ring
+    LOAD returns the LOAD's words.
+  - ``scale_pair``: a SET_SCALE payload at each edge from R - 2 to R + 12 around a request sampled at R,
+    and every played pair has both channels at one scale.
+  - ``idle_port``, ``idle_port_status``, ``idle_port_load``: no drive request, a loop waiting for its half,
+    and an ABORT, STATUS or LOAD behind held words, which must be taken within 16,384 + 2,048 cycles, with
+    ``in_ready`` never low longer, ``overrun`` and ``abort`` set and no commit.
+  - ``idle_port_strobes``, ``idle_port_slow``, ``slow_requests``: requests 36 to 40, 5,000 and 17,000 cycles
+    apart, and the waiting loop is not stopped and commits. ``slow_then_stop``: requests 20,000 cycles
+    apart and then none, and the held words pass 40,000 to 42,048 cycles after the last request.
+    ``first_interval``: 100,000 idle cycles before START, then one drive request during a loop's wait, and
+    the stop must come at twice the running cycles from reset to that request (38,170 cycles after it,
+    against 38,150 to 38,166 and 2,048 cycles of margin).
+
+  Four planted faults in rev D's sign-off configuration each undo one mend, and each fails the extra
+  bench (``revd_escape_overtakes``, ``revd_load_overtaken``, ``revd_scale_split``,
+  ``revd_wait_unlimited``). ``scale_pair`` accepts either scale for the pair at the change, so no run
+  holds the exact edge of the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -577,22 +601,28 @@ reach.
    * - gate-level runs on the synthesized and final netlists (sign-off ``gatesim``)
      - 24 of 24 pass
    * - coverage
-     - 2 lines uncovered, both unreachable ``default`` arms that rev C1 has too
+     - 2 lines and 3 branches uncovered: the two unreachable ``default`` arms that rev C1 has too, and the
+       LITERAL's wait for a free sample slot, which cannot occur since the escape leaves the input buffer
+       only with the slot free
    * - mutants
-     - 28 of 30 and 20 of 20 in control
+     - 27 of 30 and one proved equivalent by sign-off, 20 of 20 in control
    * - planted fault ``revd_skid_drop``
      - the locked bench's ``backpressure`` run fails (no reply within 60,000 cycles), and the response
        link proof fails at ``rsp_data``
    * - planted fault ``revd_scale_early``
      - missed by the locked bench; the extra bench's ``scale_switch`` run fails (``pair 4, prefetched
        before the scale of 2.0: expected 03ccfe18, played 0798fc30``)
+   * - planted faults ``revd_escape_overtakes``, ``revd_load_overtaken``, ``revd_scale_split``,
+       ``revd_wait_unlimited``
+     - each fails the extra bench (``packet_order``, ``ring_load_order``, ``scale_pair`` and the
+       ``idle_port`` runs)
    * - response link proof (``make revd-link-proof``)
      - PASS, cover PASS, the skid fault FAIL as expected; the word 3 mutant PASS (equal outputs) and its
        bad input FAIL as expected
    * - readback select mutant proof (``make revd-readback-select-proof``)
      - PASS (equal outputs), and FAIL as expected without the start rule
    * - extra bench on rev D's RTL
-     - 2 of 2 runs pass
+     - 15 of 15 runs pass
 
 The two surviving mutants are of the kind that rev C left too. One inverts a clock gate's clock pin in the
 gate model, at the readback select bank of the table access, which then loads the same held request half
@@ -613,6 +643,11 @@ the lemmas and the skid register's FIFO slot left out of the word comparison, it
 outputs equal to rev C1's by k-induction, under the same readback credit assumption. The same task's bad
 input, word 3 loading at every edge (``word_always_load``), fails at ``rsp_data`` at step 15. The mutant
 therefore cannot be caught at the unit's ports, and no bench run can kill it; under their assumptions
-neither can the first. Both stay survivors in sign-off's count, which runs the locked bench alone. The
-mutant figures are from
-rev D's sign-off runs (run records signoff_12_revd and eco_04_revd_clock).
+neither can the first. Both stay survivors in sign-off's count, which runs the locked bench alone.
+
+The third survivor holds the request interval bank's gate open, so the interval between drive requests
+also counts while ``running`` is 0 and wraps instead of stopping. The locked bench never lets a loop wait
+for its half with a held word, so the wait limit is out of its reach. The extra bench's ``first_interval``
+run leaves the engine idle before START, makes one drive request during a loop's wait and checks the
+stop against the limit that the interval from reset sets, and it fails on this mutant. The mutant figures
+are from rev D's sign-off run with its port mends (run record signoff_13_revd).

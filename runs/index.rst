@@ -356,6 +356,14 @@ netlist of 23:10.
      - not read
      - 0
      - 385,097 / 385,607 / 367,564 / 367,564 / 380,923
+   * - signoff_13_revd
+     - rev D with its four port mends, from synthesis; whole sign-off with --record, SIGNOFF PASS, 31 checks, every own check passing; clock report 3.465 ns, no clock ECO edit
+     - 0.906
+     - 0
+     - 0.121
+     - not read
+     - 0
+     - 386,860
 
 :sup:`a` With layer adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4, which place_03 replaced.
 

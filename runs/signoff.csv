@@ -61,16 +61,16 @@ psd_engine_revc1,timed_endpoints,34833
 psd_engine_revc1,wire_length_um,2.27293e+06
 psd_engine_revd,bench_drive_latency_cycles,3
 psd_engine_revd,bench_loop_cycles,16742
-psd_engine_revd,cell_area_um2,380923
+psd_engine_revd,cell_area_um2,386860
 psd_engine_revd,core_area_um2,3.96276e+06
 psd_engine_revd,die_area_um2,4.06382e+06
 psd_engine_revd,excepted_endpoints,4
 psd_engine_revd,exceptions,5
-psd_engine_revd,hold_slack_ns,0.138987
+psd_engine_revd,hold_slack_ns,0.120654
 psd_engine_revd,max_delays_ns,4.5
 psd_engine_revd,period_ns,10
-psd_engine_revd,power_mw,40.8913
-psd_engine_revd,setup_slack_ns,1.13649
-psd_engine_revd,synth_cells,31859
-psd_engine_revd,timed_endpoints,35003
-psd_engine_revd,wire_length_um,2.37469e+06
+psd_engine_revd,power_mw,41.1669
+psd_engine_revd,setup_slack_ns,0.906107
+psd_engine_revd,synth_cells,32057
+psd_engine_revd,timed_endpoints,35468
+psd_engine_revd,wire_length_um,2.3456e+06

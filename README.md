@@ -12,7 +12,10 @@ clocks and register banks on rev B's outline and pins, as a drop-in for rev B. R
 85 islands of spare cells and a metal revision code, and rev C1 is a metal-only change of it that moves the
 drive clamp to three quarters of full scale and sets the revision code to 1. Rev D is rev C1's function at
 100 MHz, a new implementation from synthesis on rev C's floorplan and rev C1's outline, pins and met5
-straps, with one new register stage: a skid register behind `rsp_ready`.
+straps, with one new register stage, a skid register behind `rsp_ready`, and four port faults of rev C1
+mended: input words acted on in order behind a held pair or a LOAD, one scale for both channels of a drive
+pair, and a limit on a loop's wait for its output half that held the input link while the drive port made
+no request.
 
 ![Final routed layout of rev C](doc/layout.png)
 
@@ -28,8 +31,8 @@ and a few long nets reach spare buffers and islands further west.
 
 ![Final routed layout of rev D](doc/layout_revd.png)
 
-The third picture is rev D's final routed layout (`make revd-picture`, release 1.3's layout, commit
-`8649023`): the same SRAM rows and channels as rev C, with rev D's own placement, tree and routing in the
+The third picture is rev D's final routed layout (`make revd-picture`, run signoff_13_revd at commit
+`6784b0a`): the same SRAM rows and channels as rev C, with rev D's own placement, tree and routing in the
 central channel.
 
 ## Status
@@ -40,18 +43,20 @@ rev C, rev C1 and rev D 32 each), every own check passing and the views of all f
 check (run record `runs/release_1_3.rst`). The run was not uninterrupted: a CI dry run beside it ran the
 machine out of memory, the kernel killed the sign-off processes of rev B, rev C and rev C1, and the same
 checkout ran those three levels' sign-off targets again, then `make views`. Rev A to rev C1 repeat release
-1.2's final DEFs and netlists byte for byte and every figure of their sign-off reports; rev D repeats its
-recorded sign-off run. The figures in the table below come from this release.
+1.2's final DEFs and netlists byte for byte and every figure of their sign-off reports. The table's
+figures for rev A to rev C1 come from this release. Its rev D is superseded by the rev D below.
 
-Rev D (100 MHz) is rev C1's function at 10.0 ns (run records `runs/trial_01_revd.rst`,
-`runs/signoff_12_revd.rst` and `runs/eco_04_revd_clock.rst`). The trial of rev C1's RTL at 10.0 ns
-through rev C's flow and tree read no unit and no clock gate enable below zero (worst +1.058 ns at the
-tree stage, +0.835 ns at sign-off), so rev D adds no datapath stage, only the response link's skid
-register. Its first layout missed the clock report's 3.5 ns insertion limit (3.679 ns): the tree's
-builder had put its root 269 um from the clock mux, which then drove that wire on a slow edge for every
-sink. Rev D's own clock ECO on the routed database moves the mux beside the root, and the latest sink now
-arrives at 3.286 ns (skew 0.426 ns). Setup is +1.136 ns, hold +0.139 ns, power 40.89 mW against 50 mW,
-IR drop 0.258%, with pins, outline and met5 frozen against rev C1.
+Rev D (100 MHz) is rev C1's function at 10.0 ns with four port faults of rev C1 mended (interface note,
+Rev D), laid out again from synthesis and signed off at commit `6784b0a`: `make signoff-revd
+SIGNOFF_ARGS=--record` gave `SIGNOFF PASS` (31 checks, six planted faults caught) with every own check
+passing, and `make views-revd` passed its check against that run (run record
+`runs/signoff_13_revd.rst`). Later commits change only documents and rev D's extra bench. Setup is +0.906
+ns, hold +0.121 ns, power 41.17 mW against 50 mW, IR drop 0.253%, the latest clock sink 3.465 ns (skew
+0.526 ns), with pins, outline and met5 frozen against rev C1. Rev D's clock ECO found nothing to edit on
+this layout (root cell 17.8 um from the clock mux, tree under 3.45 ns in its session). On release 1.3's
+layout (commit `8649023`) the same script moved the mux beside a root 269 um away (run record
+`runs/eco_04_revd_clock.rst`). The trial that decided rev D's stages and its first layout are in
+`runs/trial_01_revd.rst` and `runs/signoff_12_revd.rst`. Rev A to rev C1 keep the four faults.
 
 Release 1.2 is commit `338ff0c`: a clean checkout with an empty build folder ran `make signoff
 SIGNOFF_ARGS=--release` and `make views` with `SIGNOFF PASS` at all four levels (rev A 30 checks, rev B 32,
@@ -82,10 +87,12 @@ comparison finds every layer but mcon, met1 to met3 and their fill equal to rev 
 about 2.5 ns of setup slack, and the tightest of them, into the loop sequencer's phase and start flops,
 keeps +1.747 ns.
 
-Open: RV-D5 of the design review (a clamp change like rev C1's would cost 2.5 ns on paths that
-keep +2.034 ns at 10.0 ns), rev D's two surviving mutants in sign-off's count (each now proved unable
-to change an output of its unit, under stated assumptions: `make revd-link-proof`, `make
-revd-readback-select-proof`), and `signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
+Open: RV-D5 of the design review (a clamp change like rev C1's would cost 2.5 ns on the clamp paths into
+the loop sequencer, which keep +1.509 ns on rev D's layout at 10.0 ns), rev D's three surviving mutants in
+sign-off's count, which runs the locked bench alone (two proved unable to change an output of their
+unit under stated assumptions, `make revd-link-proof` and `make revd-readback-select-proof`, and the
+request interval bank's gate held open, which the extra bench's `first_interval` run catches), and
+`signoff/pending`, which holds eight rows of the project's own checks, each with its cause:
 
 - `revc_four_state-overrun`, `revc_four_state-reset_mid`, `revc_four_state-reset_min`: in four-state
   simulation these runs end with unknown drive words on every revision. The locked bench starts their last
@@ -107,31 +114,32 @@ the kit's deck, and two mutants survive in rev C that change only when a gate op
 
 | Target | Limit (rev A / rev B and later) | Rev A | Rev B | Rev C, spare base | Rev C1 | Rev D |
 | --- | --- | --- | --- | --- | --- | --- |
-| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns | +1.136 ns at 10.0 ns |
-| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns | +0.139 ns |
-| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) | in +1.233 ns (`rsp_ready`, 5.1 ns), out +1.145 ns (`rsp_data[6]`, 5.5 ns) |
-| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) | in +0.148 ns (`in_data[29]`), out +0.280 ns (`drv_data[10]`) |
-| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns | 3.286 ns, after the clock ECO (3.679 ns before) |
-| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns | 0.426 ns |
-| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns | 3.016 ns |
-| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | 0.24% (4.24 mV) | 0.26% (4.64 mV) |
+| setup slack, every mode and corner | >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +1.420 ns | +0.489 ns | +1.024 ns | +0.997 ns | +0.906 ns at 10.0 ns |
+| hold slack, every mode and corner | >= 0, 0.05 ns uncertainty | +0.134 ns | +0.134 ns | +0.034 ns | +0.037 ns | +0.121 ns |
+| port setup slack at the port budgets, from the mean clock arrival | >= 0 with 5.3 / 6.7 ns in, 6.0 / 7.3 ns out | in +1.571 ns (`rsp_ready`), out +2.907 ns (`rsp_data[25]`) | in +0.489 ns (`rsp_ready`), out +1.608 ns (`rsp_data[25]`) | in +1.024 ns (`rsp_ready`), out +2.894 ns (`rsp_data[27]`) | in +0.997 ns (`rsp_ready`), out +2.887 ns (`rsp_data[27]`) | in +1.421 ns (`rsp_ready`, 5.1 ns), out +1.411 ns (`rsp_valid`, 5.5 ns; `scan_out[1]` +1.229 ns) |
+| port hold slack, fast corner | >= 0 | in +0.188 ns (`in_data[31]`), out +0.291 ns (`drv_data[20]`) | in +0.188 ns (`in_data[31]`), out +0.309 ns (`drv_data[3]`) | in +0.126 ns (`in_valid`), out +0.257 ns (`drv_data[19]`) | in +0.128 ns (`in_valid`), out +0.270 ns (`drv_data[19]`) | in +0.121 ns (`in_data[9]`), out +0.282 ns (`drv_data[11]`) |
+| insertion delay, registers and SRAM clock pins, slow corner | <= 3.5 ns | 3.176 ns | 3.177 ns | 3.414 ns | 3.433 ns | 3.465 ns |
+| clock skew, registers and SRAM clock pins, slow corner | <= 0.6 ns | 0.196 ns | 0.195 ns | 0.464 ns | 0.464 ns | 0.526 ns |
+| mean clock arrival, slow corner (the budgets' reference) | none | 2.948 ns | 2.949 ns | 3.080 ns | 3.092 ns | 3.154 ns |
+| static IR drop | 3% per rail | 0.44% (7.95 mV) | 0.44% (7.96 mV) | 0.24% (4.24 mV) | 0.24% (4.24 mV) | 0.25% (4.56 mV) |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
 | drive strobe to drive word | one count, at most 7, the same in all | 3 at every request | 3 at every request | 3 at every request | 3 at every request | 3 at every request |
 | loop time, frame end to committed drive | 23,000 cycles with one lane | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles | 16,742 cycles |
 | outline | 4,063,823 um2, frozen | 2,309.20 x 1,759.84 um | the same | the same, pins equal to rev B's | rev C's, held by sign-off | rev C1's, pins and met5 held by sign-off |
-| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | rev C's | 43.3% (rev C1's outline) |
-| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,789 synthesized, rev C's 32,925 placed cells and no other | 31,859 synthesized, 992 spares in 85 islands |
+| utilization at the floorplan | 46% of the rows that may hold cells | 45.2% | 45.2% (rev A's floorplan) | 41.1% (rev B's outline), spares added after the floorplan | rev C's | 43.8% (rev C1's outline) |
+| cells | about 36,000 (72,000 ceiling) | 32,261 synthesized, 36,306 placed | 32,517 resynthesized, 36,367 placed | 27,325 synthesized, 992 spares in 85 islands | 27,789 synthesized, rev C's 32,925 placed cells and no other | 32,057 synthesized, 992 spares in 85 islands |
 | ECO limits | <= 2% of cells added or moved, clock tree, SRAMs and other pins unchanged |  | 62 of 36,306 changed (0.17%), every limit met |  | no cell added, removed, moved or resized, 70 spares taken, 132 nets changed |  |
-| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW | 40.89 mW |
-| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW | 15.89 mW |
-| clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 | 175 (174 and the skid register's) |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% | 2 unreachable lines uncovered, as rev C1 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes | 784 or 785 flops, shift passes |
+| power, workload, sign-off's figure | 50 mW for rev C, none before | 71.5 mW | 71.6 mW | 36.85 mW | 36.87 mW | 41.17 mW |
+| power without the required 2.5 mW for each SRAM | none | 46.5 mW | 46.6 mW | 11.85 mW | 11.87 mW | 16.17 mW |
+| clock gates | none | 4 | 4 | 174 (33 SRAM port, 4 unit, 137 bank) | 174 | 179 (174, the skid register's, the drive scale's and three of the half wait limit) |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.7% | 99.9% and 99.7% | 99.9% and 99.6%: rev C1's two unreachable default arms, and the LITERAL's wait for a free sample slot, which the order rule leaves unreachable |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30 and 1 proved equivalent, 20 of 20 |
+| scan | 8 chains within 5% | 780 or 781 flops, shift passes | 780 to 782 flops, shift passes | 780 or 781 flops, 57 spare flops outside, shift passes | rev C's chains, shift passes | 792 or 793 flops, shift passes |
 | proof from RTL to gates | complete | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT | synthesized and final netlists EQUIVALENT |
 
-Every figure comes from release 1.3 (commit `8649023`, `runs/release_1_3.rst`), and for rev A to rev C1
-equals release 1.2's (commit `338ff0c`, `runs/release_1_2.rst`): from the sign-off command's
+Rev A's to rev C1's figures come from release 1.3 (commit `8649023`, `runs/release_1_3.rst`) and equal
+release 1.2's (commit `338ff0c`, `runs/release_1_2.rst`). Rev D's come from its whole sign-off run at
+commit `6784b0a` (`runs/signoff_13_revd.rst`). Each is taken from the sign-off command's
 report (`build/signoff_full` for rev A, `build/signoff_revb` for rev B, `build/signoff_revc` for rev C,
 `build/signoff_revc1` for rev C1, `build/signoff_revd` for rev D), its timing reports for the port slacks, or the project's own checks in
 the same run (`make clock-report`, `make revb-clock-report`, `make revc-clock-report`, `make
