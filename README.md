@@ -175,7 +175,8 @@ at commit `0e7b3c7`, which adds rev C's two unit proofs to CI, in 38.2 minutes, 
 D's whole sign-off ran beside it on 12 cores (load average 5 to 15), and at commit `3060d33`, which adds the
 readback select mutant proof, in 57 minutes, beside release 1.3's five sign-off runs (load average 30 to 53).
 At commit `41b5fcb`, on an idle machine, the dry run passed in 18.9 minutes, within release 1.2's 31
-minutes. Most of each list's time is the simulator's build of
+minutes. At commit `a4b07f1`, with rev D's port mends and its 15-run extra bench, the dry run passed
+in 11.9 minutes on an idle machine. Most of each list's time is the simulator's build of
 the bench inside the sign-off command.
 
 | Command | Result |
